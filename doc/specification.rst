@@ -1,0 +1,617 @@
+Specification
+=============
+
+milnthorpe_demod is a burst QPSK demodulator for one MF-TDMA carrier group of
+a regenerative satellite payload. It takes 12-bit complex samples at 72 Msps,
+brings one carrier to four samples per symbol, stores each burst, estimates
+its timing, frequency and phase, and tracks the phase while it makes soft
+decisions for the LDPC decoder. The block is hardened once in sky130hd at
+80 MHz, signed off at ss_100C_1v60, and placed eight times in the payload
+processor.
+
+This document gives the structure, the floorplan and the budgets. What you see
+at the ports and registers is specified in :doc:`interface`. The arithmetic of
+the units is described in :doc:`front_end` and :doc:`demodulator`.
+
+Function and rates
+------------------
+
+An NCO mixer brings the selected carrier to baseband, and a polyphase
+resampler with 16 phases and TAPS taps a branch (6 planned, 4 to 8 accepted)
+produces four samples per symbol at up to 16 Msym/s, which is at most 64
+Msps. An asynchronous FIFO carries the resampled samples and a start bit into
+the core clock.
+
+A burst is 512 symbols, of which the first L (even, 32 to 256) are a known
+preamble. It lands as 2048 resampled samples in one bank of a ping-pong burst
+buffer, so that one burst can land while the previous one is demodulated.
+Timing recovery picks the sample phase with the most energy over the preamble.
+The frequency estimator strips the preamble modulation, takes phase and
+magnitude by CORDIC, unwraps the phase and fits a least-squares slope and
+intercept. A derotator and a first-order LMS phase tracker then decide each
+data symbol, one every four clk_dsp cycles (20 Msym/s peak), and give 8-bit
+soft bits. The stream carries two symbols in each 32-bit beat.
+
+The design is about 38,000 cells (0.42 mm\ :sup:`2` after scan insertion) and
+nine SRAM macros. TAPS moves the size most, and it is set at the first
+synthesis to come nearest that estimate.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Clock
+     - Function
+   * - smp_input
+     - clk_smp
+     - registers the samples at the west pins
+   * - nco_mixer
+     - clk_smp
+     - 32-bit NCO, quarter-wave table, complex multiply to baseband
+   * - resampler
+     - clk_smp
+     - 16-phase polyphase filter with ring-loaded coefficients, at most one
+       output for each input
+   * - burst_timer
+     - clk_smp
+     - keeps the sample count, takes schedule words, marks the first sample of
+       each burst window
+   * - sample_fifo
+     - both
+     - 16 words of 33 bits ({start, I, Q}), Gray pointers, flop storage
+   * - burst_writer
+     - clk_dsp
+     - holds the waiting schedule word, lands bursts in a free bank, sums the
+       energy of the four sample phases over the preamble
+   * - burst_buffer
+     - clk_dsp
+     - two banks of four 512x32 macros, one macro for each sample phase
+   * - timing_recovery
+     - clk_dsp
+     - picks the phase with peak preamble energy
+   * - freq_estimator
+     - clk_dsp
+     - CORDIC over the preamble, phase store in a 256x32 macro, unwrap and
+       least-squares fit
+   * - phase_tracker
+     - clk_dsp
+     - derotate, decide and error, update, sine and cosine lookup, one symbol
+       every four cycles
+   * - stream_out
+     - clk_dsp
+     - packs two symbols a beat into an 8-entry FIFO, AXI4-Stream master
+   * - dsp_regs, smp_regs
+     - own domain
+     - configuration and status, written only through the ring handshake
+   * - ring_node
+     - clk_ring
+     - register ring node with a 12-byte delay line and one handshake to each
+       register domain
+   * - occ (two instances)
+     - own clock
+     - on-chip clock controllers for clk_dsp and clk_smp
+
+Configuration lives in the domain that uses it, so the only crossings of the
+ring are the two register handshakes. In particular the resampler
+coefficients are clk_smp registers, and their fan-out to the 2 x TAPS
+multipliers stays inside one clock.
+
+Only burst_timer counts samples, and only smp_rst_n and the sample run bit
+clear the count. A schedule word crosses to clk_smp through a handshake, and
+the start of the window travels with the sample as the FIFO's start bit, so
+the core domain counts nothing. This keeps every burst on the right samples
+whatever the order and timing of the two domains' resets.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 8 20
+
+   * - Instance
+     - Macro
+     - Count
+     - Size (um)
+   * - u_burst_buffer.g_bank[b].g_phase[p].u_ram
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 8
+     - 683.1 x 416.54
+   * - u_freq_estimator.u_store
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 1
+     - 479.78 x 397.5
+
+Macro p of bank b holds sample phase p of a burst at the symbol's address, as
+the word {I[15:0], Q[15:0]}. Only port 0 is used. Port 1 is deselected (csb1
+high, addr1 at 0), and clk1 is tied to the port-0 clock so that every macro
+clock pin is clocked and check_setup stays clean. While scan_en is high, the
+wrapper holds csb0 high.
+
+Read data leaves a macro after the falling edge of its clock, so each macro
+has half a cycle to reach its read register. Each macro therefore has its own
+32 read flops within about 50 um of its dout0 pins, on an ungated clock. A
+read is in its register two rising edges after the address, and the buffer's
+read ports give data three cycles after the read request. dout0 may drive
+27.6 fF, and the read flop with its short wire is about 14 fF.
+
+The kit has typical views only for these macros, so every figure that rests on
+them is an estimate, and the constraints derate their delays by 10% each
+way.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 18 42
+
+   * - Clock
+     - Source and pin
+     - Period
+     - Registers
+   * - clk_dsp
+     - chip PLL, south edge
+     - 12.5 ns
+     - writer, buffer, estimator, tracker, stream, dsp_regs
+   * - clk_smp
+     - ADC, west edge
+     - 13.8889 ns
+     - input, mixer, resampler, burst_timer, FIFO write side, smp_regs
+   * - clk_ring
+     - register ring, south edge
+     - 100 ns
+     - ring_node
+   * - scan_clk
+     - test controller, south edge
+     - 40 ns
+     - every register, in shift only
+
+The three functional clocks are asynchronous to one another. Each domain has
+its own active-low reset, asserted asynchronously and released through a
+two-flop synchronizer (reset_sync) that test mode bypasses. Each reset clears
+every register in its domain, configuration included. The domains pass
+control to one another only as levels, through two-flop synchronizers reset
+by the receiving domain, and pass data only while a handshake or the FIFO
+holds it stable:
+
+- the sample domain's active level (out of reset and running) into clk_dsp,
+- the core domain's out-of-reset level into clk_smp,
+- both out-of-reset levels into clk_ring,
+- the request and acknowledge of the two register handshakes and of the
+  schedule handshake,
+- the FIFO's Gray pointers, and each side's out-of-reset level into the other
+  side's FIFO control, so that a reset of either side clears the whole FIFO.
+
+The minimum reset lengths and what each reset does to the other domains are
+given in :doc:`interface`, sections Clocks and resets and Resets.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 58
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks timed
+   * - func
+     - 0
+     - 0
+     - clk_dsp, clk_smp, clk_ring
+   * - shift
+     - 1
+     - 1 (an input)
+     - scan_clk at every register, and clk_dsp and clk_smp only at the OCCs' own
+       flops, stopped at each OCC's multiplexer by case analysis
+   * - capture
+     - 1
+     - 0
+     - clk_dsp and clk_smp through their OCCs, with the ring domain on the
+       clk_dsp OCC's output
+
+Each OCC is a clock gate on the functional clock followed by a clock
+multiplexer that selects scan_clk in shift. It synchronizes scan_en into its
+functional clock, switches the multiplexer only while both of its inputs are
+low, and after scan_en falls opens the gate for exactly two functional cycles.
+The functional clocks run during shift, so the OCCs' own synchronizer and
+sequencer always have a clock. The OCC flops are not on the scan chains.
+
+In test mode the ring domain is clocked by the clk_dsp OCC's output instead
+of clk_ring, because scan_clk does not run in capture and the ring logic
+would otherwise never be captured. It shifts on scan_clk and captures on the
+two clk_dsp pulses. This also puts the ring flops on the same scan_clk branch
+as the core flops.
+
+There are eight scan chains (scan_in[7:0] to scan_out[7:0]), shared out by flop
+count. A chain stays inside one clock domain, and the ring domain shares the
+core chains' clock in test mode, so no lockup latch is needed. No chain ends
+on the first stage of a synchronizer. Every unit enable uses a
+sky130_fd_sc_hd__sdlclkp clock gate whose SCE is tied to scan_en.
+
+In shift, scan_en and the chains make every register a port register. Every
+register must therefore lie within 1.2 ns of the mean scan_clk arrival at each
+corner (3% of 40 ns, the window that sign-off applies with macros present).
+scan_clk reaches the two OCC multiplexers through one buffer with matched
+branches. Paths between clk_smp and clk_dsp in capture are each timed or cut
+with a written reason in the capture-mode crossing report.
+
+The sequence that the tester follows (scan_en and scan_clk timing, reset
+ports in test mode) is given in :doc:`interface`, section Test modes.
+
+Floorplan
+---------
+
+The floorplan is set by the clk_dsp tree. The clk_dsp pin is on the south edge
+and the insertion delay may be at most 3.5 ns, which leaves room for about
+2 mm of trunk and branches (see `Clock budget`_). Every clk_dsp sink that
+matters must therefore lie within about 2 mm (Manhattan) of that pin, so the
+burst buffer sits low in the die with its channels opening south.
+
+::
+
+        west                                                      east
+   +--------+-----------------------------------------+--------------+
+   |        |  grid, fill and decap                   |   keep-out   |
+   |        |                                         |   (process   |
+   | front  +--------------------+--------------------+   monitor)   |
+   | end    | bank 0             | bank 1             +--------------+
+   |        |  [M] chan [M]      |  [M] chan [M]      |  estimator   |
+   |        |  [M] chan [M]      |  [M] chan [M]      |  macro,      |
+   |        |                    |                    |  back end,   |
+   |        | FIFO, writer, occ_dsp, ring, handshakes |  east pins   |
+   +--------+---------------------^-------------------+--------------+
+     west pins                  clk_dsp                    south
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area of the scan-inserted netlist plus the
+macro area, over the core outside the keep-out. The starting utilization is
+45%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - standard cells after scan insertion
+     - 0.42 mm\ :sup:`2`
+   * - macros (8 x 0.2845 + 0.1907 mm\ :sup:`2`)
+     - 2.467 mm\ :sup:`2`
+   * - core outside the keep-out at 45%
+     - 6.416 mm\ :sup:`2`
+   * - core including the keep-out (x 12/11)
+     - 7.00 mm\ :sup:`2`
+   * - outline at 1.25:1 (width by height), without a core margin
+     - 2958 x 2366 um
+   * - die at 1.25:1 with a 10 um core margin, solved again
+     - 2979 x 2383 um (core 2959 x 2363 um)
+   * - keep-out, northeast, a quarter of the die width by a third of its
+       height
+     - 745 x 794 um, from x = 2234 um and y = 1589 um
+
+Note that the outline is provisional. It is recomputed from the first
+scan-inserted netlist and then fixed at RTL freeze.
+
+The keep-out reserves room for this channel's process monitor and its sense
+lines. It holds no cell, no signal and no met1 to met4 power. The met5 straps
+cross it.
+
+Burst buffer
+~~~~~~~~~~~~
+
+Each bank is a cluster of two columns of two macros. The macros are turned a
+quarter turn, so that each is 416.54 um wide and 683.1 um tall, and the
+column's port-0 edge (din0, dout0, wmask0) faces a vertical channel between
+the two columns. The west column is turned R90 and the east column MXR90, its
+mirror image, so that in both the control pins (clk0, csb0, web0, addr0) are
+at the macro's south end next to the channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Dimension
+     - Value
+   * - channel between the columns of a bank
+     - 140 um
+   * - gap between the two macros of a column
+     - 60.5 um
+   * - gap between the two clusters
+     - 60 um
+   * - cluster (2 x 416.54 + 140 by 2 x 683.1 + 60.5)
+     - 973 x 1427 um
+   * - pair of clusters (2 x 973 + 60)
+     - 2006 x 1427 um
+   * - south strip under the clusters, inside the core
+     - 120 um
+   * - west and east regions beside the pair ((2958 - 2006) / 2)
+     - 476 um each
+   * - top of the clusters (10 + 120 + 1427)
+     - y = 1557 um
+   * - margin from the top of bank 1 to the keep-out
+     - 32 um
+
+The gap within a column is 60.5 um rather than 60 um so that the upper macro
+sits 13 met5 pitches (743.6 um) above the lower one and both meet the straps
+in the same way. The pair is centred east to west, bank 0 west and bank 1
+east. The channels open to the south. Each holds its macros' 32 read flops
+beside their dout0 pins and the bank's address and write drivers, and the
+bank's read multiplexer sits at the channel's mouth. The farthest read flops, beside the
+upper end of the dout0 pins of the upper macros, are about 1.92 mm from the
+clk_dsp pin (517 um across and 1403 um up).
+
+Every macro edge carries pins, so every macro keeps a lane of at least 15 um to
+the core edge, the keep-out and its neighbours, the tied port-1 pins
+included. A lane narrower than 14 um gets a placement blockage, because its
+rows would get no tap cells. All gaps above are at least 32 um wide.
+
+Note that clk1 is tied to the port-0 clock at the far (north) end of each
+macro. The clk1 pins of the upper macros are about 2.5 mm from the clk_dsp
+pin, beyond the 2 mm reach. Port 1 launches and captures nothing, so these
+pins are left out of the balanced tree and out of the skew and insertion
+figures.
+
+Regions
+~~~~~~~
+
+- South strip: burst_writer between the two channel mouths, occ_dsp within
+  200 um of the clk_dsp pin, ring_node and the register handshakes. The
+  clk_dsp pin is in the middle of the south edge, in line with the 60 um gap
+  between the banks.
+- Front end, in the lower part of the west region: smp_input at the west pins,
+  which sit low on the west edge, then nco_mixer, resampler and burst_timer,
+  with occ_smp beside the clk_smp pin. The FIFO storage sits at the west end
+  of the south strip.
+- Back end, in the east region below the keep-out: freq_estimator,
+  phase_tracker and stream_out, next to the east pins, which sit low on the
+  east edge. The estimator macro is turned like the east bank columns,
+  because unturned it is 479.78 um wide and would leave no lanes in the
+  476 um region. Turned, it keeps a 15 um lane to the core edge and about
+  63 um to bank 1. It sits above the back-end logic, which is sized from its
+  cell area, with its control pins at its south end. This keeps its clock pin
+  and the logic within the 2 mm reach, which at the east edge ends about
+  520 um above the south edge.
+- The area north of the clusters carries no data flow and holds the grid,
+  fill and decap.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Edge
+     - Ports
+     - Count
+   * - west, low
+     - smp_i, smp_q, smp_valid, clk_smp, smp_rst_n
+     - 27
+   * - east, low, below the keep-out
+     - m_axis_tdata, m_axis_tvalid, m_axis_tlast, m_axis_tready, sched_data,
+       sched_valid, sched_ready
+     - 53
+   * - south
+     - clk_dsp (middle), dsp_rst_n, clk_ring, ring_rst_n, ring_in_data,
+       ring_in_valid, ring_out_data, ring_out_valid, scan_clk, scan_en,
+       test_mode, scan_in, scan_out
+     - 41
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on met1 to met4. The grid is met1 rails, met4 stripes in the
+standard-cell areas, and met5 horizontal straps over the whole die, which also
+cross the macros and reach their met4 supply rings. Because every macro is
+turned, its ring segments run east to west, and only a strap laid exactly
+over one can reach it. The straps (pairs on a 57.2 um pitch) are therefore
+laid on the phase of the macros' lower ring segments, which is also why the
+gap within a column is 60.5 um. The supply for the drop analysis enters over
+the met5 block pins. Each rail may drop 3% (54 mV of
+1.8 V), with 4 mW for each SRAM.
+
+Budgets
+-------
+
+Clock budget
+~~~~~~~~~~~~
+
+Insertion delay is at most 3.5 ns from the port through the OCC, and skew at
+most 0.6 ns, within clk_dsp and within clk_smp. At ss, the port buffer, the
+OCC (a clock gate and a multiplexer that add one stage each) and the leaf
+driver take about 2 ns, which leaves about 1.5 ns for the trunk and branches.
+That covers about 2 mm of buffered wire from the south pin, which sets the
+reach used in the floorplan. To keep the far sinks short, the unit clock
+gates are the leaf drivers and the SRAM read flops take no unit clock gate. A
+trial clock tree on the first placed design measures the insertion delay and
+skew before the outline is fixed.
+
+clk_smp has the same limits. Its pin is low on the west edge and the front
+end sits in the lower part of the west region, so its reach is about 1.2 mm.
+
+Port registers must lie within 0.5 ns of their clock's mean arrival, which is
+sign-off's window with macros present.
+
+Tracker stage
+~~~~~~~~~~~~~
+
+The LMS recurrence is fixed at four clk_dsp cycles a symbol (derotate, decide
+and error, update, sine and cosine lookup), with each stage at most a 12x12
+multiply and an adder. The logic budget of one stage at ss is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ns
+   * - clock period
+     - 12.5
+   * - setup uncertainty
+     - -0.4
+   * - clock to Q of the launching flop
+     - -0.7
+   * - setup of the capturing scan flop
+     - -0.4
+   * - 5% OCV on the data path and the unshared clock path
+     - -0.8
+   * - logic
+     - 10.2
+
+A 12x12 product with one addend is 13 rows, which a tree of full adders
+reduces in five levels. At about 1.2 ns a full adder at ss, with the partial
+products and a prefix adder, that is about 9.2 ns and fits. The derotation
+sum I cos + Q sin as one tree is 24 rows and seven levels, about 2.4 ns more,
+and does not fit. The derotate stage therefore leaves each component in
+redundant form, as its two separate products, and the decide stage finishes
+the sum. The update has its own multiplier.
+
+The resampler multiplies in one stage and adds the TAPS products in the
+following stages, so each of its stages fits the 13.8889 ns period with more
+room than the tracker.
+
+SRAM read
+~~~~~~~~~
+
+Each burst buffer read has half a cycle, 6.25 ns, from the falling edge to its
+read register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ns
+   * - half period
+     - 6.25
+   * - clock to dout0, typical view plus 10% (0.53 x 1.1)
+     - -0.58
+   * - wire of about 50 um
+     - -0.05
+   * - setup of the read flop
+     - -0.3
+   * - setup uncertainty
+     - -0.4
+   * - skew between macro and read flop on one branch
+     - -0.1
+   * - slack
+     - 4.8
+
+The slack is an estimate from the typical view. It is large enough that the
+read flops need not be placed tighter than the 50 um above.
+
+Burst timing
+~~~~~~~~~~~~
+
+At 16 Msym/s a burst of 2048 resampled samples lands in 32 us, which is 2560
+clk_dsp cycles. Demodulating a burst takes about 2L cycles for the two
+estimator passes over the preamble, 4(512 - L) cycles in the tracker, and a
+budget of under 100 cycles of pipeline, division and hand-over, which is at
+most 2148 - 2L cycles. The RTL takes 76 cycles of overhead, as listed in
+:doc:`demodulator`. At the shortest preamble (L = 32) the budget is 2084
+cycles, 476 cycles (19%) inside the landing time, so with the stream ready a
+bank is always released before the next-but-one burst starts. The FIFO is
+written at most once per clk_smp cycle and read once per clk_dsp cycle, so it
+never fills.
+
+Ports
+~~~~~
+
+Every port budget is the external share of its clock period. The values are
+listed per port in :doc:`interface`, section Ports, and by group in
+`Sign-off targets`_. Three output budgets are not in the statement of work
+and are derived here. sched_ready takes the stream's output budget because it
+leaves by the same edge on the same clock. The next node's input budget lets
+its ring input arrive up to 40 ns after the clock edge, so the ring output
+must be valid by then, which leaves 60 ns of the 100 ns period outside the
+block. scan_out takes the tester's share, like scan_in. Resets are asynchronous and
+bounded by set_max_delay to one clk_dsp period.
+
+Sign-off targets
+----------------
+
+Rows marked limits in the last column are the specification's limits, which
+the sign-off command checks. The other rows are checked by the project's own
+scripts and simulations. Setup and hold are signed off in all three modes at
+the slow corner, and hold also at the fast corner, with extracted parasitics
+and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Target
+     - Value
+     - Checked by
+   * - clk_dsp period, all three modes
+     - 12.5 ns
+     - limits
+   * - clk_smp period, all three modes
+     - 13.8889 ns
+     - limits
+   * - clk_ring period, func only
+     - 100 ns
+     - limits
+   * - scan_clk period, shift only
+     - 40 ns
+     - limits
+   * - uncertainty, hold and setup
+     - 0.05 ns and 0.4 ns
+     - limits
+   * - input budgets (samples, tready, schedule, ring)
+     - 6.5, 6.0, 5.5, 40 ns
+     - limits
+   * - output budgets (stream and sched_ready, ring)
+     - 5.0, 60 ns
+     - limits
+   * - scan_in, scan_en and scan_out budgets
+     - 40% of the shift period
+     - limits
+   * - port driver and load
+     - buf_4, 20 fF
+     - limits
+   * - routing layers, signal and supply
+     - met1 to met4, met5
+     - limits
+   * - static IR drop per rail
+     - 3%, with 4 mW a SRAM
+     - limits
+   * - cells, ceiling of the size check
+     - 76,000
+     - limits
+   * - tracker cycles per data symbol
+     - at most 4.0
+     - limits, from the testbench's sustained workload
+   * - skew within clk_dsp and within clk_smp
+     - 0.6 ns
+     - skew script
+   * - insertion delay, port through the OCC
+     - 3.5 ns
+     - insertion-delay script
+   * - utilization at the start
+     - 45%
+     - floorplan check script
+   * - keep-out, pin sides, macro orientation, chains, layers
+     - as in `Floorplan`_
+     - floorplan check script
+   * - two clean pulses per capture, no glitch at a mode change
+     - 16 trigger-to-clock phases
+     - OCC simulation
+   * - every clk_smp to clk_dsp path in capture
+     - timed or cut with a reason
+     - capture-mode crossing report
+
+The cell ceiling is for the size check only, and the planned size stays at
+38,000 cells. The outline and the keep-out join the specification's limits at
+RTL freeze. Figures that rest on the SRAM views (the read slack, the macro
+timing arcs and their power in the drop analysis) are estimates from
+typical-only views.
