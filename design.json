@@ -26,15 +26,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dsp", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_smp", "period_ns": 13.8889, "target_ns": 13.8889},
-    {"port": "clk_ring", "period_ns": 100.0, "target_ns": 100.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk_dsp",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_smp",
+      "period_ns": 13.8889,
+      "target_ns": 13.8889
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "dsp_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "dsp_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "smp_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "smp_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "milnthorpe_demod_tb",
@@ -48,16 +76,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
-      "+test=offsets",
-      "+test=preamble",
+      "+test=stalls +seed=1",
       "+test=schedule_errors",
-      "+test=run_bits",
-      "+test=ring",
+      "+test=offsets +seed=2",
+      "+test=preamble",
       "+test=reset_dsp",
       "+test=reset_smp",
       "+test=reset_ring",
-      "+test=reset_all"
+      "+test=reset_all +seed=3",
+      "+test=reset_all +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=ring",
+      "+test=run_bits"
     ]
   },
   "spec": "doc/specification.rst",
