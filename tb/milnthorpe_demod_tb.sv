@@ -534,20 +534,33 @@ module milnthorpe_demod_tb;
     sched_data = 16'h0000;
   endtask
 
+  // Release flags of the reset processes
+  bit refused_done;
+  bit dsp_released;
+  bit smp_released;
+  bit ring_released;
+
   // Resets
   // A port is released at a quiet instant, so the next rising edge is E1 and
   // the domain takes its first input at E3. The first access after a reset
   // is driven just before E3.
   task automatic dsp_first_access();
     repeat (2) @(posedge clk_dsp);
+    refused_done = 1'b0;
+
+    // Run both checks side by side and wait for the refusal
     fork
-      schedule_refused(16'h1234, 16);
-      repeat (16) begin
-        @(posedge clk_dsp);
-        if (m_axis_tvalid !== 1'b0)
-          fail("m_axis_tvalid high after a dsp reset");
+      begin
+        schedule_refused(16'h1234, 16);
+        refused_done = 1'b1;
       end
-    join
+    join_none
+    repeat (16) begin
+      @(posedge clk_dsp);
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid high after a dsp reset");
+    end
+    wait (refused_done);
   endtask
 
   task automatic ring_first_access(input bit other_reset);
@@ -580,29 +593,48 @@ module milnthorpe_demod_tb;
       ring_rst_n = 1'b0;
     $display("%t reset %s%s%s", $realtime, domains[0] ? "dsp " : "", domains[1] ? "smp " : "",
              domains[2] ? "ring " : "");
-    fork
-      if (domains[0]) begin
-        #(dsp_ns);
-        wait_quiet();
-        dsp_rst_n = 1'b1;
-        if (first_access)
-          dsp_first_access();
-      end
-      if (domains[1]) begin
-        #(smp_ns);
-        wait_quiet();
-        smp_rst_n = 1'b1;
-      end
-      if (domains[2]) begin
-        #(ring_ns);
-        wait_quiet();
-        ring_rst_n = 1'b1;
-        if (first_access)
-          ring_first_access(domains[1:0] != 2'b00);
-        else
-          ring_clear();
-      end
-    join
+    dsp_released = !domains[0];
+    smp_released = !domains[1];
+    ring_released = !domains[2];
+
+    // Release each domain in its own process and wait for all three
+    if (domains[0]) begin
+      fork
+        begin
+          #(dsp_ns);
+          wait_quiet();
+          dsp_rst_n = 1'b1;
+          if (first_access)
+            dsp_first_access();
+          dsp_released = 1'b1;
+        end
+      join_none
+    end
+    if (domains[1]) begin
+      fork
+        begin
+          #(smp_ns);
+          wait_quiet();
+          smp_rst_n = 1'b1;
+          smp_released = 1'b1;
+        end
+      join_none
+    end
+    if (domains[2]) begin
+      fork
+        begin
+          #(ring_ns);
+          wait_quiet();
+          ring_rst_n = 1'b1;
+          if (first_access)
+            ring_first_access(domains[1:0] != 2'b00);
+          else
+            ring_clear();
+          ring_released = 1'b1;
+        end
+      join_none
+    end
+    wait (dsp_released && smp_released && ring_released);
   endtask
 
   // Read both CTRL registers once every reset has settled

@@ -28,6 +28,7 @@ def build(folder, threads):
     cells = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "verilog")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-DFUNCTIONAL", "-DUNIT_DELAY=", "--top-module", "milnthorpe_demod_tb",
+               "--x-initial", "unique", "--x-assign", "unique", "--output-split-cfuncs", "1000",
                "-Mdir", os.path.join(folder, "obj"), "-j", str(threads)] + sources()
     command += ["-v", os.path.join(cells, "primitives.v"), "-v", os.path.join(cells, "sky130_fd_sc_hd.v")]
     print(f"building the testbench in {folder}", flush=True)
