@@ -1,0 +1,93 @@
+# milnthorpe_demod build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include tests/checks.mk
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+SDC ?= constraints/func.sdc
+
+.PHONY: help
+help:
+	@echo "make synth              synthesize the RTL into $(NETLIST)"
+	@echo "make floorplan          outline, macros, pins, taps, grid and scan flops"
+	@echo "make scan               first placement and scan chain stitching"
+	@echo "make place              timing-driven placement and placed timing at ss"
+	@echo "make cts                trial clock tree and its insertion delay and skew"
+	@echo "make picture            picture of the placed layout"
+	@echo "make check-floorplan    hold the placed layout to the floorplan and scan targets"
+	@echo "make test-check-floorplan   see the floorplan check fail on a broken layout"
+	@echo "make layout             all of the above from the netlist"
+	@echo "make bench              every testbench run in Verilator"
+	@echo "make occ-sim            both clock controllers over 16 trigger phases"
+	@echo "make reset-x-sim        four-state reset release of the whole top"
+	@echo "make scan-sim           scan flush through every chain of the placed netlist"
+	@echo "make checks-negative    see each simulation check fail on a broken input"
+
+# Testbench
+.PHONY: bench
+bench:
+	$(PYTHON) tests/run_bench.py
+
+# Layout
+FLOW := build/flow
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(wildcard constraints/*)
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS := build/synth/views
+SRAM_COPIES := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef $(SRAM_VIEWS)/$(sram).lib)
+LAYOUT_ENV = FLOW_DIR=$(FLOW) THREADS=$(THREADS) SDC=$(SDC) SRAM_VIEWS=$(SRAM_VIEWS)
+
+.PHONY: floorplan scan place cts picture check-floorplan test-check-floorplan layout
+floorplan: $(FLOW)/1_floorplan.def
+scan: $(FLOW)/2_scan.def
+place: $(FLOW)/3_place.def
+cts: $(FLOW)/4_cts.def
+picture: $(FLOW)/layout.png
+layout: cts picture check-floorplan
+
+# Run-time SRAM views, the same that sign-off reads
+$(SRAM_COPIES) &: scripts/sram_views.py
+	$(PYTHON) scripts/sram_views.py $(SRAM_VIEWS)
+
+# A stage reruns only when the content of its inputs changes: each hash file
+# is rewritten only when the hash differs.
+define stage_inputs
+$(FLOW)/$(1).hash: FORCE $(2)
+	@mkdir -p $(FLOW)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: $(1) inputs changed"; fi
+endef
+
+$(eval $(call stage_inputs,floorplan,$(NETLIST) $(FLOW_COMMON) $(SRAM_COPIES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcells.tcl flow/pdn.tcl flow/scan.tcl))
+$(eval $(call stage_inputs,scan,$(FLOW)/1_floorplan.def $(FLOW_COMMON) flow/scan_place.tcl flow/scan.tcl))
+$(eval $(call stage_inputs,place,$(FLOW)/2_scan.def $(FLOW_COMMON) flow/place.tcl flow/report_place.tcl))
+$(eval $(call stage_inputs,cts,$(FLOW)/3_place.def $(FLOW_COMMON) flow/cts.tcl scripts/clock_tree_report.tcl))
+
+$(FLOW)/1_floorplan.def: $(FLOW)/floorplan.hash
+	$(LAYOUT_ENV) NETLIST=$(NETLIST) $(PLACE_ROUTE) -exit flow/floorplan.tcl 2>&1 | tee $(FLOW)/floorplan.log | { grep --line-buffered "^floorplan:\|^macros:\|^pins:\|^scan:\|Error" || true; }
+
+$(FLOW)/2_scan.def: $(FLOW)/scan.hash
+	$(LAYOUT_ENV) STAGE_INPUT=$(FLOW)/1_floorplan.odb $(PLACE_ROUTE) -exit flow/scan_place.tcl 2>&1 | tee $(FLOW)/scan.log | { grep --line-buffered "^scan:\|Error" || true; }
+
+$(FLOW)/3_place.def: $(FLOW)/place.hash
+	$(LAYOUT_ENV) STAGE_INPUT=$(FLOW)/2_scan.odb $(PLACE_ROUTE) -exit flow/place.tcl 2>&1 | tee $(FLOW)/place.log | { grep --line-buffered "^place:\|Error" || true; }
+
+$(FLOW)/4_cts.def: $(FLOW)/cts.hash
+	$(LAYOUT_ENV) STAGE_INPUT=$(FLOW)/3_place.odb $(PLACE_ROUTE) -exit flow/cts.tcl 2>&1 | tee $(FLOW)/cts.log | { grep --line-buffered "^cts:\|^clock\|^  \(latest\|earliest\|farthest\)\|Error" || true; }
+
+$(FLOW)/layout.png: $(FLOW)/3_place.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | { grep "^picture:\|Error" || true; }
+
+check-floorplan: $(FLOW)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $<
+
+test-check-floorplan: $(FLOW)/3_place.def
+	$(PYTHON) tests/cases/floorplan_broken.py --def $< --work $(FLOW)/check_test
+
+.PHONY: FORCE
+FORCE:

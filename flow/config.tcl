@@ -1,0 +1,88 @@
+# Layout settings
+
+set design milnthorpe_demod
+set flow_scripts [file dirname [file normalize [info script]]]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_views [expr {[info exists ::env(SRAM_VIEWS)] ? $::env(SRAM_VIEWS) : "build/synth/views"}]
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# Floorplan
+set target_utilization 0.45
+set aspect_ratio 1.25
+set core_margin 10.0
+set keepout_width_share 0.25
+set keepout_height_share [expr {1.0 / 3}]
+
+# Macros
+set bank_pattern {^u_burst_buffer[./].*u_ram[./]}
+set store_pattern {^u_freq_estimator[./]u_store[./]}
+set south_strip 120.0
+set channel_width 140.0
+set cluster_gap 60.0
+set column_gap 60.5
+set lane_min 15.0
+set lane_tap_min 14.0
+set store_lane 40.0
+set back_end_density 0.55
+set back_end_pattern {^(u_freq_estimator|u_phase_tracker|u_stream_out)[./]}
+set read_flop_band 30.0
+set channel_mouth 140.0
+
+# Pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_edge_start 40.0
+set pin_pitch 6.0
+
+# Grid
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 54.4
+set met5_width 1.6
+set met5_pair_spacing 1.8
+set met5_pitch 57.2
+set macro_ring_vss_centre 2.23
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+set supply_top_layer met5
+
+# Taps
+set tap_distance 14
+set macro_row_halo 2.0
+
+# Clock controllers
+set occ_pattern {^u_occ_(dsp|smp)[./]}
+set occ_pattern_dsp {^u_occ_dsp[./]}
+set occ_pattern_smp {^u_occ_smp[./]}
+
+# Scan
+set scan_chain_count 8
+set scan_domains {dsp u_occ_dsp smp u_occ_smp}
+set scan_excluded $occ_pattern
+set scan_end_excluded {[./]stage1_q}
+set scan_enable_port scan_en
+set scan_enable_bin 250.0
+set scan_enable_leaf_buffer sky130_fd_sc_hd__buf_8
+
+# Placement
+set place_density 0.55
+set first_place_density 0.55
+
+# Clock tree
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew 0.3
+set insertion_limit 3.5
+set skew_limit 0.6

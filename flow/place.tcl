@@ -1,0 +1,22 @@
+# Placement
+
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place for timing from the stitched placement
+global_placement -timing_driven -density $place_density -skip_initial_place
+
+# Repair slew, capacitance and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+write_db $flow_dir/3_place.odb
+write_def $flow_dir/3_place.def
+write_verilog $flow_dir/3_place.v
+
+# Report placed timing at the slow corner
+estimate_parasitics -placement
+source $flow_scripts/report_place.tcl
