@@ -1,0 +1,46 @@
+# Simulation checks
+
+PYTHON ?= python3
+CHECKS_BUILD ?= build/checks
+SCAN_NETLIST ?= build/flow/3_place.v
+SCAN_CHAIN_LIST ?=
+
+CHECK_SIM = SIM="$(SIM)"
+
+.PHONY: occ-sim occ-sim-broken reset-x-sim reset-x-sim-broken
+.PHONY: scan-sim scan-sim-small scan-sim-broken checks-negative
+
+# OCC alone over 16 trigger phases
+occ-sim:
+	$(CHECK_SIM) $(PYTHON) tests/occ/run_occ.py --build $(CHECKS_BUILD)/occ
+
+# Four-state reset release of the whole top
+reset-x-sim:
+	$(CHECK_SIM) $(PYTHON) tests/reset_x/run_reset_x.py --build $(CHECKS_BUILD)/reset_x
+
+# Scan flush through every chain of the stitched netlist
+scan-sim:
+	$(CHECK_SIM) $(PYTHON) tests/scan/run_scan.py --netlist $(SCAN_NETLIST) \
+	  $(if $(SCAN_CHAIN_LIST),--chain-list $(SCAN_CHAIN_LIST)) --build $(CHECKS_BUILD)/scan
+
+scan-sim-small:
+	$(CHECK_SIM) $(PYTHON) tests/scan/run_scan.py --netlist tests/cases/scan_small/scan_small.v \
+	  --top scan_small --chains 3 --build $(CHECKS_BUILD)/scan_small
+
+# Faulty inputs that each check must catch
+occ-sim-broken:
+	$(CHECK_SIM) $(PYTHON) tests/occ/run_occ.py --build $(CHECKS_BUILD)/occ_three_pulses \
+	  --patch tests/cases/occ_broken/occ_three_pulses.patch --expect-fail
+	$(CHECK_SIM) $(PYTHON) tests/occ/run_occ.py --build $(CHECKS_BUILD)/occ_gate_left_open \
+	  --patch tests/cases/occ_broken/occ_gate_left_open.patch --expect-fail
+
+reset-x-sim-broken:
+	$(CHECK_SIM) $(PYTHON) tests/reset_x/run_reset_x.py --build $(CHECKS_BUILD)/reset_x_broken \
+	  --patch tests/cases/reset_x_broken/stream_out_count_reset.patch --expect-fail
+
+scan-sim-broken:
+	$(CHECK_SIM) $(PYTHON) tests/scan/run_scan.py --netlist tests/cases/scan_small/scan_small.v \
+	  --top scan_small --chains 3 --build $(CHECKS_BUILD)/scan_small_broken \
+	  --patch tests/cases/scan_small/scan_enable_tied_low.patch --expect-fail
+
+checks-negative: occ-sim-broken reset-x-sim-broken scan-sim-broken
