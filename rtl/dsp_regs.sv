@@ -49,6 +49,7 @@ module dsp_regs (
   logic [15:0] bursts_done;
   logic [15:0] bursts_dropped;
   logic [15:0] starts_ignored;
+  logic [31:0] pattern_word [16];
 
   // Synchronize the ring request
   sync_2ff u_request_sync (
@@ -72,7 +73,7 @@ module dsp_regs (
     read_value = 32'h0;
     refused = 1'b0;
     if (pattern_address) begin
-      read_value = pattern[32*address[3:0] +: 32];
+      read_value = pattern_word[address[3:0]];
       refused = write && config_locked;
     end else begin
       case (address)
@@ -139,11 +140,7 @@ module dsp_regs (
       run <= 1'b0;
       preamble_length <= 9'd0;
       loop_gain <= 12'd0;
-      pattern <= '0;
     end else if (write_accepted) begin
-      if (pattern_address) begin
-        pattern[32*address[3:0] +: 32] <= write_data;
-      end
       if (address == ADDRESS_CTRL) begin
         run <= write_data[0];
       end
@@ -154,6 +151,31 @@ module dsp_regs (
         loop_gain <= write_data[11:0];
       end
     end
+  end
+
+  // Hold the pattern words, each behind its own gate
+  for (genvar j = 0; j < 16; j++) begin : g_pattern
+    logic word_enable;
+    logic word_clk;
+
+    assign word_enable = write_accepted && pattern_address && (address[3:0] == 4'(j));
+
+    clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (word_enable),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pattern_word[j] <= 32'h0;
+      end else begin
+        pattern_word[j] <= write_data;
+      end
+    end
+
+    assign pattern[32*j +: 32] = pattern_word[j];
   end
 
   // Keep status and counters

@@ -1,7 +1,7 @@
 // Burst QPSK demodulator
 
 module milnthorpe_demod #(
-  parameter int TAPS = 6
+  parameter int TAPS = 8
 ) (
   input  logic        clk_smp,
   input  logic        smp_rst_n,
@@ -385,6 +385,7 @@ module milnthorpe_demod #(
   timing_recovery u_timing_recovery (
     .clk          (clk_dsp_root),
     .rst_n        (dsp_rst_sync_n),
+    .scan_en      (scan_en),
     .demod_start  (demod_start),
     .energy0      (energy0),
     .energy1      (energy1),
@@ -444,6 +445,7 @@ module milnthorpe_demod #(
   stream_out u_stream_out (
     .clk           (clk_dsp_root),
     .rst_n         (dsp_rst_sync_n),
+    .scan_en       (scan_en),
     .symbol_valid  (symbol_valid),
     .soft_i        (soft_i),
     .soft_q        (soft_q),

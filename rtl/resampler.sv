@@ -1,6 +1,6 @@
 // Polyphase resampler
 module resampler #(
-    parameter int TAPS = 6
+    parameter int TAPS = 8
 ) (
     input  logic              clk,
     input  logic              rst_n,

@@ -1,7 +1,7 @@
 // Sample clock registers
 
 module smp_regs #(
-  parameter int TAPS = 6
+  parameter int TAPS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

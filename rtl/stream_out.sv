@@ -3,6 +3,7 @@
 module stream_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        symbol_valid,
   input  logic [7:0]  soft_i,
   input  logic [7:0]  soft_q,
@@ -26,6 +27,7 @@ module stream_out (
   logic        half_full;
   logic [7:0]  first_i;
   logic [7:0]  first_q;
+  logic        entry_clk;
 
   // Take symbols only while a slot is free, so nothing is ever dropped
   assign symbol_ready = ~count[3];
@@ -53,13 +55,21 @@ module stream_out (
     end
   end
 
+  // Clock the storage only on a push
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
   // Write the beat
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < DEPTH; k++) begin
         entry[k] <= 33'd0;
       end
-    end else if (push) begin
+    end else begin
       entry[write_pointer] <= {symbol_last, soft_q, soft_i, first_q, first_i};
     end
   end
