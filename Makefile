@@ -28,6 +28,7 @@ help:
 	@echo "make reset-x-sim        four-state reset release of the whole top"
 	@echo "make scan-sim           scan flush through every chain of the placed netlist"
 	@echo "make checks-negative    see each simulation check fail on a broken input"
+	@echo "make unit-tests         unit testbenches against the model's unit vectors"
 
 # Testbench
 .PHONY: bench

@@ -44,3 +44,9 @@ scan-sim-broken:
 	  --patch tests/cases/scan_small/scan_enable_tied_low.patch --expect-fail
 
 checks-negative: occ-sim-broken reset-x-sim-broken scan-sim-broken
+
+# Unit testbenches against the model's unit vectors
+.PHONY: unit-tests
+unit-tests:
+	$(CHECK_SIM) $(PYTHON) tests/units/run_units.py --build $(CHECKS_BUILD)/units
+	$(PYTHON) tests/units/run_back_end.py --build $(CHECKS_BUILD)/back_end
