@@ -18,6 +18,7 @@ module milnthorpe_demod_tb;
   localparam logic [7:0] OP_TREADY       = 8'h30;
   localparam logic [7:0] OP_BEATS        = 8'h31;
   localparam logic [7:0] OP_RESUME       = 8'h32;
+  localparam logic [7:0] OP_LATENCY      = 8'h33;
   localparam logic [7:0] OP_RESET        = 8'h40;
   localparam logic [7:0] OP_RESET_SWEEP  = 8'h41;
   localparam logic [7:0] OP_CLOCK        = 8'h42;
@@ -37,6 +38,10 @@ module milnthorpe_demod_tb;
   localparam real DSP_RESET_NS = 400.0;
   localparam real SMP_RESET_NS = 400.0;
   localparam real RING_RESET_NS = 100.0;
+
+  // Half periods (ns)
+  localparam real SMP_HALF_NS = 6.944;
+  localparam real SCAN_HALF_NS = 20.0;
 
   // Ports
   logic        clk_smp;
@@ -133,7 +138,7 @@ module milnthorpe_demod_tb;
 
   // Clocks
   real dsp_half_ns = 6.25;
-  real smp_half_ns = 6.944;
+  real smp_half_ns = SMP_HALF_NS;
   real ring_half_ns = 50.0;
   real dsp_edge_ns = 0.0;
   real smp_edge_ns = 0.0;
@@ -179,6 +184,27 @@ module milnthorpe_demod_tb;
     end
   end
 
+  // scan_clk runs only while scan_running is set, and always stops low
+  bit scan_running = 1'b0;
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #(SCAN_HALF_NS);
+      if (scan_running)
+        scan_clk = 1'b1;
+      #(SCAN_HALF_NS);
+      scan_clk = 1'b0;
+    end
+  end
+
+  // Ring frames follow the capture strobe while capture_frames is set, in test mode
+  bit   capture_frames = 1'b0;
+  logic capture_clk = 1'b0;
+  logic frame_clk;
+
+  assign frame_clk = capture_frames ? capture_clk : clk_ring;
+
   always @(posedge clk_dsp)
     dsp_cycle <= dsp_cycle + 1;
 
@@ -205,6 +231,11 @@ module milnthorpe_demod_tb;
   bit sample_jump;
   int unsigned sample_jump_index;
 
+  // Marks the clk_smp edge that takes sample latency_index
+  bit latency_armed;
+  bit latency_edge;
+  int unsigned latency_index;
+
   always @(negedge clk_smp) begin
     if (sample_jump) begin
       sample_index = sample_jump_index;
@@ -215,6 +246,10 @@ module milnthorpe_demod_tb;
         if (sample_mode == 3 && $urandom_range(99) < sample_gap_percent) begin
           smp_valid <= 1'b0;
         end else if (samples[sample_index][24] === 1'b1 && sample_index < sample_stop) begin
+          if (latency_armed && sample_index == latency_index) begin
+            latency_armed = 1'b0;
+            latency_edge = 1'b1;
+          end
           smp_valid <= 1'b1;
           smp_i <= samples[sample_index][23:12];
           smp_q <= samples[sample_index][11:0];
@@ -326,6 +361,47 @@ module milnthorpe_demod_tb;
     end
   end
 
+  // First-beat latency
+  // A measurement runs from the clk_smp edge of a burst's last input sample to
+  // the first clk_dsp edge with m_axis_tvalid high. The demodulator's intervals
+  // are exact, so bursts that reach an idle demodulator at the same clock phase
+  // must match within half a clk_dsp period.
+  bit  latency_running;
+  bit  latency_compare;
+  bit  latency_reference_valid;
+  real latency_start_ns;
+  real latency_reference_ns;
+
+  always @(posedge clk_smp) begin
+    if (latency_edge) begin
+      latency_edge = 1'b0;
+      latency_start_ns = $realtime;
+      latency_running = 1'b1;
+      if (m_axis_tvalid !== 1'b0)
+        fail("stream busy when a latency measurement starts");
+    end
+  end
+
+  always @(posedge clk_dsp) begin
+    if (latency_running && m_axis_tvalid === 1'b1) begin
+      real latency_ns;
+      latency_running = 1'b0;
+      latency_ns = $realtime - latency_start_ns;
+      if (!latency_compare) begin
+        latency_reference_ns = latency_ns;
+        latency_reference_valid = 1'b1;
+        $display("%t first beat %0.3f ns after the last input sample", $realtime, latency_ns);
+      end else begin
+        $display("%t first beat %0.3f ns after the last input sample, reference %0.3f ns", $realtime, latency_ns,
+                 latency_reference_ns);
+        if (!latency_reference_valid || latency_ns - latency_reference_ns >= dsp_half_ns
+            || latency_reference_ns - latency_ns >= dsp_half_ns)
+          fail($sformatf("first beat %0.3f ns after the last input sample, expected %0.3f ns", latency_ns,
+                         latency_reference_ns));
+      end
+    end
+  end
+
   // Stream outputs change only after a rising edge, never with tready
   logic [33:0] stream_settled;
   logic        stream_settled_valid;
@@ -348,8 +424,8 @@ module milnthorpe_demod_tb;
   logic [135:0] ring_collect;
   logic [135:0] ring_frame_queue [$];
 
-  always @(posedge clk_ring) begin
-    if (!checking) begin
+  always @(posedge frame_clk) begin
+    if (!checking && !capture_frames) begin
       ring_collect = '0;
     end else if (ring_out_valid === 1'b1) begin
       if (ring_collect[135:128] < 16)
@@ -385,15 +461,15 @@ module milnthorpe_demod_tb;
 
   task automatic ring_send(input logic [63:0] frame, input int length, input int gap);
     for (int n = 0; n < length; n++) begin
-      @(negedge clk_ring);
+      @(negedge frame_clk);
       ring_in_valid = 1'b1;
       ring_in_data = frame[n * 8 +: 8];
     end
     if (gap >= 0) begin
-      @(negedge clk_ring);
+      @(negedge frame_clk);
       ring_in_valid = 1'b0;
       ring_in_data = 8'h00;
-      repeat (gap) @(negedge clk_ring);
+      repeat (gap) @(negedge frame_clk);
     end
   endtask
 
@@ -401,7 +477,7 @@ module milnthorpe_demod_tb;
     return $sformatf("%s %s 0x%02h", frame[8] ? "write" : "read", frame[9] ? "smp" : "dsp", frame[23:16]);
   endfunction
 
-  always @(posedge clk_ring) begin
+  always @(posedge frame_clk) begin
     while (ring_frame_queue.size() != 0) begin
       logic [135:0] received;
       ring_expect_t expected;
@@ -480,7 +556,7 @@ module milnthorpe_demod_tb;
     int waited;
     waited = 0;
     while ((ring_expected.size() != 0 || ring_frame_queue.size() != 0) && waited < 64) begin
-      @(posedge clk_ring);
+      @(posedge frame_clk);
       waited++;
     end
     if (ring_expected.size() != 0) begin
@@ -694,6 +770,142 @@ module milnthorpe_demod_tb;
     #(200ns);
   endtask
 
+  // Capture with a strobe after each clk_dsp pulse
+  // scan_en falls clear of every clock edge, so each OCC gives its pulses on
+  // the fifth and sixth rising edges of its clock. The strobe rises after a
+  // pulse to sample ring_out and falls before the next one to move ring_in on.
+  event capture_done;
+  bit   capture_running = 1'b0;
+  bit   capture_busy = 1'b0;
+
+  task automatic strobed_capture();
+    real fall_ns;
+    wait_quiet();
+    scan_en = 1'b0;
+    fall_ns = $realtime;
+    repeat (4) @(posedge clk_dsp);
+    repeat (2) begin
+      @(posedge clk_dsp);
+      #(1ns);
+      capture_clk = 1'b1;
+      #(3ns);
+      capture_clk = 1'b0;
+    end
+    #(fall_ns + 320.0 - $realtime);
+    scan_en = 1'b1;
+    ->capture_done;
+    #(200ns);
+  endtask
+
+  initial begin
+    forever begin
+      wait (capture_running);
+      capture_busy = 1'b1;
+      while (capture_running)
+        strobed_capture();
+      capture_busy = 1'b0;
+    end
+  end
+
+  task automatic captures_start();
+    ring_clear();
+    capture_frames = 1'b1;
+    capture_running = 1'b1;
+  endtask
+
+  task automatic captures_stop();
+    ring_sync();
+    capture_running = 1'b0;
+    wait (!capture_busy);
+    capture_frames = 1'b0;
+    ring_clear();
+  endtask
+
+  // Register access on capture pulses
+  // The core, ring and sample domains advance at one rate here, so each
+  // handshake needs idle cycles after its frame to close.
+  task automatic capture_access_check();
+    captures_start();
+
+    // Read both domains at their reset values
+    ring_access(1'b0, 8'd0, 8'h00, 32'h0, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_access(1'b0, 8'd0, 8'h01, 32'h1, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_access(1'b0, 8'd0, 8'h10, 32'h0, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_access(1'b0, 8'd1, 8'h00, 32'h0, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_access(1'b0, 8'd1, 8'h83, 32'h0, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_sync();
+
+    // Write one register of each domain and read it back
+    ring_access(1'b1, 8'd0, 8'h03, 32'h0000_0ABC, STATUS_OK, 32'h0, 8);
+    ring_access(1'b1, 8'd1, 8'h02, 32'h1357_9BDF, STATUS_OK, 32'h0, 8);
+    ring_access(1'b0, 8'd0, 8'h03, 32'h0000_0ABC, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_access(1'b0, 8'd1, 8'h02, 32'h1357_9BDF, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_sync();
+
+    // Set smp run with smp_valid low, so no sample is counted
+    ring_access(1'b1, 8'd1, 8'h00, 32'h1, STATUS_OK, 32'h0, 8);
+    ring_access(1'b0, 8'd1, 8'h01, 32'h0, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_sync();
+    if (sched_ready !== 1'b0)
+      fail("test mode: sched_ready high with dsp run clear");
+
+    // Raise smp_valid across one capture alone, which sets STATUS.counting
+    @(capture_done);
+    sample_mode = 2;
+    @(capture_done);
+    sample_mode = 0;
+    ring_access(1'b0, 8'd1, 8'h01, 32'h1, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_sync();
+
+    // Set dsp run, so sched_ready rises once the core domain sees the sample domain active
+    ring_access(1'b1, 8'd0, 8'h00, 32'h1, STATUS_OK, 32'h0, 8);
+    ring_sync();
+    repeat (2) @(capture_done);
+    if (sched_ready !== 1'b1)
+      fail("test mode: sched_ready low with both run bits set");
+
+    captures_stop();
+    $display("%t test mode: register access on capture pulses checked", $realtime);
+  endtask
+
+  // Shift, then reset every domain
+  // Shift leaves every register undefined at the ports, so nothing is checked
+  // until the resets have cleared them.
+  task automatic shift_reset_check();
+    scan_in = 8'($urandom);
+    scan_running = 1'b1;
+    repeat (24) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_running = 1'b0;
+    scan_in = 8'h00;
+    #(100ns);
+
+    wait_quiet();
+    dsp_rst_n = 1'b0;
+    smp_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(500ns);
+    wait_quiet();
+    dsp_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #(100ns);
+
+    // Read the reset values on capture pulses
+    captures_start();
+    ring_access(1'b0, 8'd0, 8'h00, 32'h0, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_access(1'b0, 8'd0, 8'h03, 32'h0, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_access(1'b0, 8'd0, 8'h01, 32'h1, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_access(1'b0, 8'd1, 8'h00, 32'h0, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_access(1'b0, 8'd1, 8'h01, 32'h0, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_access(1'b0, 8'd1, 8'h02, 32'h0, STATUS_OK, 32'hFFFF_FFFF, 8);
+    ring_sync();
+    if (sched_ready !== 1'b0)
+      fail("test mode: sched_ready high after the resets");
+    captures_stop();
+    $display("%t test mode: reset values after shift checked", $realtime);
+  endtask
+
   task automatic test_mode_check();
     logic [7:0] pairs [4];
     logic [8:0] seen;
@@ -733,6 +945,8 @@ module milnthorpe_demod_tb;
     end
     ring_in_valid = 1'b0;
     $display("%t test mode: 12 captures checked", $realtime);
+    capture_access_check();
+    shift_reset_check();
 
     // Back to functional mode
     scan_en = 1'b0;
@@ -844,6 +1058,11 @@ module milnthorpe_demod_tb;
           resume_pending = 1'b1;
           @(negedge clk_dsp);
         end
+        OP_LATENCY: begin
+          latency_index = a;
+          latency_compare = b[0];
+          latency_armed = 1'b1;
+        end
         OP_RESET: begin
           if (c[1]) begin
             fork
@@ -861,10 +1080,12 @@ module milnthorpe_demod_tb;
         OP_RESET_SWEEP: reset_sweep(a, b);
         OP_TEST_MODE: test_mode_check();
         OP_CLOCK: begin
-          if (a == 0)
+          if (a == 0) begin
             dsp_running = b[0];
-          else
+          end else begin
             smp_running = b[0];
+            smp_half_ns = (c == 0) ? SMP_HALF_NS : real'(c) / 1000.0;
+          end
           #(100ns);
         end
         OP_WAIT: begin
@@ -883,6 +1104,8 @@ module milnthorpe_demod_tb;
         end
         OP_END: begin
           repeat (64) @(posedge clk_dsp);
+          if (latency_armed || latency_edge || latency_running)
+            fail("a latency measurement did not finish");
           if (beat_index != a)
             fail($sformatf("%0d beats received, expected %0d", beat_index, a));
           finish_run();
@@ -920,7 +1143,6 @@ module milnthorpe_demod_tb;
     sched_valid = 1'b0;
     ring_in_data = 8'h00;
     ring_in_valid = 1'b0;
-    scan_clk = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 8'h00;
@@ -929,6 +1151,11 @@ module milnthorpe_demod_tb;
     sample_jump = 1'b0;
     sample_jump_index = 0;
     sample_gap_percent = 0;
+    latency_armed = 1'b0;
+    latency_edge = 1'b0;
+    latency_running = 1'b0;
+    latency_compare = 1'b0;
+    latency_reference_valid = 1'b0;
     reset_spread_ns = 0;
     tready_low_run = 1;
     tready_high_run = 1;

@@ -29,6 +29,7 @@ OP_SCHED_READY = 0x22
 OP_TREADY = 0x30
 OP_BEATS = 0x31
 OP_RESUME = 0x32
+OP_LATENCY = 0x33
 OP_RESET = 0x40
 OP_RESET_SWEEP = 0x41
 OP_CLOCK = 0x42
@@ -83,6 +84,11 @@ SPACING = 2112
 CARRIER_HZ = 5e6
 LOOP_GAIN_VALUE = 64
 DSP_CYCLES_PER_BURST = 6000
+# Resampled samples from the last sample of a burst with L = 100 to the middle of the estimator's fit pass
+FIT_PASS_SAMPLES = 130
+# Clock periods of the testbench (ns)
+SMP_PERIOD_NS = 13.888
+DSP_PERIOD_NS = 12.5
 
 
 def linear_coefficients(taps):
@@ -244,6 +250,9 @@ class Case:
     def resume(self, index):
         self.row(OP_RESUME, index)
 
+    def latency(self, index, compare=False):
+        self.row(OP_LATENCY, index, 1 if compare else 0)
+
     # Resets, clocks and time
     def reset(self, domains, length_ns=0, first_access=True, background=False, spread_ns=0):
         self.row(OP_RESET, domains, length_ns, spread_ns << 16 | (2 if background else 0) | (1 if first_access else 0))
@@ -254,8 +263,9 @@ class Case:
     def test_mode(self):
         self.row(OP_TEST_MODE)
 
-    def clock(self, domain, running):
-        self.row(OP_CLOCK, domain, 1 if running else 0)
+    def clock(self, domain, running, period_ns=None):
+        half_ps = int(round(period_ns * 500)) if period_ns else 0
+        self.row(OP_CLOCK, domain, 1 if running else 0, half_ps)
 
     def wait(self, ns, random_ns=0):
         self.row(OP_WAIT, ns, random_ns)
@@ -288,6 +298,20 @@ def report(case, stream, results, preamble_length):
         errors = demod.bit_errors(result, burst, preamble_length)
         print(f"  {case.name}: burst at {burst.start} offset {burst.offset:+.2f}: phase {result['phase_select']}, "
               f"frequency {result['frequency']}, {errors} bit errors of {2 * (512 - preamble_length)}")
+
+
+def last_input(stream, start):
+    """Index of the input sample that gives the last resampled sample of the burst at start."""
+    return stream.input_for(start + 2046) - 1
+
+
+def same_phase_start(stream, reference, near, search=600):
+    """A start near the given one whose last input sample has the clk_smp edge phase of the reference burst,
+    measured against clk_dsp, so that both cross into the core domain alike."""
+    def phase_error(start):
+        shift = (last_input(stream, start) - last_input(stream, reference)) * SMP_PERIOD_NS % DSP_PERIOD_NS
+        return min(shift, DSP_PERIOD_NS - shift)
+    return min(range(near - search, near + search), key=phase_error)
 
 
 def scheduled_bursts(case, stream, base, starts, tready=None):
@@ -341,7 +365,9 @@ def stalls():
     config = configuration(48, seed=8, loop_gain=200, carrier=-7.3e6)
     case = Case("stalls", 2000)
     starts = [1500 + SPACING * k for k in range(8)]
-    stream = Stream(config, starts, starts[-1] + 2300, seed=12, gains=[1.0, 0.3, 2.0, 0.6, 1.0, 1.0, 1.5, 0.15])
+    starts += [starts[7] + 2 * SPACING + 500 + SPACING * k for k in range(4)]
+    stream = Stream(config, starts, starts[-1] + 2300, seed=12,
+                    gains=[1.0, 0.3, 2.0, 0.6, 1.0, 1.0, 1.5, 0.15, 1.0, 0.8, 1.2, 1.0])
     base = case.add_samples(stream.samples)
 
     case.note("configure")
@@ -370,8 +396,21 @@ def stalls():
     case.samples_until(base + stream.input_for(starts[5] + 500))
     case.note("release")
     case.tready(TREADY_RANDOM, 30)
-    more += scheduled_bursts(case, stream, base, starts[6:])
-    dropped = (starts[4] - 2, inside - 2, starts[5] - 2)
+    more += scheduled_bursts(case, stream, base, starts[6:8])
+
+    # With both banks free, burst 8 lands in bank 0 and burst 9 in bank 1. Burst 9
+    # stalls in bank 1 while burst 10 fills bank 0, so burst 11 is dropped.
+    case.note("bank 0 full")
+    case.wait_beats(6 * (512 - config.preamble_length) // 2)
+    case.tready(TREADY_HIGH)
+    more += scheduled_bursts(case, stream, base, starts[8:11])
+    case.samples_until(base + stream.input_for(starts[10] + 500))
+    case.tready(TREADY_LOW)
+    more += scheduled_bursts(case, stream, base, starts[11:])
+    case.samples_until(base + stream.input_for(starts[11] + 500))
+    case.note("release")
+    case.tready(TREADY_RANDOM, 30)
+    dropped = (starts[4] - 2, inside - 2, starts[5] - 2, starts[11] - 2)
     result = demod.run_segment(demod.Segment(config, stream.samples, words + more, dropped=dropped))
     for burst in result["bursts"]:
         case.expect_burst(burst)
@@ -569,6 +608,8 @@ def reset_dsp():
     config = configuration(100, seed=9, loop_gain=128, carrier=2.1e6)
     case = Case("reset_dsp", 2000)
     starts = [1500 + SPACING * k for k in range(6)]
+    probe = Stream(config, [], starts[5] + 4 * SPACING, seed=16)
+    starts.append(same_phase_start(probe, starts[4], starts[5] + 2 * SPACING + 1000))
     stream = Stream(config, starts, starts[-1] + 2300, seed=16)
     base = case.add_samples(stream.samples)
 
@@ -598,14 +639,35 @@ def reset_dsp():
     case.read(DSP, STATUS, 0x1)
     case.counters(done=0, dropped=0, ignored=0)
     case.configure_dsp(config)
-    later = scheduled_bursts(case, stream, base, starts[4:])
-    result = demod.run_segment(demod.Segment(config, stream.samples, words + later))
-    kept = [burst for burst in result["bursts"] if burst["start"] + 2 in starts[4:]]
+    later = scheduled_bursts(case, stream, base, starts[4:6])
+    case.latency(base + last_input(stream, starts[4]))
+    second = demod.run_segment(demod.Segment(config, stream.samples, words + later))
+    kept = [burst for burst in second["bursts"] if burst["start"] + 2 == starts[4]]
     for burst in kept:
         case.expect_burst(burst)
-    report(case, stream, first["bursts"][:2] + kept, config.preamble_length)
     case.wait_beats()
-    case.counters(done=2, dropped=0, ignored=0, passed=0, marked=5, idle=1)
+    case.counters(done=1, dropped=0, ignored=0)
+
+    # Reset again while the estimator reads back its store for burst 5, which then gives no beats
+    case.note("fit reset")
+    case.samples_until(base + stream.input_for(starts[5] + 2046 + FIT_PASS_SAMPLES))
+    case.reset(RESET_DSP)
+    case.resume(len(case.beats))
+    case.read(DSP, STATUS, 0x1)
+    case.counters(done=0, dropped=0, ignored=0)
+    case.configure_dsp(config)
+    last = scheduled_bursts(case, stream, base, starts[6:])
+
+    # Burst 6 reaches an idle demodulator at the clock phase of burst 4, so its first beat
+    # must follow its last input sample by the same time
+    case.latency(base + last_input(stream, starts[6]), compare=True)
+    result = demod.run_segment(demod.Segment(config, stream.samples, words + later + last))
+    final = [burst for burst in result["bursts"] if burst["start"] + 2 == starts[6]]
+    for burst in final:
+        case.expect_burst(burst)
+    report(case, stream, first["bursts"][:2] + kept + final, config.preamble_length)
+    case.wait_beats()
+    case.counters(done=1, dropped=0, ignored=0, passed=0, marked=6, idle=1)
     case.end()
     return case
 
@@ -766,7 +828,9 @@ def ring():
     config = configuration(32, full=True, seed=13, carrier=-21.7e6)
     case = Case("ring", 2000)
     starts = [1500]
-    stream = Stream(config, starts, 1500 + 2300, seed=20)
+
+    # A louder burst that is never scheduled overlaps the data symbols and drives the soft bits into saturation
+    stream = Stream(config, starts + [1900], 1500 + 2300, seed=20, gains=[1.0, 2.5])
     base = case.add_samples(stream.samples)
 
     # Back-to-back frames with no idle cycle, then read back
@@ -836,6 +900,19 @@ def ring():
     case.read(SMP, NCO_FREQUENCY, 0x1111_1111)
     case.sync()
 
+    # Run clk_smp at exactly twice the ring rate, slower than nominal, so that
+    # the ring samples the sample domain's acknowledge at one fixed phase
+    case.note("slow clk_smp")
+    case.clock(SMP, True, period_ns=50.0)
+    case.write(SMP, NCO_FREQUENCY, 0x0246_8ACE)
+    case.read(SMP, NCO_FREQUENCY, 0x0246_8ACE)
+    case.write(SMP, RESAMPLER_STEP, 0x1357_9BDF)
+    case.read(SMP, RESAMPLER_STEP, 0x1357_9BDF)
+    case.read(SMP, STATUS, 0)
+    case.read(DSP, LOOP_GAIN, 0xFFF)
+    case.sync()
+    case.clock(SMP, True)
+
     # Stop clk_smp so that a write ends late and the next access finds it busy
     case.note("late, busy")
     case.clock(SMP, False)
@@ -871,6 +948,21 @@ def ring():
     case.sync()
     case.wait(3000)
     case.read(SMP, NCO_FREQUENCY, 0)
+    case.sync()
+
+    # A write held up by a stopped clk_smp is given up when the sample domain is reset
+    case.note("late, reset")
+    case.clock(SMP, False)
+    case.write(SMP, NCO_FREQUENCY, 0x0555_AAAA, status=LATE, gap=4)
+    case.sync()
+    case.reset(RESET_SMP, 3000, first_access=False, background=True)
+    case.clock(SMP, True)
+    case.wait(400)
+    case.read(SMP, NCO_FREQUENCY, 0, mask=0, status=IN_RESET)
+    case.sync()
+    case.wait(3000)
+    case.read(SMP, NCO_FREQUENCY, 0)
+    case.read(SMP, CTRL, 0)
     case.sync()
 
     # Configuration and locks, with one burst landing during reads
@@ -916,8 +1008,19 @@ def ring():
     case.wait_beats()
     case.model_counters(result)
 
-    # Shift and capture through the ring domain, then back to functional use
+    # Full-scale noise with no word armed drives the resampler into saturation and lands nothing
+    case.note("noise")
+    case.valid(VALID_JUNK)
+    case.wait(3000)
+    case.valid(VALID_LOW)
+    case.model_counters(result)
+
+    # Capture and shift in test mode, then back to functional use. Just before, STATUS
+    # is written in each domain, which the core accepts and the sample domain refuses.
     case.note("test mode")
+    case.write(DSP, STATUS, 0xFFFF_FFFE)
+    case.write(SMP, STATUS, 0x0000_0A5A, status=REJECTED)
+    case.sync()
     case.valid(VALID_LOW)
     case.test_mode()
     case.read(DSP, CTRL, 0)
