@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. WNS and TNS are
+Each row of the first table is one run of the flow that decided something. WNS and TNS are
 setup figures at ss in func mode, hold at ff. Figures in parentheses are
 before timing repair.
 
@@ -38,3 +38,21 @@ before timing repair.
      - not run
      - 417,189
      - :doc:`r02_first_placement`
+
+Verification runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+     - Record
+   * - r03
+     - first mutant draw
+     - 22 of 30 caught, one RTL reading fault fixed
+     - :doc:`r03_mutants`
+   * - r04
+     - mutants and coverage after the second bench pass
+     - 26 of 30 and 20 of 20 caught, 99.6% lines, 99.5% branches
+     - :doc:`r04_mutants_coverage`
