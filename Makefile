@@ -19,6 +19,10 @@ help:
 	@echo "make scan               first placement and scan chain stitching"
 	@echo "make place              timing-driven placement and placed timing at ss"
 	@echo "make cts                trial clock tree and its insertion delay and skew"
+	@echo "make route              global route, antenna and timing repair, detailed route"
+	@echo "make final              fill, final database and netlist, timing at both corners"
+	@echo "make gds                GDS of the final layout with the kit's cell and SRAM layouts"
+	@echo "make views              hand-off views: LEF, Liberty and SPEF per corner, netlist, SDC per mode"
 	@echo "make picture            picture of the placed layout"
 	@echo "make check-floorplan    hold the placed layout to the floorplan and scan targets"
 	@echo "make test-check-floorplan   see the floorplan check fail on a broken layout"
@@ -89,6 +93,58 @@ check-floorplan: $(FLOW)/3_place.def
 
 test-check-floorplan: $(FLOW)/3_place.def
 	$(PYTHON) tests/cases/floorplan_broken.py --def $< --work $(FLOW)/check_test
+
+# Routing and hand-off
+KIT_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+VIEWS := $(FLOW)/views
+VIEW_CORNERS := slow fast
+MODES := func shift capture
+
+.PHONY: route final gds views
+route: $(FLOW)/5_route.def
+final: $(FLOW)/6_final.def
+gds: $(FLOW)/6_final.gds
+views: $(VIEWS)/$(TOP).lef
+
+$(eval $(call stage_inputs,route,$(FLOW)/4_cts.def $(FLOW_COMMON) flow/corners.tcl flow/route.tcl))
+$(eval $(call stage_inputs,final,$(FLOW)/5_route.def $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl))
+$(eval $(call stage_inputs,gds,$(FLOW)/6_final.def $(SRAM_COPIES) scripts/gds_merge.py))
+$(eval $(call stage_inputs,views,$(FLOW)/6_final.def $(FLOW_COMMON) flow/abstract.tcl flow/timing_view.tcl flow/mode_sdc.tcl))
+
+$(FLOW)/5_route.def: $(FLOW)/route.hash
+	$(LAYOUT_ENV) STAGE_INPUT=$(FLOW)/4_cts.odb $(PLACE_ROUTE) -exit flow/route.tcl 2>&1 | tee $(FLOW)/route.log | { grep --line-buffered "^route:\|^global_route\|^repaired\|GRT-0018\|GRT-9010\|GRT-9011\|Number of violations\|ANT-000\|Error" || true; }
+
+$(FLOW)/6_final.def: $(FLOW)/final.hash
+	$(LAYOUT_ENV) STAGE_INPUT=$(FLOW)/5_route.odb $(PLACE_ROUTE) -exit flow/finish.tcl 2>&1 | tee $(FLOW)/final.log | { grep --line-buffered "^final:\|DPL-0001\|DRT-9903\|ANT-000\|Error" || true; }
+
+$(FLOW)/6_final.gds: $(FLOW)/gds.hash
+	$(PYTHON) scripts/gds_merge.py --def $(FLOW)/6_final.def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach sram,$(SRAMS),--lef $(SRAM_VIEWS)/$(sram).lef) $(addprefix --gds ,$(KIT_GDS)) --out $@.new
+	mv $@.new $@
+
+# The Liberty views take constraints without the port drivers, which they
+# would otherwise count into every arc. The LEF is written last, as the target.
+$(VIEWS)/$(TOP).lef: $(FLOW)/views.hash
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/constraints
+	for file in constraints/*; do sed '/^set_driving_cell/d' $$file > $(VIEWS)/constraints/$$(basename $$file); done
+	! grep -l set_driving_cell $(VIEWS)/constraints/*
+	for corner in $(VIEW_CORNERS); do \
+	  $(LAYOUT_ENV) STAGE_INPUT=$(FLOW)/6_final.odb VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/constraints/func.sdc \
+	    VIEW_OUT=$(VIEWS)/$(TOP)_$$corner.lib $(PLACE_ROUTE) -exit flow/timing_view.tcl > $(VIEWS)/$$corner.log 2>&1 \
+	    || { tail -5 $(VIEWS)/$$corner.log; exit 1; }; \
+	  cp $(FLOW)/6_final_$$corner.spef $(VIEWS)/$(TOP)_$$corner.spef; \
+	done
+	for mode in $(MODES); do \
+	  $(LAYOUT_ENV) SDC=constraints/$$mode.sdc STAGE_INPUT=$(FLOW)/6_final.odb VIEW_OUT=$(VIEWS)/$(TOP)_$$mode.sdc \
+	    $(PLACE_ROUTE) -exit flow/mode_sdc.tcl > $(VIEWS)/$$mode.log 2>&1 || { tail -5 $(VIEWS)/$$mode.log; exit 1; }; \
+	done
+	cp $(FLOW)/6_final.v $(VIEWS)/$(TOP).v
+	$(LAYOUT_ENV) STAGE_INPUT=$(FLOW)/6_final.odb VIEW_OUT=$@ $(PLACE_ROUTE) -exit flow/abstract.tcl 2>&1 \
+	  | tee $(VIEWS)/abstract.log | { grep "^views:\|Error" || true; }
+	ls $(VIEWS)
 
 .PHONY: FORCE
 FORCE:

@@ -12,9 +12,15 @@ set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_views [expr {[info exists ::env(SRAM_VIEWS)] ? $::env(SRAM_VIEWS) : "build/synth/views"}]
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set slow_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set fast_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# Modes, main mode first
+set modes {func shift capture}
 
 # Floorplan
 set target_utilization 0.45
@@ -57,6 +63,19 @@ set macro_ring_vss_centre 2.23
 set signal_layers met1-met4
 set clock_layers met3-met4
 set supply_top_layer met5
+# Leave every layer its full track count. Cuts of 0.05 to 0.45 left the gaps
+# between the SRAM rows over the cut capacity, and detailed routing closes
+# with all tracks in use.
+set layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set hold_margin 0.1
+set keepout_met1_pullback 0.28
+set npc_notch_masters {sky130_fd_sc_hd__and2_0}
+
+# Fill
+set decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_masters {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Taps
 set tap_distance 14
@@ -83,6 +102,26 @@ set first_place_density 0.55
 # Clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_delay_buffer sky130_fd_sc_hd__clkbuf_4
+set cts_port1_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_max_skew 0.3
+
+# Leaf drivers. These group sizes keep the clock pin slew under 0.15 ns at
+# the typical corner.
+set clock_gate_masters sky130_fd_sc_hd__sdlclkp_*
+set clock_gate_leaf_sinks 8
+set clock_gate_leaf_span 80.0
+set cts_leaf_sinks 20
+set cts_leaf_span 150.0
+
+# Trunks. The ring wire cost is in ns per um between the ring clock mux and
+# the core tree net it joins.
+set cts_root_count 8
+set cts_fanouts {6}
+set cts_delay_step 0.25
+set cts_ring_wire_cost 0.0005
+
+# Clock limits
 set insertion_limit 3.5
 set skew_limit 0.6
