@@ -118,3 +118,8 @@ reason = "Gray pointers, one bit changing per write or read"
 scheme = "qualified"
 from = ["u_sample_fifo.g_word[*].word"]
 reason = "FIFO words written a cycle before the write pointer moves, and read only behind the synchronized write pointer"
+
+# Register arrays
+[[retimed]]
+registers = ["u_dsp_regs.*", "u_smp_regs.*", "u_ring_node.*", "u_freq_estimator.*", "u_resampler.*"]
+reason = "these units hold registers in unpacked arrays, which the reference reading of the RTL maps from memories under new names, so their registers and the ones they feed cannot be paired one to one; the equivalence proof of the synthesized netlist with the RTL (make equivalence) covers them, and equiv proves the final netlist equal to the synthesized one"
