@@ -92,7 +92,8 @@ foreach layer {met1 met2 met3 met4} {
 puts [format "floorplan: keep-out from (%.2f, %.2f) to the northeast corner" $keepout_x $keepout_y]
 
 # Cut the rows short of the keep-out, the one touching it too, because its
-# upper rail would lie half inside
+# upper rail would lie half inside. The rails run 0.1 um past a row's last
+# site, so each cut row stops one site before the keep-out.
 set cut_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -108,7 +109,7 @@ foreach row $cut_rows {
   set spacing [$row getSpacing]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $row_site $x $y $orient HORIZONTAL \
-    [expr {([$keepout xMin] - $x) / $spacing}] $spacing
+    [expr {([$keepout xMin] - $x) / $spacing - 1}] $spacing
 }
 
 # Swap flops for scan flops
