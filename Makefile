@@ -33,6 +33,12 @@ help:
 	@echo "make scan-sim           scan flush through every chain of the placed netlist"
 	@echo "make checks-negative    see each simulation check fail on a broken input"
 	@echo "make unit-tests         unit testbenches against the model's unit vectors"
+	@echo "make clock-report       insertion delay, skew and shift spread on the final layout"
+	@echo "make test-clock-report  see the clock report fail on a limit below the measured skew"
+	@echo "make capture-crossings  every clk_smp and clk_dsp crossing in capture, timed or cut"
+	@echo "make test-capture-crossings   see the crossing report fail without the crossing bounds"
+	@echo "make own-checks         the project's own checks on the final layout and netlist"
+	@echo "make signoff            rebuild to GDS and views, run sign-off and the project's own checks"
 
 # Testbench
 .PHONY: bench
@@ -145,6 +151,70 @@ $(VIEWS)/$(TOP).lef: $(FLOW)/views.hash
 	$(LAYOUT_ENV) STAGE_INPUT=$(FLOW)/6_final.odb VIEW_OUT=$@ $(PLACE_ROUTE) -exit flow/abstract.tcl 2>&1 \
 	  | tee $(VIEWS)/abstract.log | { grep "^views:\|Error" || true; }
 	ls $(VIEWS)
+
+# Checks on the final layout
+REPORTS := build/reports
+CLOCK_TEST := $(REPORTS)/clock_report_test
+CROSSING_TEST := $(REPORTS)/capture_crossings_test
+
+.PHONY: clock-report test-clock-report capture-crossings test-capture-crossings signoff
+clock-report:
+	mkdir -p $(REPORTS)
+	$(LAYOUT_ENV) $(PLACE_ROUTE) -exit scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.log | { grep --line-buffered "^clock:\|Error" || true; }
+
+# A skew limit below the measured skew must fail, and so must a layout that
+# is not there
+test-clock-report:
+	rm -rf $(CLOCK_TEST)
+	mkdir -p $(CLOCK_TEST)
+	if $(LAYOUT_ENV) CLOCK_MODES=func CLOCK_CORNERS=slow CLOCK_SKEW_LIMIT=0.1 CLOCK_REPORT=$(CLOCK_TEST)/low_skew_limit.txt \
+	  $(PLACE_ROUTE) -exit scripts/clock_report.tcl > $(CLOCK_TEST)/low_skew_limit.log 2>&1; then \
+	  echo "clock: passed with a 0.1 ns skew limit"; exit 1; fi
+	grep "limit 0.1.*FAIL$$" $(CLOCK_TEST)/low_skew_limit.txt
+	if $(LAYOUT_ENV) FLOW_DIR=$(CLOCK_TEST)/no_layout CLOCK_MODES=func CLOCK_CORNERS=slow CLOCK_REPORT=$(CLOCK_TEST)/no_layout.txt \
+	  $(PLACE_ROUTE) -exit scripts/clock_report.tcl > $(CLOCK_TEST)/no_layout.log 2>&1; then \
+	  echo "clock: passed without a layout"; exit 1; fi
+	grep "cannot be read.*FAIL$$" $(CLOCK_TEST)/no_layout.txt
+	@echo "clock: failed on both broken inputs, as it must"
+
+capture-crossings:
+	mkdir -p $(REPORTS)
+	$(LAYOUT_ENV) $(PLACE_ROUTE) -exit scripts/capture_crossings.tcl 2>&1 | tee $(REPORTS)/capture_crossings.log | { grep --line-buffered "^crossings:\|Error" || true; }
+
+# Capture constraints without the two crossing bounds must fail
+test-capture-crossings:
+	rm -rf $(CROSSING_TEST)
+	mkdir -p $(CROSSING_TEST)/constraints
+	cp constraints/* $(CROSSING_TEST)/constraints
+	sed -i '/^set_max_delay.*-from \[get_clocks clk_\(smp\|dsp\)\] -to \[get_clocks clk_\(dsp\|smp\)\]/d' $(CROSSING_TEST)/constraints/capture.sdc
+	! grep -q "^set_max_delay.*get_clocks clk_dsp" $(CROSSING_TEST)/constraints/capture.sdc
+	if $(LAYOUT_ENV) CROSSING_SDC=$(CROSSING_TEST)/constraints/capture.sdc CROSSING_REPORT=$(CROSSING_TEST)/capture_crossings.txt \
+	  $(PLACE_ROUTE) -exit scripts/capture_crossings.tcl > $(CROSSING_TEST)/capture_crossings.log 2>&1; then \
+	  echo "crossings: passed without the crossing bounds"; exit 1; fi
+	grep "^crossings:.*failed" $(CROSSING_TEST)/capture_crossings.log
+	grep -q "timed on the edges of asynchronous clocks" $(CROSSING_TEST)/capture_crossings.txt
+	@echo "crossings: failed without the crossing bounds, as it must"
+
+# Sign-off from the netlist up. The simulations run on the final stitched
+# netlist, whose chain lengths the scan stage writes into its log.
+OWN_CHECKS := occ-sim reset-x-sim scan-sim clock-report capture-crossings check-floorplan
+
+.PHONY: own-checks
+own-checks: SCAN_NETLIST = $(FLOW)/6_final.v
+own-checks: SCAN_CHAIN_LIST = $(FLOW)/scan.log
+own-checks: $(OWN_CHECKS)
+
+# Keep the sign-off command off any line that calls make, because make -n
+# runs such lines. Every check runs before the target fails.
+signoff:
+	$(MAKE) gds views
+	mkdir -p $(REPORTS)
+	status=0; signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP) || status=$$?; echo $$status > $(REPORTS)/signoff.status
+	failed=""; \
+	$(MAKE) -k own-checks || failed="$$failed own checks"; \
+	test "$$(cat $(REPORTS)/signoff.status)" = 0 || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	@echo "signoff: sign-off and every own check passed"
 
 .PHONY: FORCE
 FORCE:
