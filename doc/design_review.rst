@@ -11,7 +11,9 @@ fixed. The plan was corrected before the RTL was written, and
 :doc:`specification` and :doc:`interface` carry the fixes.
 
 Each row names the test or run that covers the case. Testbench runs are named
-by their ``+test=`` argument. A cover marked planned has not been run yet.
+by their ``+test=`` argument, and runs by their record in runs/. Every testbench
+run named here passes on the RTL and in sign-off's gate simulation of both
+netlists (runs r04 and r06).
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,7 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
        handshake and the first sample of the window carries a start bit in
        the 33-bit FIFO word. A core reset clears both held words.
      - test=reset_dsp, test=reset_smp, test=reset_all, each followed by a
-       burst checked sample for sample (planned)
+       burst checked sample for sample (pass)
    * - 2
      - With a half-range rule on the 16-bit start, a burst 40,960 samples
        ahead (20 slots at 16 Msym/s) reads as passed and is dropped.
@@ -41,7 +43,7 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
        samples of the count. Everything else is in the future, so the lead
        may be up to 61,440 samples.
      - test=schedule_errors, with starts at the longest lead and on both
-       sides of the passed range (planned)
+       sides of the passed range (pass)
    * - 3
      - With the window opening at the nominal instant, a burst one sample
        early peaks in phase 3 of the previous symbol. Address k then holds
@@ -49,14 +51,14 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
      - high
      - The window opens two samples early, which accepts arrivals from 2.5
        samples early to 1.5 samples late.
-     - test=offsets across that range, in the model and the RTL (planned)
+     - test=offsets across that range, in the model and the RTL (pass)
    * - 4
      - An odd preamble length (L = 33) leaves 479 data symbols and a half
        beat, which the stream cannot mark without tkeep.
      - medium
      - L is even, 32 to 256. The register refuses other values and sets
        length_error.
-     - test=preamble (planned)
+     - test=preamble (pass)
    * - 5
      - With the buffer stack flush to the north edge, the farthest clk_dsp
        sinks are 2.7 to 3.0 mm from the south pin, about 4.9 ns at ss
@@ -66,8 +68,8 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
        and occ_dsp sit between the banks, the read flops are ungated and the
        unit clock gates are leaf drivers. Every clk_dsp sink that times
        anything is within about 2 mm of the pin.
-     - trial clock tree on the first placed design, then the insertion-delay
-       script at every layout (planned)
+     - trial clock tree in r02 (4.85 ns), then the clock report on the final
+       layout of r06 (3.805 ns at ss): still open, see the README
    * - 6
      - Port-1 pins of a macro flush against the north core edge (clk1 and
        addr1 on met4 at the top edge) cannot be reached, so their ties are
@@ -75,8 +77,8 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
      - high
      - Every macro edge with pins keeps a lane of at least 15 um. Lanes under
        14 um get a placement blockage, because their rows get no taps.
-     - floorplan check script, and the router's check at the first full pass
-       (planned)
+     - floorplan check script (pass), and sign-off's routing check with no
+       open or short in r06
    * - 7
      - The LMS stage budget ignored the register overhead. The real logic
        budget is about 10.2 ns, and a fused derotation tree takes more.
@@ -84,14 +86,15 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
      - The budget is 10.2 ns. The derotate stage leaves each component as two
        products and the decide stage adds them. The update has its own
        multiplier.
-     - placed timing at ss of the trial netlist (planned)
+     - placed timing at ss in r02: the tracker stages met, the worst path
+       was timing recovery, since pipelined
    * - 8
      - With the stack 26 um from the keep-out, bank 1's east channel mouth
        opened beside the keep-out.
      - medium
      - Superseded by fix 5. The channels open south and the stack top stays
        32 um below the keep-out.
-     - floorplan check script (planned)
+     - floorplan check script (pass)
    * - 9
      - In shift every register is a port register. The ring flops reached
        scan_clk through their own multiplexer about 1.5 ns before the core
@@ -100,15 +103,16 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
      - In test mode the ring domain takes occ_dsp's output. scan_clk reaches
        both OCC multiplexers through one buffer with matched branches, and
        every register lies within 1.2 ns of the mean.
-     - shift-mode timing at the first full pass, and the skew script's shift
-       spread (planned)
+     - shift-mode timing and the clock report's scan_clk spread in r06
+       (within 0.46 ns of the mean at ss)
    * - 10
      - The ring domain would capture on scan_clk, which runs in shift only,
        so the ring logic was never captured.
      - medium
      - The ring domain captures on occ_dsp's two pulses. scan_clk is a
        shift-only clock in the specification's limits.
-     - OCC simulation and scan capture simulation (planned)
+     - OCC simulation (pass), and ring frames run on capture pulses in
+       test=ring (pass)
    * - 11
      - The OCCs' own synchronizer and pulse counter had no clock in shift,
        so check_setup reports unclocked registers.
@@ -116,13 +120,13 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
      - clk_dsp and clk_smp are defined in shift too and stopped at each OCC's
        multiplexer by case analysis with a comment. scan_en into each OCC
        synchronizer is bounded and listed as a crossing.
-     - ``signoff run --early`` in CI in all three modes (planned)
+     - ``signoff run --early`` in CI in all three modes (pass)
    * - 12
      - A clk_smp limit of 13.888 ns is 0.9 ps shorter than 72 MHz, so an SDC
        written as 13.8889 ns fails the period check.
      - low
      - The limit is 13.8889 ns.
-     - SDC check of ``signoff run --early`` (planned)
+     - SDC check of ``signoff run --early`` (pass)
    * - 13
      - A cell ceiling of 76,000 lets synthesis hold 114,000 cells, three times
        the estimate.
@@ -131,8 +135,8 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
        stays at 38,000 cells, and TAPS is set at the first synthesis to come
        nearest it, because synthesis settings alone move the count by about
        half.
-     - cell count at the first synthesis, recorded in the run table
-       (planned)
+     - cell count at the first synthesis in r01: TAPS = 8 gives 37,091
+       cells
    * - 14
      - The statement of work gives no output budget for sched_ready, ring_out
        or scan_out.
@@ -141,7 +145,7 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
        derived: sched_ready shares the stream's edge and clock, ring_out
        follows from the next node's input budget, and scan_out takes the
        tester's share.
-     - SDC check of ``signoff run --early`` (planned)
+     - SDC check of ``signoff run --early`` (pass)
    * - S1
      - The passed test compared the count with the nominal instant T instead
        of the window start T - 2. A word taken one or two samples before T
@@ -150,7 +154,7 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
      - high
      - The test is made on W = T - 2 against the count of the next sample.
      - tb_burst_timer at d = -2 to 3, 4096 and 4097 (passes, see
-       :doc:`front_end`), test=schedule_errors (planned)
+       :doc:`front_end`), test=schedule_errors (pass)
    * - S2
      - After a sample-domain reset the word waiting on the core side passed
        to burst_timer and was judged against a count restarted at zero, and
@@ -159,7 +163,7 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
      - A sample reset, or clearing its run bit, clears the armed word and,
        once the core side sees it, the waiting word and its handshake.
        sched_ready stays low while the sample side is inactive.
-     - test=reset_smp, test=reset_all (planned)
+     - test=reset_smp, test=reset_all (pass)
    * - S3
      - The count started when smp_rst_n was released, an instant that the
        frame timer does not know, so it could not schedule on the count.
@@ -167,7 +171,7 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
      - A run bit in the sample domain holds the NCO, the resampler and the
        count at zero. All three start on the first sample with smp_valid
        high after run is set.
-     - test=run_bits (planned)
+     - test=run_bits (pass)
    * - S4
      - After a core reset sched_ready rose at once, so bursts could land and
        be demodulated with a preamble length of 0 before the host had
@@ -176,7 +180,7 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
      - A run bit in the core domain keeps sched_ready low until the host
        sets it last, after L, pattern and gain. Configuration writes are
        refused while run is set or a burst is in the block.
-     - test=run_bits (planned)
+     - test=run_bits (pass)
    * - S5
      - A ring frame to a domain in reset raised a request that nothing
        answered, so the handshake hung, or the write landed in the freshly
@@ -187,7 +191,7 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
        reset, and reports an access not acknowledged in time as late (0x84).
        The status returns in B7.
      - ring_node unit test, test=ring, test=reset_dsp, test=reset_smp
-       (planned)
+       (pass)
    * - S6
      - The OCC had no defined return from capture to shift. The tester's
        first unload edge could reach the multiplexer while it still selected
@@ -197,7 +201,7 @@ by their ``+test=`` argument. A cover marked planned has not been run yet.
        both multiplexer inputs are low. The tester keeps scan_clk low for
        set times after each scan_en edge and scan_en low for a set time,
        as given in :doc:`interface`, section Test modes.
-     - OCC simulation over 16 trigger-to-clock phases (planned)
+     - OCC simulation over 16 trigger-to-clock phases (70 of 70 pass)
 
 The reviewers also checked the following and found them sound: the rates
 through the FIFO (at most 64 Msps written, 80 MHz read), the bank mapping

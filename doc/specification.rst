@@ -17,7 +17,8 @@ Function and rates
 ------------------
 
 An NCO mixer brings the selected carrier to baseband, and a polyphase
-resampler with 16 phases and TAPS taps a branch (6 planned, 4 to 8 accepted)
+resampler with 16 phases and TAPS taps a branch (6 planned, 4 to 8 accepted,
+8 set at the first synthesis)
 produces four samples per symbol at up to 16 Msym/s, which is at most 64
 Msps. An asynchronous FIFO carries the resampled samples and a start bit into
 the core clock.
@@ -274,32 +275,37 @@ Outline
 
 Utilization is the standard-cell area of the scan-inserted netlist plus the
 macro area, over the core outside the keep-out. The starting utilization is
-45%.
+45%. The plan's estimate gave the first outline, and the floorplan script
+solves it again from the netlist that it reads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Quantity
-     - Value
+     - Plan estimate
+     - Frozen outline
    * - standard cells after scan insertion
      - 0.42 mm\ :sup:`2`
+     - 0.430 mm\ :sup:`2` (TAPS = 8)
    * - macros (8 x 0.2845 + 0.1907 mm\ :sup:`2`)
+     - 2.467 mm\ :sup:`2`
      - 2.467 mm\ :sup:`2`
    * - core outside the keep-out at 45%
      - 6.416 mm\ :sup:`2`
-   * - core including the keep-out (x 12/11)
-     - 7.00 mm\ :sup:`2`
-   * - outline at 1.25:1 (width by height), without a core margin
-     - 2958 x 2366 um
-   * - die at 1.25:1 with a 10 um core margin, solved again
-     - 2979 x 2383 um (core 2959 x 2363 um)
+     - 6.437 mm\ :sup:`2`
+   * - die at 1.25:1 with a 10 um core margin
+     - 2979 x 2383 um
+     - 2984.48 x 2388.16 um (7,127,416 um\ :sup:`2`)
    * - keep-out, northeast, a quarter of the die width by a third of its
-       height
-     - 745 x 794 um, from x = 2234 um and y = 1589 um
+       height, on the site and row grid
+     - 745 x 794 um
+     - from x = 2238.36 um and y = 1591.20 um to the corner
 
-Note that the outline is provisional. It is recomputed from the first
-scan-inserted netlist and then fixed at RTL freeze.
+The outline was fixed at RTL freeze, on the netlist of commit 82b7e52
+(TAPS = 8). Placement with repair buffers reaches 45.4% by the same
+definition. From RTL freeze on, an RTL change needs a reason from a report,
+a review or a failing test.
 
 The keep-out reserves room for this channel's process monitor and its sense
 lines. It holds no cell, no signal and no met1 to met4 power. The met5 straps
@@ -333,7 +339,7 @@ at the macro's south end next to the channel.
      - 2006 x 1427 um
    * - south strip under the clusters, inside the core
      - 120 um
-   * - west and east regions beside the pair ((2958 - 2006) / 2)
+   * - west and east regions beside the pair, at the plan's width
      - 476 um each
    * - top of the clusters (10 + 120 + 1427)
      - y = 1557 um

@@ -16,5 +16,6 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Layers/met5 Instances/Physical/*} {
   lappend hidden -display_option [list $control false]
 }
-save_image -resolution 2.5 {*}$hidden $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2.5}]
+save_image -resolution $resolution {*}$hidden $::env(IMAGE)
 puts "picture: wrote $::env(IMAGE)"
