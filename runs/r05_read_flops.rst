@@ -51,3 +51,34 @@ The same rebuild carried a floorplan fix that was kept: rows that touch the
 keep-out now stop one site short of it, because the met1 rails run 0.1 um
 past a row's last site and put 289 rail shapes inside the keep-out, which
 the floorplan check reported at placement.
+
+Floorplan variant for the clk_dsp reach
+---------------------------------------
+
+The read-flop trial ran inside a floorplan variant meant to shorten the
+clk_dsp reach: the 50 east pins packed at a 3 um pitch, so that the
+estimator's store and the back end sit 160 um lower, nearer the clk_dsp pin.
+Through the clock tree it compared with the frozen floorplan as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ss, 5% derate)
+     - Frozen floorplan
+     - Variant
+   * - clk_dsp insertion / spread
+     - 3.780 / 0.422 ns
+     - 3.821 / 0.431 ns
+   * - clk_smp insertion / spread
+     - 3.336 / 0.368 ns
+     - 3.355 / 0.393 ns
+   * - clk_dsp sinks beyond 1.3 / 1.5 / 1.7 mm
+     - 1143 / 660 / 249
+     - 920 / 643 / 167
+
+The variant did not help, because the tree balances every group to its
+slowest one, and the slowest groups lie inside the buffer stack (bank 0's
+channel and the gap between the banks) in both. The clk_dsp pin must stay
+in the 60 um gap between the banks, so every sink outside the stack is at
+least 1018 um from it in x, and the stack cannot rise, its top being 18 um
+from the lane under the keep-out. The frozen floorplan was kept.

@@ -38,6 +38,26 @@ before timing repair.
      - not run
      - 417,189
      - :doc:`r02_first_placement`
+   * - r05
+     - TAPS 8
+     - global route, failed (GRT-0116)
+     - +0.437 after tree
+     - 0
+     - not run
+     - 2,588 tracks
+     - not run
+     -
+     - :doc:`r05_read_flops`
+   * - r06
+     - TAPS 8
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.976
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 493,844
+     - :doc:`r06_signoff`
 
 Verification runs:
 
