@@ -101,5 +101,52 @@ the tree: a larger multiplexer cell in the OCC (about 0.1 ns) and groups
 balanced to a lower target with the slow branches inside the stack
 restructured.
 
+First whole run
+---------------
+
+A whole run on an earlier layout of the same netlist (the trial tree, timing
+repair in func mode only, no port buffers) ended in SIGNOFF FAIL. Its
+failing items, from report.json::
+
+    slack  hold/shift/ss_100C_1v60     -0.34287 ns, scan_in[4] to u_ring_node.stage_data[1][5]/SCD; 3 of 23806 endpoints miss
+    slack  setup/capture/ss_100C_1v60  -0.92242 ns, ring_in_valid to u_ring_node.access_data[1][4]/D; 16 of 15952 endpoints miss
+    slack  hold/capture/ss_100C_1v60   -0.17758 ns, ring_in_valid to u_ring_node.stage_valid[0]/D
+    clocks slew/func/tt_025C_1v80      279.84 ps (at most 150), u_resampler.delay_i[4][5]/CLK; 3775 of 7133 pins over
+    electrical port_buffers            40 ports meet logic with no buffer or pad between: dsp_rst_n, m_axis_tdata[0] and 38 more
+    drc    rule/npc.2                  7 markers, at (49.30, 686.93), (1739.34, 20.14) and 5 more
+    rtl    registers                   2197 of 6574 registers' next states differ from the RTL
+    gatesim final/test=ring            ring frame came out unasked (a check that held on the RTL alone)
+
+Each was traced and fixed before this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cause
+     - Fix
+   * - shift and capture slack
+     - the flow repaired timing in func mode only
+     - repair times all three modes at both corners (flow/corners.tcl)
+   * - clock pin slew
+     - the trial tree's leaves drove up to 64 pins
+     - the hand-built tree with leaf gates of at most eight registers
+       (128 ps)
+   * - port buffers
+     - no buffer between ports and logic
+     - buffer_ports before global routing
+   * - npc.2
+     - and2_0 has an npc notch at its west edge
+     - one site of padding, filled with fill_1 before the decap
+   * - rtl registers
+     - the reference reading maps unpacked register arrays from memories
+       under new names
+     - the five units listed under [[retimed]]; the equivalence proof of
+       the synthesized netlist covers them
+   * - gatesim
+     - a bench check expected register values after shift, which only the
+       RTL keeps
+     - checks run on capture pulses alone (:doc:`r04_mutants_coverage`)
+
 Not checked: metal density (the run does not ask for it), and the inside of
 the SRAM macros, which are the kit's black boxes.
