@@ -155,8 +155,9 @@ around capture are given in :doc:`interface`, section Test modes.
 Hand-off views
 --------------
 
-The Makefile builds these views of the signed-off layout. The README says how
-to build them and whether the layout is signed off.
+``make gds views`` builds these views of the routed layout into
+build/flow/6_final.gds and build/flow/views. The README says whether the
+layout is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +171,9 @@ to build them and whether the layout is signed off.
      - abstract with pins, the met5 straps and obstructions, and met1 to met4
        left free in the keep-out
    * - Liberty
-     - timing model at the slow and fast corners
+     - timing model at the slow and fast corners, each written in a session
+       of its own. The model leaves out the constraints' -through and -to
+       exceptions, so its arcs can be tighter than the block's own timing.
    * - netlist
      - scan-stitched Verilog of the routed layout
    * - SPEF
