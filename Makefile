@@ -27,7 +27,9 @@ help:
 	@echo "make views              hand-off views: LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC per mode"
 	@echo "make test-views-sdc     see the view SDC check fail on an SDC that sources a file"
 	@echo "make handoff-views      stamp the views for hand-off and list their SHA-256 sums with the GDS's"
-	@echo "make handoff            copy the stamped views without the SPEFs into views/"
+	@echo "make handoff            copy the stamped views without the netlist and SPEFs into views/"
+	@echo "make check-abstract     hold the LEF abstract to the final layout and reach every pin with the router"
+	@echo "make test-check-abstract   see the abstract check fail on an obstructed keep-out and a covered pin"
 	@echo "make picture            picture of the placed layout"
 	@echo "make check-floorplan    hold the placed layout to the floorplan and scan targets"
 	@echo "make test-check-floorplan   see the floorplan check fail on a broken layout"
@@ -121,6 +123,7 @@ MODES := $(call flow_setting,modes)
 VIEW_CORNERS := $(call flow_setting,view_corners)
 VIEW_MODE := $(call flow_setting,view_mode)
 HANDOFF_VIEWS = $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
+COMMITTED_VIEWS = $(filter-out %.v,$(HANDOFF_VIEWS)) SHA256SUMS
 
 # An SDC view must stand alone, so no line of it may source another file
 sdc_sources = grep -HnE '(^|[;[{])[[:space:]]*source[[:space:]]' $(1)
@@ -135,7 +138,7 @@ handoff-views: $(HANDOFF_BUILD)/SHA256SUMS
 $(eval $(call stage_inputs,route,$(FLOW)/4_cts.def $(FLOW_COMMON) flow/corners.tcl flow/route.tcl))
 $(eval $(call stage_inputs,final,$(FLOW)/5_route.def $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl))
 $(eval $(call stage_inputs,gds,$(FINAL).def $(SRAM_COPIES) scripts/gds_merge.py))
-$(eval $(call stage_inputs,views,$(FINAL).def $(FLOW_COMMON) flow/abstract.tcl flow/timing_view.tcl flow/mode_sdc.tcl))
+$(eval $(call stage_inputs,views,$(FINAL).def $(FLOW_COMMON) flow/abstract.tcl scripts/abstract_lef.py flow/timing_view.tcl flow/mode_sdc.tcl))
 
 $(FLOW)/5_route.def: $(FLOW)/route.hash
 	$(LAYOUT_ENV) STAGE_INPUT=$(FLOW)/4_cts.odb $(PLACE_ROUTE) -exit flow/route.tcl 2>&1 | tee $(FLOW)/route.log | { grep --line-buffered "^route:\|^global_route\|^repaired\|GRT-0018\|GRT-9010\|GRT-9011\|Number of violations\|ANT-000\|Error" || true; }
@@ -175,6 +178,9 @@ $(VIEWS)/$(TOP).lef: $(FLOW)/views.hash
 	cp $(FINAL).v $(VIEWS)/$(TOP).v
 	$(LAYOUT_ENV) STAGE_INPUT=$(FINAL).odb VIEW_OUT=$@ $(PLACE_ROUTE) -exit flow/abstract.tcl 2>&1 \
 	  | tee $(VIEWS)/abstract.log | { grep "^views:\|Error" || true; }
+	$(PYTHON) scripts/abstract_lef.py --raw $@.raw --settings $@.settings --out $@.new
+	rm $@.raw
+	mv $@.new $@
 	ls $(VIEWS)
 
 # A view's SDC with a source line must fail the check
@@ -207,10 +213,35 @@ $(HANDOFF_BUILD)/SHA256SUMS: $(VIEWS)/$(TOP).lef $(FINAL).gds
 	cat $@
 
 # Copy the stamped views into the repository, where sign-off compares them
-# with the ones just built
+# with the ones just built. The netlist, like the SPEFs and the GDS, stays a
+# make target, and its sum in SHA256SUMS is compared.
 handoff: $(HANDOFF_BUILD)/SHA256SUMS
 	rm -rf $(HANDOFF)
-	cp -r $(HANDOFF_BUILD) $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(addprefix $(HANDOFF_BUILD)/,$(COMMITTED_VIEWS)) $(HANDOFF)
+
+# The abstract against the final layout
+ABSTRACT_TEST := $(FLOW)/abstract_test
+
+.PHONY: check-abstract test-check-abstract
+check-abstract: $(VIEWS)/$(TOP).lef
+	$(LAYOUT_ENV) ABSTRACT=$< ABSTRACT_FACTS=$(VIEWS)/abstract.facts $(PLACE_ROUTE) -exit scripts/check_abstract.tcl 2>&1 \
+	  | tee $(VIEWS)/check_abstract.log | { grep "^abstract:\|Error" || true; }
+
+# An abstract with a met2 obstruction in the keep-out must fail, and so must
+# one whose obstruction covers a pin
+test-check-abstract: $(VIEWS)/$(TOP).lef
+	rm -rf $(ABSTRACT_TEST)
+	mkdir -p $(ABSTRACT_TEST)
+	sed '/^    LAYER met2 ;/a\      RECT 2300 1700 2400 1800 ;' $< > $(ABSTRACT_TEST)/keepout_obstructed.lef
+	if $(LAYOUT_ENV) ABSTRACT=$(ABSTRACT_TEST)/keepout_obstructed.lef $(PLACE_ROUTE) -exit scripts/check_abstract.tcl \
+	  > $(ABSTRACT_TEST)/keepout_obstructed.log 2>&1; then echo "abstract: passed an obstructed keep-out"; exit 1; fi
+	grep "FAIL met2 obstruction .* lies in the keep-out" $(ABSTRACT_TEST)/keepout_obstructed.log
+	sed '/^    LAYER met3 ;/a\      RECT 0 0 20 2388.16 ;' $< > $(ABSTRACT_TEST)/pin_covered.lef
+	if $(LAYOUT_ENV) ABSTRACT=$(ABSTRACT_TEST)/pin_covered.lef $(PLACE_ROUTE) -exit scripts/check_abstract.tcl \
+	  > $(ABSTRACT_TEST)/pin_covered.log 2>&1; then echo "abstract: passed a covered pin"; exit 1; fi
+	grep -m3 "FAIL pin .*: met3 obstruction .* within" $(ABSTRACT_TEST)/pin_covered.log
+	@echo "abstract: failed on the obstructed keep-out and the covered pins, as it must"
 
 # ECO on the routed layout
 ECO_TEST := $(FLOW)/eco_test
@@ -293,7 +324,7 @@ test-capture-crossings:
 
 # Sign-off from the netlist up. The simulations run on the final stitched
 # netlist, whose chain lengths the scan stage writes into its log.
-OWN_CHECKS := occ-sim occ-sim-netlist-broken reset-x-sim scan-sim clock-report capture-crossings check-floorplan
+OWN_CHECKS := occ-sim occ-sim-netlist-broken reset-x-sim scan-sim clock-report capture-crossings check-floorplan check-abstract
 
 .PHONY: own-checks
 own-checks: SCAN_NETLIST = $(FINAL).v

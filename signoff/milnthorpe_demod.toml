@@ -32,10 +32,6 @@ committed = "views/*.sdc"
 built = "build/flow/handoff/*.sdc"
 
 [[rebuilt]]
-committed = "views/*.v"
-built = "build/flow/handoff/*.v"
-
-[[rebuilt]]
 committed = "views/SHA256SUMS"
 built = "build/flow/handoff/SHA256SUMS"
 
