@@ -6,6 +6,11 @@ set_thread_count $threads
 set corner_names {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set typical_spef [expr {[info exists ::env(REPORT_TYPICAL_SPEF)] ? $::env(REPORT_TYPICAL_SPEF) : "$flow_dir/${final_stage}_typical.spef"}]
+
+# Time on the parasitics that sign-off extracted from the same layout, when
+# given, so that a report gives sign-off's slack. The flow's own extraction
+# reads about 7% more wire capacitance.
+set signoff_parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : ""}]
 set sdc_dir [expr {[info exists ::env(REPORT_SDC_DIR)] ? $::env(REPORT_SDC_DIR) : "constraints"}]
 
 # Run the calling script for one mode and corner in a session of its own, as
@@ -31,8 +36,12 @@ proc run_session {mode corner result log} {
 # Load one mode at one corner of the final layout with the corner's SPEF
 proc load_final {mode corner} {
   global flow_dir final_stage sdc_dir tech_lef cell_lef sram_masters sram_views slow_lib fast_lib typical_lib typical_spef
+  global signoff_parasitics corner_names
   set cell_lib [dict get [list slow $slow_lib typical $typical_lib fast $fast_lib] $corner]
   set spef_file [dict get [list slow $flow_dir/${final_stage}_slow.spef typical $typical_spef fast $flow_dir/${final_stage}_fast.spef] $corner]
+  if {$signoff_parasitics ne ""} {
+    set spef_file [file join $signoff_parasitics [dict get $corner_names $corner].spef]
+  }
   set def_file $flow_dir/$final_stage.def
   foreach file [list $def_file $spef_file $cell_lib $sdc_dir/$mode.sdc] {
     if {![file readable $file]} {

@@ -13,6 +13,7 @@ if {![info exists ::env(REPORT_SESSION)]} {
   set problems {}
   set report [open $report_file w]
   puts $report "Worst $path_count setup and hold paths for each clock pair on $flow_dir/$final_stage.def"
+  puts $report "Parasitics: [expr {$signoff_parasitics eq "" ? "the flow's extraction" : "sign-off's extraction in $signoff_parasitics"}]"
   puts $report "Slack in ns. Stages: cells between the start point and the end point. Limited by: the largest"
   puts $report "single delay on the data path (clock to output of the start, input delay, cell or wire)."
   set total 0
@@ -38,7 +39,7 @@ if {![info exists ::env(REPORT_SESSION)]} {
       incr total [llength $rows]
       puts $report "\n$mode, $corner_name"
       set heading ""
-      foreach row [lsort -dictionary -index 0 [lsort -real -index 2 [lsort -index 1 $rows]]] {
+      foreach row [lsort -dictionary -index 0 [lsort -index 1 [lsort -real -index 2 $rows]]] {
         lassign $row pair check slack stages start end limit
         if {"$pair $check" ne $heading} {
           set heading "$pair $check"
