@@ -31,7 +31,8 @@ set_design_rules -same_polarity
 
 # Read the RTL
 puts "synth: reading the RTL"
-read_rtl -top $top -parameter TAPS=$taps [lsort [glob rtl/*.sv]]
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+read_rtl -top $top -parameter TAPS=$taps [lsort [glob $rtl_dir/*.sv]]
 link_design $top
 
 # Keep the instantiated clock gates and clock muxes as written
