@@ -29,7 +29,7 @@ Mirroring an instance mirrors its keep-out and its pin sides with it. Keep
 the process monitor with its keep-out in whatever orientation you choose.
 
 The block puts no cell, no signal and no met1 to met4 power in the keep-out,
-and the LEF leaves met1 to met4 free there. Only the block's met5 straps
+and the LEF leaves li1 and met1 to met4 free there. Only the block's met5 straps
 cross it. You place the monitor inside the keep-out and route its sense lines
 on met1 to met4. The monitor cannot take supply from met5 inside the keep-out
 except through the block's straps, which carry the block's own VDD and VSS.
@@ -147,7 +147,7 @@ Port timing
 The constraints budget each interface from the mean clock arrival at the
 registers, as given in :doc:`specification`, section Budgets. The table
 gives the worst slack that the final layout leaves inside each budget in
-func mode, from ``make port-timing``. A positive setup slack is time that the
+func mode, from ``make port-timing`` on sign-off's parasitics. A positive setup slack is time that the
 chip may add outside the block.
 
 .. list-table::
@@ -163,44 +163,44 @@ chip may add outside the block.
      - smp_i, smp_q, smp_valid (in)
      - clk_smp
      - 6.5
-     - +4.914
-     - +0.078
+     - +4.990
+     - +0.086
    * - stream
      - m_axis_tready (in)
      - clk_dsp
      - 6.0
-     - +1.483
-     - +0.165
+     - +1.477
+     - +0.183
    * - schedule
      - sched_data, sched_valid (in)
      - clk_dsp
      - 5.5
-     - +2.922
-     - +0.477
+     - +2.980
+     - +0.481
    * - stream
      - m_axis_tdata, m_axis_tvalid, m_axis_tlast (out)
      - clk_dsp
      - 5.0
-     - +2.246
-     - +0.389
+     - +2.280
+     - +0.381
    * - schedule
      - sched_ready (out)
      - clk_dsp
      - 5.0
-     - +2.308
-     - +0.997
+     - +2.479
+     - +0.975
    * - ring
      - ring_in (in)
      - clk_ring
      - 40.0
-     - +53.899
-     - +0.350
+     - +54.038
+     - +0.346
    * - ring
      - ring_out (out)
      - clk_ring
      - 60.0
-     - +36.605
-     - +0.606
+     - +36.644
+     - +0.634
 
 Register ring
 -------------
@@ -275,10 +275,12 @@ repair on the released layout.
 Hand-off views
 --------------
 
-The views are committed in views/ and rebuilt by ``make handoff-views``
-(``make handoff`` copies them into views/). Sign-off compares the committed
-views and their SHA-256 sums with the ones just built, the GDS's sum
-included. views/SHA256SUMS lists every file that goes out.
+The LEF, Liberty and SDC views are committed in views/ and rebuilt by
+``make handoff-views`` (``make handoff`` copies them into views/). The GDS,
+the netlist and the SPEFs are make targets, and views/SHA256SUMS holds the
+SHA-256 of every file that goes out, theirs included. Sign-off compares the
+committed views and SHA256SUMS with the ones just built, so a rebuilt GDS or
+netlist that differs fails that check.
 
 .. list-table::
    :header-rows: 1
@@ -289,20 +291,51 @@ included. views/SHA256SUMS lists every file that goes out.
    * - build/flow/7_eco.gds (``make gds``)
      - layout with the cell and SRAM layouts merged
    * - milnthorpe_demod.lef
-     - abstract with pins, the met5 straps and obstructions, and met1 to met4
-       left free in the keep-out
+     - block abstract, see `Abstract`_
    * - milnthorpe_demod_slow.lib, _typical.lib, _fast.lib
      - timing model of func mode at ss_100C_1v60, tt_025C_1v80 and
        ff_n40C_1v95, each written in a session with that corner alone. The
        model leaves out the constraints' -through and -to exceptions, so its
        arcs can be tighter than the block's own timing.
-   * - milnthorpe_demod.v
+   * - build/flow/handoff/milnthorpe_demod.v (``make handoff-views``)
      - scan-stitched Verilog of the routed layout
    * - milnthorpe_demod_func.sdc, _shift.sdc, _capture.sdc
      - constraints of each mode, flat and standing alone
    * - SPEF at each corner (``make views``, build/flow/views)
-     - extracted parasitics, too large for the repository, listed in
-       SHA256SUMS
+     - parasitics from the flow's extraction. Their wire capacitance is
+       about 7% above that of sign-off's extraction of the same layout, so
+       timing on them is slightly pessimistic (runs/r13_handoff_review.rst).
+
+Abstract
+~~~~~~~~
+
+The LEF gives the block's outline, its signal pins with their antenna data,
+and the VDD and VSS straps on met5 as the supply pins. Everything else is
+obstructed, so that no chip net can be routed through the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layer
+     - Obstruction
+   * - li1, met1, met4
+     - the whole outline except the keep-out
+   * - met2, met3
+     - the whole outline except the keep-out and a pull-back of two routing
+       pitches (met2 0.92 um, met3 1.36 um) around each signal pin on that
+       layer, so that a chip wire can reach the pin on its own layer
+   * - met5
+     - the whole outline except the straps
+
+The met5 straps come in pairs on a 57.2 um pitch. Within a pair the gap
+between VSS and VDD is 1.8 um, and between pairs it is 52.2 um. The block
+draws nothing on met5 in those gaps, but the LEF obstructs them, because the
+straps are the block's only met5 and no chip met5 may cross the block. The
+process monitor's sense lines stay in the keep-out on li1 and met1 to met4.
+``make check-abstract`` holds the LEF to the final layout (outline, pin
+shapes, free keep-out, covered layers, pin clearance) and reads it back with
+the router, which finds access points on all 121 signal pins.
 
 SRAM estimates
 --------------
@@ -324,32 +357,33 @@ tables, so their arcs are extrapolated.
      - Limit held by the constraints (ns)
    * - clk0
      - 0.178
-     - 0.113
+     - 0.114
      - 0.25
    * - clk1
-     - 0.080
-     - 0.048
+     - 0.081
+     - 0.049
      - 0.25
    * - addr0
-     - 1.013
-     - 0.596
+     - 1.075
+     - 0.653
      - 1.5
    * - csb0
-     - 0.921
-     - 0.521
+     - 0.827
+     - 0.483
      - 1.5
    * - din0
-     - 0.909
-     - 0.523
+     - 0.892
+     - 0.531
      - 1.5
    * - web0
-     - 0.826
-     - 0.494
+     - 0.785
+     - 0.487
      - 1.5
 
 The timers accept a slew limit on clocks, ports and the design only, so the
 pin limits are set as two values in constraints/common.tcl and checked at the
 pins by ``make sram-pins``. The half-cycle read paths from dout0 to the read
 flops are the tightest SRAM paths. ``make read-flops`` reports their slack
-for each macro: at least +2.047 ns at ss in func and capture mode, and at
-least +6.542 ns of hold at ff.
+for each macro: at least +1.945 ns at ss in func and capture mode, and at
+least +6.533 ns of hold at ff. The port, SRAM pin and read flop figures
+come from the reports on sign-off's parasitics of the final layout.

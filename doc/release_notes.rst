@@ -1,16 +1,60 @@
 Release notes
 =============
 
+Each release is a commit of this repository, and its figures come from the
+runs that the table names. The run records are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 54
+
+   * - Release
+     - Commit
+     - Runs
+     - What changed
+   * - 1.0
+     - 5c1fd4a
+     - r11, release run r12
+     - first release
+   * - 1.0.1
+     - f89188b
+     - r13, release run r14
+     - block abstract in place of the full one, netlist no longer
+       committed, timing reports on sign-off's parasitics; the layout and
+       the GDS are those of 1.0
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 changes the hand-off views and the reports of release 1.0, not
+its RTL or layout. Its GDS has the SHA-256 of 1.0's.
+
+- milnthorpe_demod.lef is now a block abstract of 66 kB in place of the
+  router's full abstract of 18.5 MB. li1 to met4 are obstructed over the
+  whole block but the keep-out, with a pull-back of two routing pitches
+  around each signal pin, and met5 between the straps. ``make
+  check-abstract`` holds it to the final layout and reads it back with the
+  router, which reaches every signal pin (runs/r13_handoff_review.rst).
+- The netlist is no longer committed. ``make handoff-views`` builds it, and
+  its SHA-256 stays in views/SHA256SUMS.
+- The timing reports (worst paths, port timing, read flops, SRAM pins) read
+  sign-off's extracted parasitics, so the worst clk_dsp setup path reads
+  +0.999 ns as in sign-off, not +0.764 ns. The flow's own extraction has 7%
+  more wire capacitance, which makes the hand-off SPEFs and Liberty views
+  slightly pessimistic.
+- The release run r14 repeats ``make signoff`` from a clean checkout of
+  f89188b, with the own checks on the netlist of the final layout.
+
 Release 1.0
 -----------
 
-Release 1.0 is commit 5c1fd4a, tagged v1.0. It contains the RTL (frozen at commit
+Release 1.0 is commit 5c1fd4a. It contains the RTL (frozen at commit
 82b7e52, TAPS = 8), the testbench, the constraints of func, shift and
 capture mode, the layout flow, and the hand-off views in views/. The layout
 is rebuilt from the committed files, and ``make gds`` writes the GDS to
 build/flow/7_eco.gds. Every figure below comes from the whole sign-off run
 r11 (runs/r11_signoff.rst), which ended in SIGNOFF PASS with 30 checks
-passed. The release run, ``make signoff`` from a clean checkout of v1.0 with
+passed. The release run, ``make signoff`` from a clean checkout of 5c1fd4a with
 an empty build folder, rebuilds the layout and runs sign-off and the
 project's own checks again. Its record check holds every main figure within
 2% of r11's, and its [[rebuilt]] check holds the views and the GDS's SHA-256

@@ -1,7 +1,7 @@
 Release run from a clean checkout
 =================================
 
-Release 1.0 is commit 5c1fd4a, tagged v1.0. The release run cloned that
+Release 1.0 is commit 5c1fd4a. The release run cloned that
 commit into a fresh folder, linked build/ to an empty folder, and ran
 ``make signoff``, which synthesizes the RTL, builds the layout to the ECO
 stage, the GDS and the hand-off views, runs the whole sign-off and the

@@ -100,7 +100,7 @@ before timing repair.
      - :doc:`r11_signoff`
    * - r12
      - TAPS 8
-     - release run from a clean checkout of v1.0, SIGNOFF PASS
+     - release run from a clean checkout of 5c1fd4a (release 1.0), SIGNOFF PASS
      - +1.000
      - 0
      - +0.078
@@ -108,6 +108,26 @@ before timing repair.
      - 0
      - 504,702
      - :doc:`r12_release`
+   * - r13
+     - TAPS 8
+     - hand-off review of the r11 layout: block abstract, reports on sign-off's parasitics
+     - +1.000
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 504,702
+     - :doc:`r13_handoff_review`
+   * - r14
+     - TAPS 8
+     - release run from a clean checkout of f89188b (release 1.0.1), SIGNOFF PASS
+     - +1.000
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 504,702
+     - :doc:`r14_release`
 
 Verification runs:
 

@@ -15,27 +15,32 @@ the clk_dsp tree over the same floorplan.
 
 ## Status
 
-**Release 1.0 (commit 5c1fd4a, tag v1.0), signed off.** The whole sign-off run r11 on this layout ended in SIGNOFF PASS, with
-every check of the sign-off command passed or with nothing to judge, the die-area goal met, and every target of
-the project's own scripts met. Nothing stands in signoff/pending. The release run r12, `make signoff` from a clean
-checkout of v1.0 with an empty build folder, ended in SIGNOFF PASS with 31 checks passed, every own check passed,
-the same figures to the last digit and the same GDS ([runs/r12_release.rst](runs/r12_release.rst)). The
-release notes are in [doc/release_notes.rst](doc/release_notes.rst), and the integration notes for the eight
+**Release 1.0.1 (commit f89188b), signed off.** It keeps the layout and GDS of release 1.0 (commit 5c1fd4a) and
+hands off a block abstract in place of the router's full one, no longer commits the netlist, and times its
+reports on sign-off's parasitics ([runs/r13_handoff_review.rst](runs/r13_handoff_review.rst)). The whole sign-off
+run r11 on this layout ended in SIGNOFF PASS, with every check of the sign-off command passed or with nothing to
+judge, the die-area goal met, and every target of the project's own scripts met. Nothing stands in
+signoff/pending. The release run r14, `make signoff` from a clean checkout of f89188b with an empty build
+folder, ended in SIGNOFF PASS with every own check passed, the same figures as r11 to the last digit and the
+GDS of release 1.0 ([runs/r14_release.rst](runs/r14_release.rst)). The release notes, with the table of
+releases, are in [doc/release_notes.rst](doc/release_notes.rst), and the integration notes for the eight
 placements in [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit 82b7e52 with a die of
 2984.48 x 2388.16 um (7,127,416 um2); see the specification, section Outline.
 
 ## Targets and results
 
 Figures come from the whole sign-off run r11 ([runs/r11_signoff.rst](runs/r11_signoff.rst)) on the layout built
-from commit ea28d19, whose layout inputs v1.0 keeps unchanged, unless the run column names another. Figures that
-rest on the SRAM views are estimates, because the kit gives those macros typical-corner views only.
+from commit ea28d19, whose layout 1.0 and 1.0.1 keep unchanged (r12 and r14 rebuilt it with the same GDS),
+unless the run column names another. Figures that
+rest on the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read
+flop and SRAM pin reports read sign-off's parasitics of the same layout, as the r14 rows say.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Setup at ss, every clock and mode | clk_dsp 12.5 ns, clk_smp 13.8889 ns, clk_ring 100 ns, scan_clk 40 ns, slack at least 0 | worst +1.000 ns (func and capture), +3.434 ns (shift) | r11 |
 | Hold at ss, tt and ff, every mode | slack at least 0 | +0.078 ns (ff, func and capture), +0.091 ns (ff, shift) | r11 |
 | Clock uncertainty, OCV | 0.4 ns setup, 50 ps hold, 5% derate, 10% on SRAMs | in the constraints, sdc check passes | r11 |
-| Port budgets | inputs 6.5 / 6.0 / 5.5 / 40 ns, outputs 5.0 / 60 ns, scan 40% | in the constraints from the mean clock arrival; worst port slack +1.483 ns setup, +0.078 ns hold | r11, port report |
+| Port budgets | inputs 6.5 / 6.0 / 5.5 / 40 ns, outputs 5.0 / 60 ns, scan 40% | in the constraints from the mean clock arrival; worst port slack +1.477 ns setup, +0.086 ns hold | r14 layout, port report |
 | Skew within clk_dsp and within clk_smp at ss | at most 0.6 ns | 0.415 ns (0.502 ns in capture) and 0.463 ns | r11, clock report |
 | Insertion delay, port through the OCC, at ss | at most 3.5 ns | clk_dsp 3.341 ns (3.427 ns in capture), clk_smp 3.279 ns | r11, clock report |
 | Registers within 1.2 ns of the mean scan_clk arrival in shift | every register | -0.307 / +0.285 ns at ss | r11, clock report |
@@ -45,8 +50,8 @@ rest on the SRAM views are estimates, because the kit gives those macros typical
 | Tracker rate on the sustained workload | at most 4.0 clk_dsp cycles per symbol | 4.000 | r11 bench |
 | Size | 38,000 cells planned, at most 1.5 times | 36,422 cells after synthesis | r11 |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | r11 |
-| Half-cycle SRAM read slack, every macro, ss | above 0 | at least +2.047 ns, estimate | r11 layout, read flop report |
-| SRAM pin slew, clock pins and other inputs, ss | at most 0.25 ns and 1.5 ns | 0.178 ns and 1.013 ns | r11 layout, SRAM pin report |
+| Half-cycle SRAM read slack, every macro, ss | above 0 | at least +1.945 ns, estimate | r14 layout, read flop report |
+| SRAM pin slew, clock pins and other inputs, ss | at most 0.25 ns and 1.5 ns | 0.178 ns and 1.075 ns | r14 layout, SRAM pin report |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | r08, r11 |
 | Coverage of lines and branches | 90% each | 99.6% and 99.5% | r08, r11 |
 | OCC pulses per capture over 16 trigger phases | two full-width pulses, no glitch | 70 of 70 cases pass for both OCCs, on the RTL and cut from the final netlist | r11 netlist, OCC report [runs/occ_simulation.txt](runs/occ_simulation.txt) |
@@ -58,7 +63,8 @@ rest on the SRAM views are estimates, because the kit gives those macros typical
 Closed: full-size RTL at TAPS = 8 with the testbench, model and vectors; constraints for func, shift and capture;
 the flow from synthesis to GDS, on a small Tcl library (flow/lib) with the block's own stage files; spare-cell
 clusters and a scripted ECO stage on the routed database; hand-off views at ss, tt and ff, committed in views/
-and compared by sign-off with the ones just built; the clk_dsp insertion delay, brought from 3.805 ns to
+and compared by sign-off with the ones just built, with a block abstract that `make check-abstract` holds to the
+layout; timing reports that agree with sign-off, because they read its parasitics; the clk_dsp insertion delay, brought from 3.805 ns to
 3.341 ns ([runs/r07_clock_tree.rst](runs/r07_clock_tree.rst)); the SRAM read flops, whose target is now the
 half-cycle read slack (review case L1 in doc/design_review.rst); the OCC simulation, the four-state reset
 simulation, the scan flush through all eight chains and the capture crossing report.
@@ -71,6 +77,12 @@ Open:
   tables. The SRAM pin slew limits are checked by the project's SRAM pin report, not by sign-off, because the
   timers take a slew limit on clocks, ports and the design only.
 - The sign-off DRC deck did not check metal density.
+- The hand-off SPEFs and Liberty views come from the flow's own extraction, whose wire capacitance is about 7%
+  above sign-off's, so they are slightly pessimistic ([runs/r13_handoff_review.rst](runs/r13_handoff_review.rst)).
+- The router's pin access does not weigh the abstract's obstructions against its pins, so a pin's reach rests on
+  the abstract check's clearance test.
+- Repeated code that the duplicates tool lists (the test runner scripts, the two register blocks) was not
+  refactored.
 
 ## Using the repository
 
@@ -91,7 +103,8 @@ with a line `N passed, N failed`. It takes about nine minutes on 15 cores.
 | `make layout` | floorplan, scan, placement, clock tree, picture and floorplan check |
 | `make route final eco` | routing, the final stage and the ECO stage, whose layout is the final one |
 | `make gds` | the GDS, build/flow/7_eco.gds |
-| `make views handoff-views` | the hand-off views and their SHA-256 sums; `make handoff` copies them into views/ |
+| `make views handoff-views` | the hand-off views, the netlist and their SHA-256 sums; `make handoff` copies the views into views/ |
+| `make check-abstract` | the LEF abstract against the final layout, read back by the router |
 | `make signoff` | everything to GDS and views, the whole sign-off run and the project's own scripts |
 | `make clock-report`, `make capture-crossings` | clock and capture reports on the final layout |
 | `make help-reports` | the timing, SRAM, port and pin reports, pictures and committed summaries |
@@ -120,7 +133,7 @@ is sky130A with sky130_fd_sc_hd and its SRAM macros, from `$PDK_ROOT`.
 | constraints/ | SDC for func, shift and capture |
 | flow/ | the layout flow: the block's stage files and settings, and the library in flow/lib |
 | scripts/ | floorplan, clock, capture, report, picture and GDS scripts |
-| views/ | the hand-off views of release 1.0 and their SHA-256 sums |
+| views/ | the hand-off views of release 1.0.1 and the SHA-256 sums of the views, netlist, SPEFs and GDS |
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the run table, run records, report excerpts and the pictures |
 | tools/ | everything that names the tools |
