@@ -7,6 +7,6 @@ source $flow_library/views.tcl
 
 # Resolve the port budgets against the final tree and write them out flat
 set corner [lindex $stage_corners 0]
-load_view_timing $corner $::env(SDC) $flow_dir/${final_stage}_$corner.spef
+load_view_timing $corner $::env(SDC) [file rootname $::env(STAGE_INPUT)]_$corner.spef
 write_sdc -map_hpins $::env(VIEW_OUT)
 puts "views: wrote $::env(VIEW_OUT)"

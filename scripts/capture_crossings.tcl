@@ -1,6 +1,11 @@
 # Capture-mode crossings between clk_smp and clk_dsp
 
 source [file join [file dirname [file normalize [info script]]] .. flow config.tcl]
+
+# Read another layout of the flow, such as an ECO's, when named
+if {[info exists ::env(FINAL_STAGE)]} {
+  set final_stage $::env(FINAL_STAGE)
+}
 set_thread_count $threads
 
 set sdc_file [expr {[info exists ::env(CROSSING_SDC)] ? $::env(CROSSING_SDC) : "constraints/capture.sdc"}]

@@ -1,6 +1,11 @@
 # Block abstract against the final layout
 
 source [file join [file dirname [file normalize [info script]]] .. flow config.tcl]
+
+# Read another layout of the flow, such as an ECO's, when named
+if {[info exists ::env(FINAL_STAGE)]} {
+  set final_stage $::env(FINAL_STAGE)
+}
 set_thread_count $threads
 
 set abstract_file $::env(ABSTRACT)

@@ -216,8 +216,12 @@ def main():
     placement = [b for b in design["blockages"] if b["layer"] == "PLACEMENT" and not b["soft"]]
     if not any(covers(b["rect"], keepout) for b in placement):
         fail("no placement blockage covers the keep-out")
+    # The final stage pulls the met1 blockage back from the west and south
+    # edges, so a routed layout is held to the keep-out less that strip
+    pullback = round(float(settings.get("keepout_met1_pullback", "0")) * units)
     for layer in SIGNAL_LAYERS:
-        if not any(b["layer"] == layer and covers(b["rect"], keepout) for b in design["blockages"]):
+        inner = (keepout[0] + pullback, keepout[1] + pullback, keepout[2], keepout[3]) if layer == "met1" else keepout
+        if not any(b["layer"] == layer and covers(b["rect"], inner) for b in design["blockages"]):
             fail(f"no {layer} routing blockage covers the keep-out")
     inside = []
     boxes = {}
@@ -263,9 +267,10 @@ def main():
             (keepout_core[2] - keepout_core[0]) * (keepout_core[3] - keepout_core[1])) / units ** 2
     cell_area = 0.0
     macro_area = 0.0
+    fill = set(settings.get("decap_masters", "").split()) | set(settings.get("fill_masters", "").split())
     for name, component in components.items():
         master = masters.get(component["master"])
-        if master is None:
+        if master is None or component["master"] in fill:
             continue
         area = master["size"][0] * master["size"][1]
         if master["class"].startswith("BLOCK"):
@@ -471,7 +476,7 @@ def main():
              f"not the specification's {limits.get('top_layer')}")
     if settings["supply_top_layer"] != limits.get("top_supply_layer"):
         fail(f"the grid ends on {settings['supply_top_layer']}, not {limits.get('top_supply_layer')}")
-    high = [shape["net"] for shape in design["routes"] if shape["layer"] not in SIGNAL_LAYERS]
+    high = [shape["net"] for shape in design["routes"] if shape["layer"] not in SIGNAL_LAYERS + ["li1"]]
     if high:
         fail(f"{len(high)} signal wires above met4, such as on {high[0]}")
     for supply in ("VDD", "VSS"):

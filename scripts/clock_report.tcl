@@ -1,6 +1,11 @@
 # Clock insertion and skew on the final layout
 
 source [file join [file dirname [file normalize [info script]]] .. flow config.tcl]
+
+# Read another layout of the flow, such as an ECO's, when named
+if {[info exists ::env(FINAL_STAGE)]} {
+  set final_stage $::env(FINAL_STAGE)
+}
 set_thread_count $threads
 
 set corner_names {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}

@@ -26,7 +26,7 @@ occ-sim-netlist-broken: $(OCC_NETLIST)
 
 # Four-state reset release of the whole top
 reset-x-sim:
-	$(CHECK_SIM) $(PYTHON) tests/reset_x/run_reset_x.py --build $(CHECKS_BUILD)/reset_x
+	$(CHECK_SIM) $(PYTHON) tests/reset_x/run_reset_x.py --build $(CHECKS_BUILD)/reset_x $(if $(RESET_X_RTL),--rtl $(RESET_X_RTL))
 
 # Scan flush through every chain of the stitched netlist
 scan-sim:

@@ -383,9 +383,14 @@ def main():
     if foreign:
         sys.exit(f"scan: the netlist is not flat, it instantiates {', '.join(foreign[:5])}")
     netlist.index_sinks()
-    # Spare flops stand apart from the chains
-    spares = sum(1 for name, (cell, _) in netlist.instances.items()
-                 if SCAN_FLOP.match(cell) and name.startswith(arguments.spare_prefix))
+    # Unused spare flops stand apart from the chains, with their scan input on
+    # their cluster's tie net. An ECO that takes one stitches it into a chain.
+    def tied_spare(name, pins):
+        scan_input = str(pins.get("SCD", [""])[0])
+        return name.startswith(arguments.spare_prefix) and scan_input.startswith(arguments.spare_prefix) \
+            and scan_input.endswith("_low")
+
+    spares = sum(1 for name, (cell, pins) in netlist.instances.items() if SCAN_FLOP.match(cell) and tied_spare(name, pins))
     flop_count = sum(1 for cell, _ in netlist.instances.values() if SCAN_FLOP.match(cell)) - spares
     print(f"scan: {len(netlist.instances)} cells, {flop_count} scan flops and {spares} spare flops")
 
