@@ -496,7 +496,9 @@ Core domain (B1 bit 1 = 0)
      - STATUS
      - ro, w1c
      - 0x1
-     - [0] idle, [1] length_error (write 1 to clear)
+     - [0] idle, [1] length_error, [2] dropped (from release 1.1). Writing
+       1 to bit 1 or bit 2 clears that bit. A drop in the clk_dsp cycle in
+       which a write clears dropped leaves it set.
    * - 0x02
      - PREAMBLE_LENGTH
      - rw
@@ -529,9 +531,13 @@ Core domain (B1 bit 1 = 0)
      - preamble pattern, two bits a symbol
 
 STATUS.idle is 1 while no burst is landing and neither bank is held, so it
-reads 1 after reset. A write to STATUS is accepted at any time and clears
-length_error if bit 1 is 1. The sample domain's STATUS is read-only, and a
-write to it is refused.
+reads 1 after reset. STATUS.dropped is set by every burst that is counted in
+BURSTS_DROPPED and holds until you clear it, so you can see whether a burst
+was dropped since your last clearing write without comparing counter reads.
+Releases 1.0 and 1.0.1 do not have dropped, and bit 2 reads 0 there. A write
+to STATUS is accepted at any time. It clears length_error if bit 1 is 1 and
+dropped if bit 2 is 1, and a 0 in either bit leaves that bit as it is. The
+sample domain's STATUS is read-only, and a write to it is refused.
 
 PREAMBLE_LENGTH takes an even L from 32 to 256, with bits 31:9 at 0. A write
 of any other value is refused. Every refused write to PREAMBLE_LENGTH sets
