@@ -59,7 +59,7 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl $(wildcard flow/lib/*.tcl) $(wildc
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := build/synth/views
 SRAM_COPIES := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef $(SRAM_VIEWS)/$(sram).lib)
-LAYOUT_ENV = FLOW_DIR=$(FLOW) THREADS=$(THREADS) SDC=$(SDC) SRAM_VIEWS=$(SRAM_VIEWS)
+LAYOUT_ENV = FLOW_DIR=$(FLOW) FINAL_STAGE=$(notdir $(FINAL)) THREADS=$(THREADS) SDC=$(SDC) SRAM_VIEWS=$(SRAM_VIEWS)
 
 .PHONY: floorplan scan place cts picture check-floorplan test-check-floorplan layout
 floorplan: $(FLOW)/1_floorplan.def
@@ -102,7 +102,8 @@ $(FLOW)/4_cts.def: $(FLOW)/cts.hash
 $(FLOW)/layout.png: $(FLOW)/3_place.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | { grep "^picture:\|Error" || true; }
 
-check-floorplan: $(FLOW)/3_place.def
+FLOORPLAN_DEF ?= $(FLOW)/3_place.def
+check-floorplan: $(FLOORPLAN_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $<
 
 test-check-floorplan: $(FLOW)/3_place.def
@@ -113,7 +114,7 @@ KIT_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 VIEWS := $(FLOW)/views
 VIEW_CONSTRAINTS := $(FLOW)/view_constraints
-HANDOFF := views
+HANDOFF := views/1.0
 HANDOFF_BUILD := $(FLOW)/handoff
 
 # Take the modes and corners from the layout settings
@@ -287,7 +288,7 @@ CROSSING_TEST := $(REPORTS)/capture_crossings_test
 .PHONY: clock-report test-clock-report capture-crossings test-capture-crossings signoff
 clock-report:
 	mkdir -p $(REPORTS)
-	$(LAYOUT_ENV) $(PLACE_ROUTE) -exit scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.log | { grep --line-buffered "^clock:\|Error" || true; }
+	$(LAYOUT_ENV) CLOCK_REPORT=$(REPORTS)/clock_report.txt $(PLACE_ROUTE) -exit scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.log | { grep --line-buffered "^clock:\|Error" || true; }
 
 # A skew limit below the measured skew must fail, and so must a layout that
 # is not there
@@ -306,7 +307,7 @@ test-clock-report:
 
 capture-crossings:
 	mkdir -p $(REPORTS)
-	$(LAYOUT_ENV) $(PLACE_ROUTE) -exit scripts/capture_crossings.tcl 2>&1 | tee $(REPORTS)/capture_crossings.log | { grep --line-buffered "^crossings:\|Error" || true; }
+	$(LAYOUT_ENV) CROSSING_REPORT=$(REPORTS)/capture_crossings.txt $(PLACE_ROUTE) -exit scripts/capture_crossings.tcl 2>&1 | tee $(REPORTS)/capture_crossings.log | { grep --line-buffered "^crossings:\|Error" || true; }
 
 # Capture constraints without the two crossing bounds must fail
 test-capture-crossings:
@@ -333,18 +334,29 @@ own-checks: SCAN_CHAIN_LIST = $(FLOW)/scan.log
 own-checks: $(OWN_CHECKS)
 
 # Keep the sign-off command off any line that calls make, because make -n
-# runs such lines. Every check runs before the target fails.
+# runs such lines. The release layout and its ECO are signed off side by
+# side, and every check runs before the target fails.
 signoff:
 	$(MAKE) gds views handoff-views
+	$(MAKE) eco-source eco-synth eco-layout
+	$(MAKE) eco-gds eco-views
 	mkdir -p $(REPORTS)
-	status=0; signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP) || status=$$?; echo $$status > $(REPORTS)/signoff.status
+	signoff run signoff/$(TOP).toml -j 6 --out build/signoff/$(TOP) > $(REPORTS)/signoff.log 2>&1 & release=$$!; \
+	signoff run signoff/$(TOP)_eco.toml -j 6 --out build/signoff/$(TOP)_eco > $(REPORTS)/signoff_eco.log 2>&1 & eco=$$!; \
+	status=0; wait $$release || status=$$?; echo $$status > $(REPORTS)/signoff.status; \
+	status=0; wait $$eco || status=$$?; echo $$status > $(REPORTS)/signoff_eco.status
+	tail -4 $(REPORTS)/signoff.log $(REPORTS)/signoff_eco.log
 	failed=""; \
 	$(MAKE) -k own-checks || failed="$$failed own checks"; \
+	$(MAKE) -k eco-own-checks || failed="$$failed ECO own checks"; \
 	test "$$(cat $(REPORTS)/signoff.status)" = 0 || failed="$$failed sign-off"; \
+	test "$$(cat $(REPORTS)/signoff_eco.status)" = 0 || failed="$$failed ECO sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-	@echo "signoff: sign-off and every own check passed"
+	@echo "signoff: sign-off and every own check passed on the release layout and its ECO"
 
 include scripts/reports.mk
+include eco/eco.mk
+include eco/layout.mk
 
 .PHONY: FORCE
 FORCE:

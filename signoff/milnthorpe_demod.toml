@@ -1,4 +1,4 @@
-include = "signoff/milnthorpe_demod.limits.toml"
+include = ["signoff/milnthorpe_demod.limits.toml", "signoff/milnthorpe_demod.common.toml"]
 design = "design.json"
 
 [files]
@@ -6,137 +6,19 @@ synth = "build/synth/milnthorpe_demod.v"
 def = "build/flow/7_eco.def"
 gds = "build/flow/7_eco.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
 # Hand-off views, built by make handoff-views and committed by make handoff
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/1.0/*.lef"
 built = "build/flow/handoff/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/1.0/*.lib"
 built = "build/flow/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "views/1.0/*.sdc"
 built = "build/flow/handoff/*.sdc"
 
 [[rebuilt]]
-committed = "views/SHA256SUMS"
+committed = "views/1.0/SHA256SUMS"
 built = "build/flow/handoff/SHA256SUMS"
-
-# SRAMs
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/synth/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/synth/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-[[timing.macro_pin]]
-name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
-reason = "the kit's SRAM views stop at an input slew of 0.04 ns, which no driver meets, so these pins are held to the design limit of the constraints"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps in scan flops and stitches the chains, which the RTL leaves out"
-
-# Ports in test modes
-[[timing.port]]
-name = ["smp_i*", "smp_q*", "smp_valid", "m_axis_tready", "sched_data*", "sched_valid", "ring_in_*"]
-modes = ["shift"]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["m_axis_tdata*", "m_axis_tvalid", "m_axis_tlast", "sched_ready", "ring_out_*"]
-modes = ["shift"]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["ring_in_*"]
-modes = ["capture"]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["ring_out_*"]
-modes = ["capture"]
-output_pct = [0.0, 40.0]
-
-# Resets
-[[crossing]]
-scheme = "other"
-from = ["dsp_rst_n", "smp_rst_n"]
-to = ["u_occ_*.state", "u_occ_*.functional_select", "u_occ_*.pulse_enable", "u_occ_*.pulse_second"]
-modes = ["func"]
-reason = "each OCC runs from its raw reset, and with test_mode low its sequencer flops load their reset values, so the release cannot move them"
-
-[[crossing]]
-scheme = "reset"
-from = ["dsp_rst_n", "smp_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each raw reset is released through reset_sync, and each OCC's scan_en synchronizer takes it directly"
-
-[[crossing]]
-scheme = "other"
-from = ["dsp_rst_n", "smp_rst_n", "ring_rst_n"]
-modes = ["shift", "capture"]
-reason = "in test modes reset_sync passes the port straight through, and the tester releases it with the clocks stopped"
-
-# Levels
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_dsp_regs.out_of_reset", "u_smp_regs.out_of_reset", "u_burst_timer.smp_active", "u_sample_fifo.*_alive"]
-reason = "out-of-reset and active levels, each through sync_2ff in the receiving domain"
-
-# Handshakes
-[[crossing]]
-scheme = "synchroniser"
-from = ["*request*", "*acknowledge*"]
-reason = "4-phase request and acknowledge levels, each through sync_2ff in the receiving domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.access_address", "u_ring_node.access_data", "u_ring_node.access_write"]
-reason = "register access held by the ring node while its request is high, and taken by the register block only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_dsp_regs.read_data", "u_dsp_regs.status", "u_smp_regs.read_data", "u_smp_regs.status"]
-reason = "read data and status held by the register block while its acknowledge is high, and taken by the ring node only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_burst_writer.waiting_word"]
-reason = "schedule word held by burst_writer while its request is high, and taken by burst_timer only after the synchronized request"
-
-# Sample FIFO
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray"]
-reason = "Gray pointers, one bit changing per write or read"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sample_fifo.g_word[*].word"]
-reason = "FIFO words written a cycle before the write pointer moves, and read only behind the synchronized write pointer"
-
-# Register arrays
-[[retimed]]
-registers = ["u_dsp_regs.*", "u_smp_regs.*", "u_ring_node.*", "u_freq_estimator.*", "u_resampler.*"]
-reason = "these units hold registers in unpacked arrays, which the reference reading of the RTL maps from memories under new names, so their registers and the ones they feed cannot be paired one to one; the equivalence proof of the synthesized netlist with the RTL (make equivalence) covers them, and equiv proves the final netlist equal to the synthesized one"

@@ -1,0 +1,39 @@
+# Metal-only ECO of release 1.1 on the release 1.0 layout
+
+RELEASE_FLOW := build/flow
+RELEASE_FINAL := $(RELEASE_FLOW)/$(call flow_setting,final_stage)
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_STAGE := 8_status_dropped
+ECO_FINAL := $(ECO_FLOW)/$(ECO_STAGE)
+ECO_HANDOFF := views/1.1
+
+# The layout targets of the top Makefile, pointed at the ECO layout
+ECO_MAKE = $(MAKE) FLOW=$(ECO_FLOW) FINAL=$(ECO_FINAL) REPORTS=$(ECO_DIR)/reports CHECKS_BUILD=$(ECO_DIR)/checks \
+  FLOORPLAN_DEF=$(ECO_FINAL).def RESET_X_RTL=$(ECO_SOURCE)/rtl HANDOFF=$(ECO_HANDOFF) SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco/parasitics
+
+.PHONY: eco-layout eco-gds eco-views eco-handoff eco-own-checks
+eco-layout: $(ECO_FINAL).def
+
+eco-gds eco-views eco-handoff eco-own-checks: $(ECO_FINAL).def
+	$(ECO_MAKE) $(patsubst eco-%,%,$(subst eco-views,views handoff-views,$(subst eco-own-checks,own-checks,$@)))
+
+# The ECO reruns when its script or the release layout changes
+$(ECO_FLOW)/layout.hash: FORCE $(RELEASE_FINAL).def $(FLOW_COMMON) flow/corners.tcl eco/status_dropped.tcl
+	@mkdir -p $(ECO_FLOW)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: layout inputs changed"; fi
+
+# The release layout's parasitics go beside the ECO, which times its input on them
+$(ECO_FINAL).def: $(ECO_FLOW)/layout.hash
+	for corner in $(VIEW_CORNERS); do cp $(RELEASE_FINAL)_$$corner.spef $(ECO_FLOW)/; done
+	FLOW_DIR=$(ECO_FLOW) THREADS=$(THREADS) SDC=$(SDC) SRAM_VIEWS=$(SRAM_VIEWS) STAGE_INPUT=$(RELEASE_FINAL).odb \
+	  SCAN_LOG=$(RELEASE_FLOW)/scan.log $(PLACE_ROUTE) -exit eco/status_dropped.tcl 2>&1 \
+	  | tee $(ECO_FLOW)/eco.log | { grep --line-buffered "^eco:\|Error" || true; }
+
+# Picture of the ECO region with the rerouted nets alone drawn over the cells
+ECO_PICTURE ?= runs/eco_status_dropped.png
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL).def
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL).def ECO_NETS=$(ECO_FINAL)_nets.txt IMAGE=$(ECO_PICTURE) \
+	  $(OPENROAD) -no_init -exit scripts/eco_picture.tcl 2>&1 | { grep "^picture:\|Error" || true; }
+	test -s $(ECO_PICTURE)
