@@ -301,9 +301,12 @@ puts "eco: the bit is in chain $chain, which starts on $port"
 # Route the new nets and every net that lost or gained a pin, and nothing
 # else. No cell is added, moved or resized.
 set touched [lsort -unique $touched]
+set lengths_before [dict create]
 foreach name $touched {
   set net [$block findNet $name]
+  dict set lengths_before $name 0.0
   if {[$net getWire] ne "NULL"} {
+    dict set lengths_before $name [expr {[[$net getWire] getLength] / double($dbu)}]
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -315,12 +318,12 @@ connect_supplies
 
 # List each rerouted net with its pins and wire length
 set channel [open $flow_dir/${stage}_nets.txt w]
-puts $channel [format "%-44s %5s %10s" net pins length_um]
+puts $channel [format "%-44s %5s %10s %10s" net pins before_um after_um]
 foreach name $touched {
   set net [$block findNet $name]
   set wire [$net getWire]
   set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($dbu)}]
-  puts $channel [format "%-44s %5d %10.1f" $name [llength [$net getITerms]] $length]
+  puts $channel [format "%-44s %5d %10.1f %10.1f" $name [llength [$net getITerms]] [dict get $lengths_before $name] $length]
 }
 close $channel
 puts "eco: [llength $touched] nets rerouted, listed in $flow_dir/${stage}_nets.txt"
