@@ -8,14 +8,28 @@ ECO_FINAL := $(ECO_FLOW)/$(ECO_STAGE)
 ECO_HANDOFF := views/1.1
 
 # The layout targets of the top Makefile, pointed at the ECO layout
-ECO_MAKE = $(MAKE) FLOW=$(ECO_FLOW) FINAL=$(ECO_FINAL) REPORTS=$(ECO_DIR)/reports CHECKS_BUILD=$(ECO_DIR)/checks \
-  FLOORPLAN_DEF=$(ECO_FINAL).def RESET_X_RTL=$(ECO_SOURCE)/rtl HANDOFF=$(ECO_HANDOFF) SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco/parasitics
+ECO_MAKE = $(MAKE) FLOW=$(ECO_FLOW) FINAL=$(ECO_FINAL) REPORTS=$(ECO_DIR)/reports LAYOUT_REPORTS=$(ECO_DIR)/reports \
+  CHECKS_BUILD=$(ECO_DIR)/checks FLOORPLAN_DEF=$(ECO_FINAL).def RESET_X_RTL=$(ECO_SOURCE)/rtl HANDOFF=$(ECO_HANDOFF) \
+  SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco/parasitics
 
-.PHONY: eco-layout eco-gds eco-views eco-handoff eco-own-checks
+.PHONY: eco-layout eco-gds eco-views eco-handoff eco-own-checks eco-reports
 eco-layout: $(ECO_FINAL).def
 
-eco-gds eco-views eco-handoff eco-own-checks: $(ECO_FINAL).def
-	$(ECO_MAKE) $(patsubst eco-%,%,$(subst eco-views,views handoff-views,$(subst eco-own-checks,own-checks,$@)))
+eco-gds: $(ECO_FINAL).def
+	$(ECO_MAKE) gds
+
+eco-views: $(ECO_FINAL).def
+	$(ECO_MAKE) views handoff-views
+
+eco-handoff: $(ECO_FINAL).def
+	$(ECO_MAKE) handoff
+
+eco-own-checks: $(ECO_FINAL).def
+	$(ECO_MAKE) -k own-checks
+
+# The timing reports need the ECO's sign-off run, whose parasitics they read
+eco-reports: $(ECO_FINAL).def
+	$(ECO_MAKE) sram-pins read-flops port-timing worst-paths
 
 # The ECO reruns when its script or the release layout changes
 $(ECO_FLOW)/layout.hash: FORCE $(RELEASE_FINAL).def $(FLOW_COMMON) flow/corners.tcl eco/status_dropped.tcl
