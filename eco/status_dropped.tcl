@@ -154,6 +154,21 @@ set next_inverter [find_one spare_${next_cluster}_inv_2_1]
 set read_gate [dict get $clusters $read_cluster nand2_2]
 set read_select [dict get $clusters $read_cluster mux2_2]
 
+# Note each routed net's wire length and extent, to find the nets whose wires
+# the router moves besides those that the ECO touches
+proc wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      set box [$wire getBBox]
+      dict set signatures [$net getName] [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $signatures
+}
+set wires_before [wire_signatures]
+
 # Let the router follow every change from here on
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
@@ -327,6 +342,18 @@ foreach name $touched {
 }
 close $channel
 puts "eco: [llength $touched] nets rerouted, listed in $flow_dir/${stage}_nets.txt"
+
+# List the other nets whose wires the router changed
+set moved {}
+dict for {name signature} [wire_signatures] {
+  if {$name ni $touched && (![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature)} {
+    lappend moved $name
+  }
+}
+set channel [open $flow_dir/${stage}_moved_nets.txt w]
+puts $channel [join [lsort $moved] \n]
+close $channel
+puts "eco: [llength $moved] other nets with changed wires, listed in $flow_dir/${stage}_moved_nets.txt"
 
 # Write the layout, then check, extract and time it
 save_stage $stage -verilog -remove_cells $fill_masters
