@@ -349,6 +349,7 @@ signoff:
 	failed=""; \
 	$(MAKE) -k own-checks || failed="$$failed own checks"; \
 	$(MAKE) -k eco-own-checks || failed="$$failed ECO own checks"; \
+	$(MAKE) test-eco-layout || failed="$$failed ECO negative test"; \
 	test "$$(cat $(REPORTS)/signoff.status)" = 0 || failed="$$failed sign-off"; \
 	test "$$(cat $(REPORTS)/signoff_eco.status)" = 0 || failed="$$failed ECO sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

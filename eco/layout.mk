@@ -31,6 +31,24 @@ eco-own-checks: $(ECO_FINAL).def
 eco-reports: $(ECO_FINAL).def
 	$(ECO_MAKE) sram-pins read-flops port-timing worst-paths
 
+# A release layout whose length_error has lost its clear decode must stop
+# the ECO before it changes anything
+ECO_TEST := $(ECO_DIR)/eco_test
+.PHONY: test-eco-layout
+test-eco-layout: $(RELEASE_FINAL).def
+	rm -rf $(ECO_TEST)
+	mkdir -p $(ECO_TEST)/no_decode
+	STAGE_INPUT=$(RELEASE_FINAL).odb DAMAGED=$(ECO_TEST)/no_decode/7_eco.odb $(PLACE_ROUTE) -exit tests/cases/eco_status_no_decode.tcl \
+	  > $(ECO_TEST)/no_decode/damage.log 2>&1 || { tail -5 $(ECO_TEST)/no_decode/damage.log; exit 1; }
+	grep "^no_decode:" $(ECO_TEST)/no_decode/damage.log
+	for corner in $(VIEW_CORNERS); do cp $(RELEASE_FINAL)_$$corner.spef $(ECO_TEST)/no_decode/; done
+	if FLOW_DIR=$(ECO_TEST)/no_decode THREADS=$(THREADS) SDC=$(SDC) SRAM_VIEWS=$(SRAM_VIEWS) STAGE_INPUT=$(ECO_TEST)/no_decode/7_eco.odb \
+	  SCAN_LOG=$(RELEASE_FLOW)/scan.log $(PLACE_ROUTE) -exit eco/status_dropped.tcl > $(ECO_TEST)/no_decode/eco.log 2>&1; then \
+	  echo "eco: went on without the clear decode"; exit 1; fi
+	grep "eco: .* has no net" $(ECO_TEST)/no_decode/eco.log
+	test ! -e $(ECO_TEST)/no_decode/$(ECO_STAGE).def
+	@echo "eco: stopped on the layout without the clear decode, as it must"
+
 # The ECO reruns when its script or the release layout changes
 $(ECO_FLOW)/layout.hash: FORCE $(RELEASE_FINAL).def $(FLOW_COMMON) flow/corners.tcl eco/status_dropped.tcl
 	@mkdir -p $(ECO_FLOW)
