@@ -348,7 +348,7 @@
      def test_mode(self):
          self.row(OP_TEST_MODE)
  
-@@ -668,6 +706,40 @@
+@@ -681,6 +719,40 @@
      report(case, stream, first["bursts"][:2] + kept + final, config.preamble_length)
      case.wait_beats()
      case.counters(done=1, dropped=0, ignored=0, passed=0, marked=6, idle=1)
@@ -389,7 +389,7 @@
      case.end()
      return case
  
-@@ -1015,6 +1087,83 @@
+@@ -1082,6 +1154,83 @@
      case.valid(VALID_LOW)
      case.model_counters(result)
  
@@ -635,7 +635,7 @@
  ff000003380000000000000000
 --- a/tests/cases/ring.script.hex
 +++ b/tests/cases/ring.script.hex
-@@ -494,6 +494,182 @@
+@@ -708,6 +708,182 @@
  020109800000000001ffffffff
  02000180000000000100000001
  04000000000000000000000000

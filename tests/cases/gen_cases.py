@@ -514,7 +514,9 @@ def offsets(seed):
     config = configuration(64, seed=seed, loop_gain=32, carrier=11.9e6)
     case = Case("offsets", 2000)
     # The last two bursts have no noise: one is silent and one is a few LSBs, for the soft scale limits
-    shifts = [-2.5, -2.0, -1.0, 0.0, 1.0, 1.5, 0.0, 0.5]
+    # Bursts alternate between the banks, so each bank is read at phases 0, 1 and 3 here. The second
+    # burst and the last are near ties of phases 0 and 1, the last one at a few LSBs.
+    shifts = [-2.5, -1.56, -0.75, 1.0, 0.75, 1.5, 0.0, -2.2]
     starts = [1500 + SPACING * k for k in range(len(shifts))]
     quiet = [(starts[6] - 100, starts[7] + 2200)]
     stream = Stream(config, starts, starts[-1] + 2300, seed=14, offsets=shifts,
@@ -531,13 +533,18 @@ def offsets(seed):
     case.note("offsets")
     words = scheduled_bursts(case, stream, base, starts)
 
-    # A start inside the last landing burst is ignored
+    # Starts inside the last landing burst are ignored, 32 of them so that the counter carries into bit 5.
+    # Each word is taken once the one before has marked its sample.
     send = stream.input_for(starts[-1] + 100)
     case.samples_until(base + send)
-    case.schedule(starts[-1] + 1000)
-    words.append((stream.produced_after[send - 1], starts[-1] + 1000))
+    take = stream.produced_after[send - 1]
+    for k in range(32):
+        inside = starts[-1] + 150 + 56 * k
+        case.schedule(inside)
+        words.append((take, inside))
+        take = inside - 1
     result = demod.run_segment(demod.Segment(config, stream.samples, words))
-    assert result["ignored"] == 1
+    assert result["ignored"] == 32
     for burst in result["bursts"]:
         case.expect_burst(burst)
     report(case, stream, result["bursts"], config.preamble_length)
@@ -561,6 +568,12 @@ def preamble():
     case.tready(TREADY_HIGH)
     case.valid(VALID_FILE)
     words = scheduled_bursts(case, stream, base, starts[:2])
+
+    # The first burst has left bank 0 while the second still lands in bank 1
+    case.samples_until(base + stream.input_for(starts[1] + 1700))
+    case.note("bank 1 held")
+    case.read(DSP, STATUS, 0x0, mask=0x1)
+    case.sync()
     result = demod.run_segment(demod.Segment(long_config, stream.samples, words))
     for burst in result["bursts"]:
         case.expect_burst(burst)
@@ -854,6 +867,16 @@ def ring():
         case.read(SMP, address, value)
     case.sync()
 
+    # Each pattern word holds its own value through reads of the others
+    case.note("pattern words")
+    for j in range(16):
+        case.write(DSP, PATTERN + j, 0x0101_0101 * (j + 1) ^ 0x8421_0000, gap=255)
+    for j in range(16):
+        case.read(DSP, PATTERN + j, 0x0101_0101 * (j + 1) ^ 0x8421_0000, gap=255)
+    for j in range(16):
+        case.write(DSP, PATTERN + j, 0, gap=255 if j < 15 else 0)
+    case.sync()
+
     case.note("unused bits")
     case.write(DSP, LOOP_GAIN, 0xFFFF_FFFF)
     case.read(DSP, LOOP_GAIN, 0xFFF)
@@ -911,7 +934,33 @@ def ring():
     case.read(SMP, STATUS, 0)
     case.read(DSP, LOOP_GAIN, 0xFFF)
     case.sync()
+
+    # Back-to-back reads at slower clk_smp rates, so that frames meet each handshake
+    # at many phases. The status may be any, but data that comes back as ok must match.
+    case.note("slow sweep")
+    for period_ns in (61.3, 87.9, 104.7, 133.1, 171.9, 233.3):
+        case.clock(SMP, True, period_ns=period_ns)
+        for k in range(12):
+            gap = 255 if k < 11 else 0
+            if k % 2:
+                case.read(SMP, RESAMPLER_STEP, 0x1357_9BDF, status=0, gap=gap)
+            else:
+                case.read(SMP, NCO_FREQUENCY, 0x0246_8ACE, status=0, gap=gap)
+        case.sync()
+        case.wait(3000)
+
+    # Slower still, with idle cycles between the frames, so that a frame can arrive
+    # just as the previous handshake closes and then be answered late
+    for period_ns in (217.3, 263.9, 311.7):
+        case.clock(SMP, True, period_ns=period_ns)
+        for k in range(14):
+            address, value = (RESAMPLER_STEP, 0x1357_9BDF) if k % 2 else (NCO_FREQUENCY, 0x0246_8ACE)
+            case.read(SMP, address, value, status=0, gap=8 + k % 7)
+        case.sync()
+        case.wait(4000)
     case.clock(SMP, True)
+    case.read(SMP, NCO_FREQUENCY, 0x0246_8ACE)
+    case.sync()
 
     # Stop clk_smp so that a write ends late and the next access finds it busy
     case.note("late, busy")
@@ -947,6 +996,24 @@ def ring():
     case.read(DSP, STATUS, 1)
     case.sync()
     case.wait(3000)
+    case.read(SMP, NCO_FREQUENCY, 0)
+    case.sync()
+
+    # With clk_smp at 5 us the sample domain must still enter reset as smp_rst_n falls,
+    # so a frame from the fifth clk_ring edge on gets 0x82. A reset held back to the next
+    # clk_smp edge escapes only an edge within about 1 us, so it is tried at two phases.
+    case.note("slow reset")
+    case.clock(SMP, True, period_ns=5000.0)
+    for delay_ns in (0, 2500):
+        case.wait(delay_ns)
+        case.reset(RESET_SMP, 12000, first_access=False, background=True)
+        case.wait(500)
+        case.read(SMP, CTRL, 0, mask=0, status=IN_RESET)
+        case.read(DSP, LOOP_GAIN, 0)
+        case.sync()
+        case.wait(28000)
+    case.clock(SMP, True)
+    case.wait(1000)
     case.read(SMP, NCO_FREQUENCY, 0)
     case.sync()
 
