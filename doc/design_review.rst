@@ -51,7 +51,9 @@ netlists (runs r04, r06 and r11).
      - high
      - The window opens two samples early, which accepts arrivals from 2.5
        samples early to 1.5 samples late.
-     - test=offsets across that range, in the model and the RTL (pass)
+     - test=offsets across that range, in the model and the RTL (pass).
+       At exactly 1.5 samples late, the edge of the range, the burst
+       lands one symbol late in the model and the RTL alike (open)
    * - 4
      - An odd preamble length (L = 33) leaves 479 data symbols and a half
        beat, which the stream cannot mark without tkeep.
