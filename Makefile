@@ -345,7 +345,7 @@ signoff:
 	signoff run signoff/$(TOP)_eco.toml -j 6 --out build/signoff/$(TOP)_eco > $(REPORTS)/signoff_eco.log 2>&1 & eco=$$!; \
 	status=0; wait $$release || status=$$?; echo $$status > $(REPORTS)/signoff.status; \
 	status=0; wait $$eco || status=$$?; echo $$status > $(REPORTS)/signoff_eco.status
-	tail -4 $(REPORTS)/signoff.log $(REPORTS)/signoff_eco.log
+	tail -n 4 $(REPORTS)/signoff.log $(REPORTS)/signoff_eco.log
 	failed=""; \
 	$(MAKE) -k own-checks || failed="$$failed own checks"; \
 	$(MAKE) -k eco-own-checks || failed="$$failed ECO own checks"; \
