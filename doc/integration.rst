@@ -8,7 +8,8 @@ must provide around each instance. The ports, registers and protocols are
 specified in :doc:`interface`, and the floorplan and budgets in
 :doc:`specification`. Figures come from the whole sign-off run r11 and the
 reports made on its layout (runs/r11_signoff.rst) unless a row names another
-run.
+run. Release 1.1 is a metal-only ECO of that layout, and its figures are the
+same but where a section says otherwise (runs/r15_eco_status_dropped.rst).
 
 Outline and placement
 ---------------------
@@ -111,7 +112,8 @@ Balance the chip's clock trees against the block's insertion delay, from the
 pin through its clock controller to the registers. The table gives the
 latency in func mode from ``make clock-report`` on the final layout (OCC
 registers and SRAM clk1 pins left out). In capture mode clk_dsp also reaches
-the ring registers, at most 3.427 ns at ss. In shift every register is
+the ring registers, at most 3.427 ns at ss (3.433 ns in release 1.1, whose
+ECO rerouted one leaf net of the core clock). In shift every register is
 clocked from scan_clk.
 
 .. list-table::
@@ -250,22 +252,32 @@ Placement puts 65 clusters of spare cells on a 140 um grid over the logic
 rows, for metal-only changes. Every input is tied low from the cluster's own
 conb_1 and every output is open. Their names begin with ``spare_``.
 
+Release 1.1 takes 11 of them in three clusters for STATUS.dropped
+(runs/r15_eco_status_dropped.rst).
+
 .. list-table::
    :header-rows: 1
 
    * - Cell
-     - Count
+     - Placed
+     - Free in release 1.1
    * - sky130_fd_sc_hd__inv_2
      - 130
+     - 126
    * - sky130_fd_sc_hd__nand2_2
      - 65
+     - 62
    * - sky130_fd_sc_hd__nor2_2
      - 65
+     - 64
    * - sky130_fd_sc_hd__mux2_2
      - 65
+     - 63
    * - sky130_fd_sc_hd__sdfrtp_1 (clock and reset tied low)
      - 65
+     - 64
    * - sky130_fd_sc_hd__conb_1 (ties)
+     - 65
      - 65
 
 The ECO stage of the flow (``make eco``) repairs timing and limits on the
@@ -275,12 +287,17 @@ repair on the released layout.
 Hand-off views
 --------------
 
-The LEF, Liberty and SDC views are committed in views/ and rebuilt by
-``make handoff-views`` (``make handoff`` copies them into views/). The GDS,
-the netlist and the SPEFs are make targets, and views/SHA256SUMS holds the
-SHA-256 of every file that goes out, theirs included. Sign-off compares the
-committed views and SHA256SUMS with the ones just built, so a rebuilt GDS or
-netlist that differs fails that check.
+Each release's views are committed in a folder of its own: views/1.1 for
+release 1.1, the ECO layout, and views/1.0 for releases 1.0 and 1.0.1, the
+layout that the ECO starts from. Use views/1.1. The LEF, Liberty and SDC
+views are rebuilt by ``make eco-views`` (``make eco-handoff`` copies them
+into views/1.1), and those of the release 1.0 layout by ``make
+handoff-views`` (``make handoff``). The GDS, the netlist and the SPEFs are
+make targets, and SHA256SUMS holds the SHA-256 of every file that goes out,
+theirs included. Sign-off compares the committed views and SHA256SUMS with
+the ones just built, so a rebuilt GDS or netlist that differs fails that
+check. The two layouts have the same LEF and SDCs, because the ECO changes no
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +305,8 @@ netlist that differs fails that check.
 
    * - View
      - Content
-   * - build/flow/7_eco.gds (``make gds``)
+   * - build/eco/flow/8_status_dropped.gds (``make eco-gds``), release
+       1.1, and build/flow/7_eco.gds (``make gds``), release 1.0
      - layout with the cell and SRAM layouts merged
    * - milnthorpe_demod.lef
      - block abstract, see `Abstract`_
@@ -297,11 +315,12 @@ netlist that differs fails that check.
        ff_n40C_1v95, each written in a session with that corner alone. The
        model leaves out the constraints' -through and -to exceptions, so its
        arcs can be tighter than the block's own timing.
-   * - build/flow/handoff/milnthorpe_demod.v (``make handoff-views``)
+   * - milnthorpe_demod.v in build/eco/flow/handoff (``make eco-views``)
+       or build/flow/handoff (``make handoff-views``)
      - scan-stitched Verilog of the routed layout
    * - milnthorpe_demod_func.sdc, _shift.sdc, _capture.sdc
      - constraints of each mode, flat and standing alone
-   * - SPEF at each corner (``make views``, build/flow/views)
+   * - SPEF at each corner, in build/eco/flow/views or build/flow/views
      - parasitics from the flow's extraction. Their wire capacitance is
        about 7% above that of sign-off's extraction of the same layout, so
        timing on them is slightly pessimistic (runs/r13_handoff_review.rst).

@@ -22,6 +22,59 @@ runs that the table names. The run records are in runs/.
      - block abstract in place of the full one, netlist no longer
        committed, timing reports on sign-off's parasitics; the layout and
        the GDS are those of 1.0
+   * - 1.1
+     - 642fb1e
+     - r15, release runs r16 and r17
+     - STATUS.dropped, added by a metal-only ECO on the 1.0 layout from
+       spare cells
+
+Release 1.1
+-----------
+
+Release 1.1 adds bit 2 of the core STATUS register, dropped, which is set by
+every burst that BURSTS_DROPPED counts and held until a write of 1 to bit 2
+clears it (:doc:`interface`). It came after the base layers of release 1.0
+were released, so it is a metal-only ECO on the 1.0 routed database.
+
+- The RTL (rtl/) and the layout scripts of 1.0 stay as they are, and make
+  still rebuilds the 1.0 layout with its GDS. The RTL and bench changes are patches
+  in eco/, which ``make eco-source`` applies to a copy under build/eco.
+- eco/status_dropped.tcl builds the bit from 11 spare cells in three
+  clusters, stitches it into scan chain 5, and reroutes the touched nets on
+  met1 to met4 only. No cell is added, moved, resized or removed
+  (runs/r15_eco_status_dropped.rst).
+- signoff/milnthorpe_demod_eco.toml signs off the ECO layout with the same
+  limits, a [frozen] table against the 1.0 DEF and goals of no cell change.
+  It compares the ECO netlist with the patched RTL resynthesized.
+- The hand-off views of the ECO layout are in views/1.1. Its GDS, netlist
+  and SPEFs are make targets (``make eco-gds eco-views``) with their SHA-256
+  in views/1.1/SHA256SUMS. The LEF and the SDCs are those of 1.0.
+- ``make signoff`` builds 1.0, then the ECO, signs both off side by side and
+  runs the project's own checks on both layouts.
+
+The ECO's figures equal 1.0's but for the clock of the new flop, whose leaf
+net the ECO rerouted: clk_dsp's latest sink in capture mode at ss moved from
+3.427 ns to 3.433 ns, and its skew from 0.502 ns to 0.508 ns. The GDS of
+release 1.1:
+
+.. code-block:: text
+
+   3245b8381762ba38a9edce142c17738355a91f2db69499fe044a2c4a638a95e1  milnthorpe_demod.gds
+
+The bench of release 1.1 also catches more mutants of draws other than
+sign-off's: with seeds 1 to 3, 26 of 30 each, and 19, 15 and 18 of 20 in
+control logic.
+
+Open in release 1.1:
+
+- Sign-off's mutant draw holds no mutant of the new lines, so seven fault
+  patches of the bit stand in for them (``make eco-bench-broken``).
+- A ring access cannot reach the core domain in the first cycles after its
+  reset, so the bench reads STATUS in the first access that the ring node
+  launches.
+- A burst exactly 1.5 samples late, the edge of the range in
+  :doc:`interface`, lands one symbol late in the model and the RTL alike.
+- What is open in release 1.0 below stays open.
 
 Release 1.0.1
 -------------

@@ -128,6 +128,36 @@ before timing repair.
      - 0
      - 504,702
      - :doc:`r14_release`
+   * - r15
+     - TAPS 8, patched for STATUS.dropped
+     - metal-only ECO of the r11 layout from spare cells, whole sign-off run of its configuration
+     - +1.000
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 504,702
+     - :doc:`r15_eco_status_dropped`
+   * - r16
+     - TAPS 8 and the ECO's patched copy
+     - release run from a clean checkout of 6fcfea2: both layouts SIGNOFF PASS, stopped before the own checks on a tail option
+     - +1.000
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 504,702
+     - :doc:`r16_release`
+   * - r17
+     - TAPS 8 and the ECO's patched copy
+     - release run from a clean checkout of 642fb1e (release 1.1), both layouts SIGNOFF PASS
+     - +1.000
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 504,702
+     - :doc:`r16_release`
 
 Verification runs:
 

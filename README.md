@@ -15,48 +15,51 @@ the clk_dsp tree over the same floorplan.
 
 ## Status
 
-**Release 1.0.1 (commit f89188b), signed off.** It keeps the layout and GDS of release 1.0 (commit 5c1fd4a) and
-hands off a block abstract in place of the router's full one, no longer commits the netlist, and times its
-reports on sign-off's parasitics ([runs/r13_handoff_review.rst](runs/r13_handoff_review.rst)). The whole sign-off
-run r11 on this layout ended in SIGNOFF PASS, with every check of the sign-off command passed or with nothing to
-judge, the die-area goal met, and every target of the project's own scripts met. Nothing stands in
-signoff/pending. The release run r14, `make signoff` from a clean checkout of f89188b with an empty build
-folder, ended in SIGNOFF PASS with every own check passed, the same figures as r11 to the last digit and the
-GDS of release 1.0 ([runs/r14_release.rst](runs/r14_release.rst)). The release notes, with the table of
-releases, are in [doc/release_notes.rst](doc/release_notes.rst), and the integration notes for the eight
-placements in [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit 82b7e52 with a die of
-2984.48 x 2388.16 um (7,127,416 um2); see the specification, section Outline.
+**Release 1.1 (commit 642fb1e), signed off.** It adds bit 2 of the core STATUS register, dropped, by a
+metal-only ECO on the routed database of release 1.0: 11 spare cells, 23 nets rerouted on met1 to met4, no cell
+added, moved, resized or removed ([runs/r15_eco_status_dropped.rst](runs/r15_eco_status_dropped.rst)). The RTL and
+layout scripts of 1.0 stay unchanged, and the ECO's RTL and bench changes are patches in eco/. The bench itself
+gained checks that catch more mutants, for both layouts. Both layouts are signed off:
+the release run r17, `make signoff` from a clean checkout with an empty build folder, built release 1.0's layout
+and then the ECO, and ended in SIGNOFF PASS for both configurations with every own check passed on both layouts
+([runs/r16_release.rst](runs/r16_release.rst)). Nothing stands in signoff/pending. The releases, each named by its
+commit, are in [doc/release_notes.rst](doc/release_notes.rst): 1.0 (5c1fd4a), 1.0.1 (f89188b, block abstract) and
+1.1. The integration notes for the eight placements are in [doc/integration.rst](doc/integration.rst), and the
+views of release 1.1 in views/1.1. The RTL is frozen at commit 82b7e52 with a die of 2984.48 x 2388.16 um
+(7,127,416 um2); see the specification, section Outline.
 
 ## Targets and results
 
-Figures come from the whole sign-off run r11 ([runs/r11_signoff.rst](runs/r11_signoff.rst)) on the layout built
-from commit ea28d19, whose layout 1.0 and 1.0.1 keep unchanged (r12 and r14 rebuilt it with the same GDS),
-unless the run column names another. Figures that
-rest on the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read
-flop and SRAM pin reports read sign-off's parasitics of the same layout, as the r14 rows say.
+The release 1.0 layout (also that of 1.0.1) is the one built from commit ea28d19; its figures come from the whole
+sign-off run r11 ([runs/r11_signoff.rst](runs/r11_signoff.rst)), repeated to the last digit by the release runs r12,
+r14 and r17. The ECO layout's figures come from its whole sign-off run r15, repeated by r17. Figures that rest on
+the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read flop
+and SRAM pin reports read sign-off's parasitics of each layout.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Setup at ss, every clock and mode | clk_dsp 12.5 ns, clk_smp 13.8889 ns, clk_ring 100 ns, scan_clk 40 ns, slack at least 0 | worst +1.000 ns (func and capture), +3.434 ns (shift) | r11 |
-| Hold at ss, tt and ff, every mode | slack at least 0 | +0.078 ns (ff, func and capture), +0.091 ns (ff, shift) | r11 |
-| Clock uncertainty, OCV | 0.4 ns setup, 50 ps hold, 5% derate, 10% on SRAMs | in the constraints, sdc check passes | r11 |
-| Port budgets | inputs 6.5 / 6.0 / 5.5 / 40 ns, outputs 5.0 / 60 ns, scan 40% | in the constraints from the mean clock arrival; worst port slack +1.477 ns setup, +0.086 ns hold | r14 layout, port report |
-| Skew within clk_dsp and within clk_smp at ss | at most 0.6 ns | 0.415 ns (0.502 ns in capture) and 0.463 ns | r11, clock report |
-| Insertion delay, port through the OCC, at ss | at most 3.5 ns | clk_dsp 3.341 ns (3.427 ns in capture), clk_smp 3.279 ns | r11, clock report |
-| Registers within 1.2 ns of the mean scan_clk arrival in shift | every register | -0.307 / +0.285 ns at ss | r11, clock report |
-| Die area | at most 7,127,416 um2 | 7,127,416 um2 | r11, goals |
-| Starting utilization | 45% | 45.0% at the floorplan, 45.4% after placement repair | r11 layout, floorplan check |
-| Static IR drop, 4 mW for each SRAM | at most 3% per rail | 0.104% (1.87 mV), estimate | r11 |
-| Tracker rate on the sustained workload | at most 4.0 clk_dsp cycles per symbol | 4.000 | r11 bench |
-| Size | 38,000 cells planned, at most 1.5 times | 36,422 cells after synthesis | r11 |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | r11 |
-| Half-cycle SRAM read slack, every macro, ss | above 0 | at least +1.945 ns, estimate | r14 layout, read flop report |
-| SRAM pin slew, clock pins and other inputs, ss | at most 0.25 ns and 1.5 ns | 0.178 ns and 1.075 ns | r14 layout, SRAM pin report |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | r08, r11 |
-| Coverage of lines and branches | 90% each | 99.6% and 99.5% | r08, r11 |
-| OCC pulses per capture over 16 trigger phases | two full-width pulses, no glitch | 70 of 70 cases pass for both OCCs, on the RTL and cut from the final netlist | r11 netlist, OCC report [runs/occ_simulation.txt](runs/occ_simulation.txt) |
-| Paths between clk_smp and clk_dsp in capture | each timed or cut with a reason | 9,252 pairs, each timed by its bound, worst slack +1.730 ns | r11, capture report |
-| Power on the workload | reported | 103.4 mW, estimate | r11 |
+| Target | Specification | Release 1.0 layout | Run | Release 1.1 ECO layout | Run |
+|---|---|---|---|---|---|
+| Setup at ss, every clock and mode | clk_dsp 12.5 ns, clk_smp 13.8889 ns, clk_ring 100 ns, scan_clk 40 ns, slack at least 0 | +1.000 ns (func and capture), +3.434 ns (shift) | r11 | +1.000 ns, +3.433 ns | r15 |
+| Hold at ss, tt and ff, every mode | slack at least 0 | +0.078 ns (ff, func and capture), +0.091 ns (ff, shift) | r11 | +0.078 ns, +0.091 ns | r15 |
+| Clock uncertainty, OCV | 0.4 ns setup, 50 ps hold, 5% derate, 10% on SRAMs | in the constraints, sdc check passes | r11 | the same constraints | r15 |
+| Port budgets | inputs 6.5 / 6.0 / 5.5 / 40 ns, outputs 5.0 / 60 ns, scan 40% | worst port slack +1.477 ns setup, +0.086 ns hold | r14 layout, port report | +1.479 ns, +0.086 ns | r15 layout, port report |
+| Skew within clk_dsp and within clk_smp at ss | at most 0.6 ns | 0.415 ns (0.502 ns in capture) and 0.463 ns | r11, clock report | 0.415 ns (0.508 ns) and 0.463 ns | r15 layout, clock report |
+| Insertion delay, port through the OCC, at ss | at most 3.5 ns | clk_dsp 3.341 ns (3.427 ns in capture), clk_smp 3.279 ns | r11, clock report | 3.341 ns (3.433 ns), 3.279 ns | r15 layout, clock report |
+| Registers within 1.2 ns of the mean scan_clk arrival in shift | every register | -0.307 / +0.285 ns at ss | r11, clock report | -0.308 / +0.291 ns | r15 layout, clock report |
+| Die area | at most 7,127,416 um2 | 7,127,416 um2 | r11, goals | the same | r15, goals |
+| Starting utilization | 45% | 45.0% at the floorplan, 45.4% after placement repair | r11 layout, floorplan check | 46.2% of the final cells, without fill | r15 layout, floorplan check |
+| Static IR drop, 4 mW for each SRAM | at most 3% per rail | 0.104% (1.87 mV), estimate | r11 | 0.104%, estimate | r15 |
+| Tracker rate on the sustained workload | at most 4.0 clk_dsp cycles per symbol | 4.000 | r11 bench | 4.000 | r15 bench |
+| Size | 38,000 cells planned, at most 1.5 times | 36,422 cells after synthesis | r11 | 36,467 after synthesis of the patched RTL | r15 |
+| Metal-only change | no cell added, moved, resized or removed | | | 0, 0, 0, 0; 66 nets with changed wires | r15, frozen and goals |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | r11 | clean | r15 |
+| Half-cycle SRAM read slack, every macro, ss | above 0 | at least +1.945 ns, estimate | r14 layout, read flop report | the same | r15 layout, read flop report |
+| SRAM pin slew, clock pins and other inputs, ss | at most 0.25 ns and 1.5 ns | 0.178 ns and 1.075 ns | r14 layout, SRAM pin report | the same | r15 layout, SRAM pin report |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | r11, r16 | 90% (27 of 30), 100% (20 of 20) | r15, r16 |
+| Coverage of lines and branches | 90% each | 99.6% and 99.5% | r08, r11 | 99.6% and 99.5% | r15 |
+| OCC pulses per capture over 16 trigger phases | two full-width pulses, no glitch | 70 of 70 cases for both OCCs, on the RTL and cut from the final netlist | r11 netlist, [runs/occ_simulation.txt](runs/occ_simulation.txt) | 70 of 70, cut from the ECO netlist | r15 netlist |
+| Paths between clk_smp and clk_dsp in capture | each timed or cut with a reason | 9,252 pairs, each timed by its bound, worst slack +1.730 ns | r11, capture report | 9,252 pairs, each timed | r15 layout, capture report |
+| Scan flush | every chain | 8 chains, 7,119 flops | r11 netlist | 8 chains, 7,120 flops (chain 5 one longer) | r15 netlist |
+| Power on the workload | reported | 103.4 mW, estimate | r11 | 103.4 mW, estimate | r15 |
 
 ## Closed and open
 
@@ -67,7 +70,9 @@ and compared by sign-off with the ones just built, with a block abstract that `m
 layout; timing reports that agree with sign-off, because they read its parasitics; the clk_dsp insertion delay, brought from 3.805 ns to
 3.341 ns ([runs/r07_clock_tree.rst](runs/r07_clock_tree.rst)); the SRAM read flops, whose target is now the
 half-cycle read slack (review case L1 in doc/design_review.rst); the OCC simulation, the four-state reset
-simulation, the scan flush through all eight chains and the capture crossing report.
+simulation, the scan flush through all eight chains and the capture crossing report; release 1.1's
+STATUS.dropped as a metal-only ECO from spare cells, with its RTL and bench patches in eco/, its own sign-off
+configuration with a frozen check against the 1.0 layout, and the own checks run on both layouts.
 
 Open:
 
@@ -81,6 +86,16 @@ Open:
   above sign-off's, so they are slightly pessimistic ([runs/r13_handoff_review.rst](runs/r13_handoff_review.rst)).
 - The router's pin access does not weigh the abstract's obstructions against its pins, so a pin's reach rests on
   the abstract check's clearance test.
+- Sign-off's mutant draw holds no mutant of the ECO's new lines; seven fault patches of the new bit stand in for
+  them, and each fails its run (`make eco-bench-broken`).
+- Mutant draws with other seeds than sign-off's found more survivors (seeds 1 to 3: 23 to 24 of 30 caught, and 13
+  of 20 in control logic for seed 2). The bench now catches 26 of 30 in each and 19, 15 and 18 of 20 in control
+  logic, which passes the bars. Of the survivors left, the control ones are equivalent or show only in test mode
+  or with a clock outside the specification; five data-path ones (seed 1 mutants 7, 8 and 28, seed 2 mutant 29,
+  seed 3 mutant 32) have no test yet.
+- A burst exactly 1.5 samples late, the edge of the range that the interface document states, lands one symbol
+  late in the model and the RTL alike (review case 3). The bench compares the RTL with the model, so it passes.
+  The range's edge or the window has to be settled.
 - Repeated code that the duplicates tool lists (the test runner scripts, the two register blocks) was not
   refactored.
 
@@ -90,10 +105,11 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the unit testbenches, the OCC and
-four-state reset simulations with their broken inputs, synthesis, the flow through placement, equivalence of
-the placed netlist with the RTL, the early sign-off check on the placed design and the floorplan check, and ends
-with a line `N passed, N failed`. It takes about nine minutes on 15 cores.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same checks on the ECO's
+patched copy with the faults of the new bit, the unit testbenches, the OCC and four-state reset simulations with
+their broken inputs, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the
+early sign-off check on the placed design and the floorplan check, and ends with a line `N passed, N failed`.
+It takes about 14 minutes on 15 cores.
 
 | Command | What it does |
 |---|---|
@@ -105,13 +121,16 @@ with a line `N passed, N failed`. It takes about nine minutes on 15 cores.
 | `make gds` | the GDS, build/flow/7_eco.gds |
 | `make views handoff-views` | the hand-off views, the netlist and their SHA-256 sums; `make handoff` copies the views into views/ |
 | `make check-abstract` | the LEF abstract against the final layout, read back by the router |
-| `make signoff` | everything to GDS and views, the whole sign-off run and the project's own scripts |
+| `make eco-source eco-synth eco-bench` | the ECO's patched copy, its synthesis and its bench |
+| `make eco-layout eco-gds eco-views` | the ECO on the release 1.0 routed database, its GDS and views; `make eco-handoff` copies the views into views/1.1 |
+| `make eco-own-checks`, `make eco-reports`, `make eco-picture` | the own checks, timing reports and region picture of the ECO layout |
+| `make signoff` | both layouts to GDS and views, both sign-off runs and the project's own scripts on both |
 | `make clock-report`, `make capture-crossings` | clock and capture reports on the final layout |
 | `make help-reports` | the timing, SRAM, port and pin reports, pictures and committed summaries |
 
 `build/` holds every output and is never committed. Make it a link to a folder with room (about 20 GB for a whole
 run) before the first build. The layout flow pins its thread count (THREADS = 4), so that a rebuild gives the same
-layout and the same GDS. From a clean checkout, `make signoff` takes about 45 minutes, most of it the DRC deck.
+layout and the same GDS. From a clean checkout, `make signoff` takes about 50 minutes, most of it the DRC decks.
 
 ## Tools
 
@@ -133,7 +152,8 @@ is sky130A with sky130_fd_sc_hd and its SRAM macros, from `$PDK_ROOT`.
 | constraints/ | SDC for func, shift and capture |
 | flow/ | the layout flow: the block's stage files and settings, and the library in flow/lib |
 | scripts/ | floorplan, clock, capture, report, picture and GDS scripts |
-| views/ | the hand-off views of release 1.0.1 and the SHA-256 sums of the views, netlist, SPEFs and GDS |
-| signoff/ | the sign-off configuration and the locked limits |
+| views/ | the hand-off views of each layout, views/1.1 for release 1.1 and views/1.0 for 1.0 and 1.0.1, with the SHA-256 sums of the views, netlist, SPEFs and GDS |
+| eco/ | the release 1.1 ECO: RTL and bench patches, the layout script and its make includes |
+| signoff/ | the sign-off configurations of the release layout and of the ECO, their common settings, and the locked limits |
 | runs/ | the run table, run records, report excerpts and the pictures |
 | tools/ | everything that names the tools |
