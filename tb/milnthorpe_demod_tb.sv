@@ -141,8 +141,15 @@ module milnthorpe_demod_tb;
   real smp_half_ns = SMP_HALF_NS;
   real ring_half_ns = 50.0;
   real dsp_edge_ns = 0.0;
+  real dsp_rise_ns = 0.0;
   real smp_edge_ns = 0.0;
   real ring_edge_ns = 0.0;
+
+  // A run can move the next rising edge of clk_smp or clk_ring to a later
+  // time by stretching the low phase before it. The clock keeps its period
+  // from that edge on, which places it exactly against clk_dsp.
+  real smp_rise_at_ns = 0.0;
+  real ring_rise_at_ns = 0.0;
   bit  dsp_running = 1'b1;
   bit  smp_running = 1'b1;
   longint unsigned dsp_cycle;
@@ -158,6 +165,8 @@ module milnthorpe_demod_tb;
       if (dsp_running || clk_dsp) begin
         clk_dsp = ~clk_dsp;
         dsp_edge_ns = $realtime;
+        if (clk_dsp)
+          dsp_rise_ns = $realtime;
       end
     end
   end
@@ -167,6 +176,8 @@ module milnthorpe_demod_tb;
     #2.9;
     forever begin
       #(smp_half_ns);
+      if (!clk_smp && smp_rise_at_ns > $realtime)
+        #(smp_rise_at_ns - $realtime);
       if (smp_running || clk_smp) begin
         clk_smp = ~clk_smp;
         smp_edge_ns = $realtime;
@@ -179,6 +190,8 @@ module milnthorpe_demod_tb;
     #13.3;
     forever begin
       #(ring_half_ns);
+      if (!clk_ring && ring_rise_at_ns > $realtime)
+        #(ring_rise_at_ns - $realtime);
       clk_ring = ~clk_ring;
       ring_edge_ns = $realtime;
     end
