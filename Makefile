@@ -46,6 +46,7 @@ help:
 	@echo "make test-capture-crossings   see the crossing report fail without the crossing bounds"
 	@echo "make own-checks         the project's own checks on the final layout and netlist"
 	@echo "make signoff            rebuild to GDS and views, run sign-off and the project's own checks"
+	@echo "make grade-bench        bench and gate simulation of both layouts at other clk_dsp periods"
 	@echo "make help-reports       the timing reports, pictures and committed summaries"
 
 # Testbench
@@ -354,6 +355,26 @@ signoff:
 	test "$$(cat $(REPORTS)/signoff_eco.status)" = 0 || failed="$$failed ECO sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 	@echo "signoff: sign-off and every own check passed on the release layout and its ECO"
+
+# Bench and gate simulation of both layouts with clk_dsp at other periods,
+# each in a sign-off run of its own. Run it after make signoff, which builds
+# the netlists and the ECO's patched bench.
+GRADE := build/grade
+GRADE_PERIODS ?= 12.5 11.111 10.0 11.5
+
+.PHONY: grade-bench
+grade-bench:
+	rm -rf $(GRADE)
+	for period in $(GRADE_PERIODS); do for name in $(TOP) $(TOP)_eco; do \
+	  $(PYTHON) scripts/grade_config.py signoff/$$name.toml $$period $(GRADE)/$${name}_$$period; \
+	done; done
+	ls $(GRADE)/*/*.toml | xargs -P 4 -I{} sh -c \
+	  'signoff run {} --only bench,gatesim -j 3 --out $$(dirname {})/signoff > $$(dirname {})/signoff.log 2>&1; echo $$? > $$(dirname {})/status'
+	failed=0; for folder in $(GRADE)/*/; do \
+	  echo "$$(basename $$folder): $$(grep -h '^SIGNOFF\|^PASS\|^FAIL' $$folder/signoff.log | tr '\n' ' ')"; \
+	  test "$$(cat $$folder/status)" = 0 || failed=1; \
+	done; test $$failed = 0
+	@echo "grade-bench: bench and gate simulation passed at $(GRADE_PERIODS) ns on both layouts"
 
 include scripts/reports.mk
 include eco/eco.mk
