@@ -50,10 +50,14 @@ netlists (runs r04, r06 and r11).
        symbol k + 1 and the estimator strips the wrong pattern symbol.
      - high
      - The window opens two samples early, which accepts arrivals from 2.5
-       samples early to 1.5 samples late.
-     - test=offsets across that range, in the model and the RTL (pass).
-       At exactly 1.5 samples late, the edge of the range, the burst
-       lands one symbol late in the model and the RTL alike (open)
+       samples early up to, but not including, 1.5 samples late. A burst
+       exactly 1.5 samples late lands one symbol late, as the interface
+       document states.
+     - test=offsets, with bursts at both ends of that range. The generator
+       asserts that the model decodes every burst inside it without a bit
+       error, and that the one exactly 1.5 samples late lands one symbol
+       late and loses 452 of its 896 bits. The RTL matches the model beat
+       for beat (pass)
    * - 4
      - An odd preamble length (L = 33) leaves 479 data symbols and a half
        beat, which the stream cannot mark without tkeep.

@@ -293,8 +293,10 @@ to a boundary depends on the crossing.
 The resampled sample whose count equals W carries the start bit into the core
 domain, and the armed slot empties in the same cycle. Each start bit is counted
 in BURSTS_MARKED. The burst is the 2048 resampled samples from W on. Timing
-recovery can therefore place a first symbol that arrives anywhere from 2.5
-samples early to 1.5 samples late.
+recovery can therefore place a first symbol that arrives from 2.5 samples
+early up to, but not including, 1.5 samples late. A first symbol exactly 1.5
+samples late lands one symbol late, so the schedule must keep arrivals inside
+that range.
 
 Landing and dropping
 ~~~~~~~~~~~~~~~~~~~~

@@ -548,6 +548,19 @@ def offsets(seed):
     for burst in result["bursts"]:
         case.expect_burst(burst)
     report(case, stream, result["bursts"], config.preamble_length)
+
+    # Check the accepted range: every burst inside it decodes, and one exactly 1.5 samples late,
+    # the edge, lands one symbol late and loses about half its bits
+    data_bits = 2 * (512 - config.preamble_length)
+    for decided in result["bursts"]:
+        burst = next(b for b in stream.bursts if abs(b.start - (decided["start"] + 2)) <= 2)
+        errors = demod.bit_errors(decided, burst, config.preamble_length)
+        if burst.gain == 0.0:
+            continue
+        if burst.offset < 1.5:
+            assert errors == 0, f"burst {burst.offset:+.2f} samples late has {errors} bit errors"
+        else:
+            assert errors > data_bits // 4, f"burst at the edge decodes with {errors} bit errors"
     case.wait_beats()
     case.model_counters(result)
     case.end()
