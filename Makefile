@@ -29,7 +29,7 @@ help:
 	@echo "make handoff-views      stamp the views for hand-off and list their SHA-256 sums with the GDS's"
 	@echo "make handoff            copy the stamped views without the netlist and SPEFs into views/"
 	@echo "make check-abstract     hold the LEF abstract to the final layout and reach every pin with the router"
-	@echo "make test-check-abstract   see the abstract check fail on an obstructed keep-out and a covered pin"
+	@echo "make test-check-abstract   see the abstract check fail on an obstructed keep-out, a covered pin and a clock pin marked SIGNAL"
 	@echo "make picture            picture of the placed layout"
 	@echo "make check-floorplan    hold the placed layout to the floorplan and scan targets"
 	@echo "make test-check-floorplan   see the floorplan check fail on a broken layout"
@@ -231,7 +231,8 @@ check-abstract: $(VIEWS)/$(TOP).lef
 	  | tee $(VIEWS)/check_abstract.log | { grep "^abstract:\|Error" || true; }
 
 # An abstract with a met2 obstruction in the keep-out must fail, and so must
-# one whose obstruction covers a pin
+# one whose obstruction covers a pin, and one whose scan_clk pin, a clock of
+# shift mode alone, is USE SIGNAL
 test-check-abstract: $(VIEWS)/$(TOP).lef
 	rm -rf $(ABSTRACT_TEST)
 	mkdir -p $(ABSTRACT_TEST)
@@ -243,7 +244,12 @@ test-check-abstract: $(VIEWS)/$(TOP).lef
 	if $(LAYOUT_ENV) ABSTRACT=$(ABSTRACT_TEST)/pin_covered.lef $(PLACE_ROUTE) -exit scripts/check_abstract.tcl \
 	  > $(ABSTRACT_TEST)/pin_covered.log 2>&1; then echo "abstract: passed a covered pin"; exit 1; fi
 	grep -m3 "FAIL pin .*: met3 obstruction .* within" $(ABSTRACT_TEST)/pin_covered.log
-	@echo "abstract: failed on the obstructed keep-out and the covered pins, as it must"
+	sed '/^  PIN scan_clk$$/,/^  END scan_clk$$/s/USE CLOCK ;/USE SIGNAL ;/' $< > $(ABSTRACT_TEST)/clock_signal.lef
+	grep -A2 "^  PIN scan_clk$$" $(ABSTRACT_TEST)/clock_signal.lef | grep "USE SIGNAL ;"
+	if $(LAYOUT_ENV) ABSTRACT=$(ABSTRACT_TEST)/clock_signal.lef $(PLACE_ROUTE) -exit scripts/check_abstract.tcl \
+	  > $(ABSTRACT_TEST)/clock_signal.log 2>&1; then echo "abstract: passed scan_clk as USE SIGNAL"; exit 1; fi
+	grep "FAIL pin scan_clk is USE SIGNAL, not CLOCK" $(ABSTRACT_TEST)/clock_signal.log
+	@echo "abstract: failed on the obstructed keep-out, the covered pins and the clock pin marked SIGNAL, as it must"
 
 # ECO on the routed layout
 ECO_TEST := $(FLOW)/eco_test

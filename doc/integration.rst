@@ -329,8 +329,11 @@ Abstract
 ~~~~~~~~
 
 The LEF gives the block's outline, its signal pins with their antenna data,
-and the VDD and VSS straps on met5 as the supply pins. Everything else is
-obstructed, so that no chip net can be routed through the block:
+and the VDD and VSS straps on met5 as the supply pins. The pins that the
+constraints of any mode define a clock on (clk_dsp, clk_smp and clk_ring in
+func, scan_clk in shift) are USE CLOCK, and every other signal pin is USE
+SIGNAL. Everything else is obstructed, so that no chip net can be routed
+through the block:
 
 .. list-table::
    :header-rows: 1
@@ -353,8 +356,10 @@ draws nothing on met5 in those gaps, but the LEF obstructs them, because the
 straps are the block's only met5 and no chip met5 may cross the block. The
 process monitor's sense lines stay in the keep-out on li1 and met1 to met4.
 ``make check-abstract`` holds the LEF to the final layout (outline, pin
-shapes, free keep-out, covered layers, pin clearance) and reads it back with
-the router, which finds access points on all 121 signal pins.
+shapes, free keep-out, covered layers, pin clearance) and each pin's USE to
+the clock ports that it reads from the constraints of every mode, and reads
+the LEF back with the router, which finds access points on all 121 signal
+pins.
 
 SRAM estimates
 --------------

@@ -28,6 +28,23 @@ runs that the table names. The run records are in runs/.
      - STATUS.dropped, added by a metal-only ECO on the 1.0 layout from
        spare cells
 
+Reissued abstracts of 1.0 and 1.1
+---------------------------------
+
+The block abstracts of releases 1.0 and 1.1 marked the four clock pins USE
+SIGNAL. They are reissued with clk_dsp, clk_smp, clk_ring and scan_clk as
+USE CLOCK, the clock ports that the constraints of func and shift define.
+The LEF is built from the unchanged layouts and is the same for both
+releases:
+
+.. code-block:: text
+
+   bf732b4dec85c76f2adf9ddec0f8b8889130a9a82aaf80f17f8f38d58e09ff28  milnthorpe_demod.lef
+
+Only the four USE lines of the LEF and its line in each SHA256SUMS change.
+The layouts, the GDS, the netlists, the Liberty views, the SDCs and the SPEFs
+keep the sums that views/1.0/SHA256SUMS and views/1.1/SHA256SUMS list.
+
 Release 1.1
 -----------
 

@@ -2,8 +2,10 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source $flow_library/stage.tcl
+source $flow_library/timing.tcl
 
-start_stage {}
+set corner [lindex $stage_corners 0]
+start_stage [list $corner]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -49,12 +51,32 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Take the clock ports from the sources of every mode's clocks
+define_scenes $modes [list $corner]
+read_mode_constraints $modes
+set clock_ports {}
+foreach mode $modes {
+  set_mode $mode
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      if {[get_property $source is_port] && $name ni $clock_ports} {
+        lappend clock_ports $name
+      }
+    }
+  }
+}
+if {$clock_ports eq ""} {
+  error "views: no clock of [join $modes {, }] has a port as its source"
+}
+
 # Write the settings for the block abstract and the full abstract
 set settings [open $::env(VIEW_OUT).settings w]
 puts $settings "keepout [join [lmap value $keepout {format %.3f [expr {$value / double($dbu)}]}] ,]"
 puts $settings "keepout_layers $abstract_free_layers"
 puts $settings "layers $abstract_layers"
 puts $settings "strap_layer $abstract_strap_layer"
+puts $settings "clock_ports [lsort $clock_ports]"
 dict for {name value} $pullbacks {
   puts $settings [format "pullback %s=%.3f" $name $value]
 }

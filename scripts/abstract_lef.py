@@ -67,6 +67,17 @@ def pin_shapes(block):
     return shapes
 
 
+def set_use(block, use):
+    """Rewrite the pin's USE line and return the USE it had."""
+    for position, line in enumerate(block):
+        fields = line.split()
+        if fields[:1] == ["USE"]:
+            indent = line[:len(line) - len(line.lstrip())]
+            block[position] = f"{indent}USE {use} ;"
+            return fields[1]
+    return None
+
+
 def clip(box, width, height):
     x0, y0, x1, y1 = box
     return (max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height))
@@ -131,19 +142,34 @@ def main():
         for line in handle:
             key, _, value = line.strip().partition(" ")
             settings.setdefault(key, []).append(value)
-    for key in ("keepout", "keepout_layers", "layers", "strap_layer"):
+    for key in ("keepout", "keepout_layers", "layers", "strap_layer", "clock_ports"):
         if key not in settings:
             sys.exit(f"abstract: no {key} in {args.settings}")
     keepout = parse_box(settings["keepout"][0])
     keepout_layers = settings["keepout_layers"][0].split()
     layers = settings["layers"][0].split()
     strap_layer = settings["strap_layer"][0]
+    clock_ports = settings["clock_ports"][0].split()
+    if not clock_ports:
+        sys.exit(f"abstract: no clock port in {args.settings}")
     pullback = {}
     for item in settings.get("pullback", []):
         layer, value = item.split("=")
         pullback[layer] = float(value)
 
     header, name, macro, (width, height), pins = read_raw(args.raw)
+
+    # Mark the clock ports USE CLOCK
+    blocks = dict(pins)
+    for port in clock_ports:
+        if port not in blocks:
+            sys.exit(f"abstract: clock port {port} is not a pin of the raw abstract")
+        old_use = set_use(blocks[port], "CLOCK")
+        if old_use is None:
+            sys.exit(f"abstract: clock port {port} has no USE in the raw abstract")
+        if old_use not in ("SIGNAL", "CLOCK"):
+            sys.exit(f"abstract: clock port {port} has USE {old_use} in the raw abstract")
+    print(f"abstract: {', '.join(clock_ports)} marked USE CLOCK")
 
     # Collect the free areas of each layer
     free = {layer: [] for layer in layers + [strap_layer]}

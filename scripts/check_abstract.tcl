@@ -13,9 +13,13 @@ set facts_file [expr {[info exists ::env(ABSTRACT_FACTS)] ? $::env(ABSTRACT_FACT
 set obstructed_layers {li1 met1 met2 met3 met4}
 set strap_layer met5
 
-# Write the outline, keep-out and pins of the final layout, in a session of
-# its own
+# Write the outline, keep-out and pins of the final layout and the clock
+# ports of its constraints, in a session of its own
 if {[info exists ::env(ABSTRACT_FACTS_SESSION)]} {
+  set corner [lindex $stage_corners 0]
+  foreach file [concat [dict get $corner_liberty $corner] [dict get $macro_liberty $corner]] {
+    read_liberty $file
+  }
   read_db $flow_dir/$final_stage.odb
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -37,6 +41,19 @@ if {[info exists ::env(ABSTRACT_FACTS_SESSION)]} {
       }
     }
   }
+
+  # List the ports that each mode's clocks start from
+  foreach mode $modes {
+    set_mode $mode
+    read_sdc [file join $constraints_dir $mode.sdc]
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        if {[get_property $source is_port]} {
+          puts $channel [list clock $mode [get_full_name $source]]
+        }
+      }
+    }
+  }
   close $channel
   exit 0
 }
@@ -51,7 +68,7 @@ file delete $facts_file
 set ::env(ABSTRACT_FACTS_SESSION) 1
 set ::env(ABSTRACT_FACTS) $facts_file
 if {[catch {exec [info nameofexecutable] -exit [info script] >& $facts_file.log}] || ![file exists $facts_file]} {
-  puts "abstract: FAIL the final layout cannot be read (see $facts_file.log)"
+  puts "abstract: FAIL the final layout or its constraints cannot be read (see $facts_file.log)"
   exit 1
 }
 unset ::env(ABSTRACT_FACTS_SESSION)
@@ -60,6 +77,7 @@ unset ::env(ABSTRACT_FACTS_SESSION)
 set die {}
 set keepout {}
 set layout_pins {}
+set clock_ports {}
 set channel [open $facts_file]
 foreach line [split [string trim [read $channel]] \n] {
   switch [lindex $line 0] {
@@ -77,11 +95,20 @@ foreach line [split [string trim [read $channel]] \n] {
     pin {
       lappend layout_pins [lrange $line 1 end]
     }
+    clock {
+      if {[lindex $line 2] ni $clock_ports} {
+        lappend clock_ports [lindex $line 2]
+      }
+    }
   }
 }
 close $channel
 if {$die eq "" || $keepout eq "" || $layout_pins eq ""} {
   puts "abstract: FAIL the final layout gave no outline, keep-out or pins"
+  exit 1
+}
+if {$clock_ports eq ""} {
+  puts "abstract: FAIL the constraints of [join $modes {, }] give no clock port"
   exit 1
 }
 lassign $die width height
@@ -173,6 +200,31 @@ foreach name [array names abstract_pins] {
     fail "pin $name is not in the layout"
   }
 }
+
+# Check each pin's USE: the layout's own for supply pins, CLOCK for the
+# constraints' clock ports and SIGNAL for the rest
+set uses {}
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  set layout_pin [lsearch -inline -exact -index 0 $layout_pins $name]
+  if {$layout_pin eq ""} {
+    continue
+  }
+  set layout_type [lindex $layout_pin 1]
+  if {$layout_type in {POWER GROUND}} {
+    set expected $layout_type
+  } elseif {$name in $clock_ports} {
+    set expected CLOCK
+  } else {
+    set expected SIGNAL
+  }
+  set use [$mterm getSigType]
+  dict incr uses $use
+  if {$use ne $expected} {
+    fail "pin $name is USE $use, not $expected"
+  }
+}
+puts "abstract: clock ports [join [lsort $clock_ports] {, }], pins by USE: $uses"
 
 # Report the obstructions of each layer
 foreach layer [concat $obstructed_layers $strap_layer [lsort [array names obstructions]]] {
