@@ -25,6 +25,7 @@ module milnthorpe_demod_tb;
   localparam logic [7:0] OP_TEST_MODE    = 8'h43;
   localparam logic [7:0] OP_WAIT         = 8'h50;
   localparam logic [7:0] OP_NOTE         = 8'h51;
+  localparam logic [7:0] OP_CYCLES       = 8'h52;
   localparam logic [7:0] OP_FIGURE       = 8'h53;
   localparam logic [7:0] OP_END          = 8'hFF;
 
@@ -137,7 +138,9 @@ module milnthorpe_demod_tb;
   endtask
 
   // Clocks
+  // clk_dsp's half period is rounded to the picosecond, so its period is exactly dsp_period_ps.
   real dsp_half_ns = 6.25;
+  longint dsp_period_ps = 12500;
   real smp_half_ns = SMP_HALF_NS;
   real ring_half_ns = 50.0;
   real dsp_edge_ns = 0.0;
@@ -157,8 +160,10 @@ module milnthorpe_demod_tb;
   initial begin
     real period_ns;
     clk_dsp = 1'b0;
-    if ($value$plusargs("period_ns=%f", period_ns))
-      dsp_half_ns = period_ns / 2.0;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      dsp_period_ps = 2 * longint'(period_ns * 500.0);
+      dsp_half_ns = real'(dsp_period_ps / 2) / 1000.0;
+    end
     #0.7;
     forever begin
       #(dsp_half_ns);
@@ -251,6 +256,25 @@ module milnthorpe_demod_tb;
   bit latency_edge;
   int unsigned latency_index;
 
+  // A compared measurement has that edge moved to the reference's clk_dsp phase
+  bit     latency_compare;
+  bit     latency_reference_valid;
+  longint latency_reference_phase_ps;
+
+  // Time of the first clk_dsp phase phase_ps at or after the next rising edge of clk_smp
+  // Inside a product Verilator takes $realtime in whole nanoseconds, so it is copied to a real first.
+  function automatic real smp_rise_at_phase(input longint phase_ps);
+    real now_ns;
+    longint earliest_ps;
+    longint rise_ps;
+    now_ns = $realtime;
+    earliest_ps = longint'(now_ns * 1000.0) + longint'(smp_half_ns * 1000.0);
+    rise_ps = longint'(dsp_rise_ns * 1000.0) + phase_ps;
+    if (rise_ps < earliest_ps)
+      rise_ps += (earliest_ps - rise_ps + dsp_period_ps - 1) / dsp_period_ps * dsp_period_ps;
+    return real'(rise_ps) / 1000.0;
+  endfunction
+
   always @(negedge clk_smp) begin
     if (sample_jump) begin
       sample_index = sample_jump_index;
@@ -264,6 +288,8 @@ module milnthorpe_demod_tb;
           if (latency_armed && sample_index == latency_index) begin
             latency_armed = 1'b0;
             latency_edge = 1'b1;
+            if (latency_compare && latency_reference_valid)
+              smp_rise_at_ns = smp_rise_at_phase(latency_reference_phase_ps);
           end
           smp_valid <= 1'b1;
           smp_i <= samples[sample_index][23:12];
@@ -380,20 +406,27 @@ module milnthorpe_demod_tb;
   // A measurement runs from the clk_smp edge of a burst's last input sample to
   // the first clk_dsp edge with m_axis_tvalid high. The demodulator's intervals
   // are exact, so bursts that reach an idle demodulator at the same clock phase
-  // must match within half a clk_dsp period.
-  bit  latency_running;
-  bit  latency_compare;
-  bit  latency_reference_valid;
-  real latency_start_ns;
-  real latency_reference_ns;
+  // must match within half a clk_dsp period. The sample driver stretches the low
+  // phase of clk_smp before the last sample of a compared burst, so that the
+  // sample is taken at the reference's phase whatever the clk_dsp period.
+  bit     latency_running;
+  real    latency_start_ns;
+  real    latency_reference_ns;
+  longint latency_phase_ps;
 
   always @(posedge clk_smp) begin
     if (latency_edge) begin
       latency_edge = 1'b0;
       latency_start_ns = $realtime;
+      latency_phase_ps = (longint'(latency_start_ns * 1000.0) - longint'(dsp_rise_ns * 1000.0)) % dsp_period_ps;
       latency_running = 1'b1;
+      $display("%t last input sample taken %0.3f ns after a rising edge of clk_dsp", $realtime,
+               latency_phase_ps / 1000.0);
       if (m_axis_tvalid !== 1'b0)
         fail("stream busy when a latency measurement starts");
+      if (latency_compare && latency_reference_valid && latency_phase_ps != latency_reference_phase_ps)
+        fail($sformatf("last input sample taken %0.3f ns after a rising edge of clk_dsp, reference %0.3f ns",
+                       latency_phase_ps / 1000.0, latency_reference_phase_ps / 1000.0));
     end
   end
 
@@ -404,6 +437,7 @@ module milnthorpe_demod_tb;
       latency_ns = $realtime - latency_start_ns;
       if (!latency_compare) begin
         latency_reference_ns = latency_ns;
+        latency_reference_phase_ps = latency_phase_ps;
         latency_reference_valid = 1'b1;
         $display("%t first beat %0.3f ns after the last input sample", $realtime, latency_ns);
       end else begin
@@ -1265,6 +1299,10 @@ module milnthorpe_demod_tb;
           @(negedge clk_dsp);
         end
         OP_LATENCY: begin
+          if (latency_armed || latency_edge || latency_running)
+            fail($sformatf("latency measurement at sample %0d armed before the last one finished", a));
+          if (sample_index > a)
+            fail($sformatf("latency measurement armed after sample %0d was driven", a));
           latency_index = a;
           latency_compare = b[0];
           latency_armed = 1'b1;
@@ -1300,6 +1338,7 @@ module milnthorpe_demod_tb;
             #($urandom_range(b) * 1ns);
         end
         OP_NOTE: $display("%t %s", $realtime, text({a, b, c}));
+        OP_CYCLES: repeat (a) @(posedge clk_dsp);
         OP_FIGURE: begin
           if (bursts_measured == 0)
             fail("no burst measured for the tracker rate");
@@ -1335,7 +1374,7 @@ module milnthorpe_demod_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    $display("%t %s: seed %0d, clk_dsp half period %0.3f ns", $realtime, test_name, seed, dsp_half_ns);
+    $display("%t %s: seed %0d, clk_dsp period %0.3f ns", $realtime, test_name, seed, dsp_period_ps / 1000.0);
 
     // Idle inputs, with a falling reset edge so that every flop clears at once
     smp_rst_n = 1'b1;
@@ -1362,6 +1401,8 @@ module milnthorpe_demod_tb;
     latency_running = 1'b0;
     latency_compare = 1'b0;
     latency_reference_valid = 1'b0;
+    latency_reference_phase_ps = 0;
+    latency_phase_ps = 0;
     reset_spread_ns = 0;
     tready_low_run = 1;
     tready_high_run = 1;

@@ -53,7 +53,7 @@ scan-sim-broken:
 	  --top scan_small --chains 3 --build $(CHECKS_BUILD)/scan_small_broken \
 	  --patch tests/cases/scan_small/scan_enable_tied_low.patch --expect-fail
 
-# Test-mode checks of the bench's ring run
+# Test-mode checks of the bench's ring run, and the latency comparison of its reset_dsp run
 bench-broken:
 	$(PYTHON) tests/run_bench.py +test=ring --build $(CHECKS_BUILD)/bench_scan_clk_low \
 	  --patch tests/cases/bench_broken/occ_smp_scan_clk_low.patch --expect-fail "ring write smp 0x00: status 84"
@@ -61,6 +61,10 @@ bench-broken:
 	  --patch tests/cases/bench_broken/smp_occ_bypassed.patch --expect-fail "read smp 0x01: 00000001, expected 00000000"
 	$(PYTHON) tests/run_bench.py +test=ring --build $(CHECKS_BUILD)/bench_ring_out \
 	  --patch tests/cases/bench_broken/ring_out_data_unregistered.patch --expect-fail "with scan_clk stopped"
+	$(PYTHON) tests/run_bench.py +test=reset_dsp --build $(CHECKS_BUILD)/bench_first_beat_late \
+	  --patch tests/cases/bench_broken/first_beat_late_after_reset.patch --expect-fail "after the last input sample, expected"
+	$(PYTHON) tests/run_bench.py +test=reset_dsp --build $(CHECKS_BUILD)/bench_first_beat_late --no-build --period-ns 11.111 \
+	  --patch tests/cases/bench_broken/first_beat_late_after_reset.patch --expect-fail "after the last input sample, expected"
 
 checks-negative: occ-sim-broken reset-x-sim-broken scan-sim-broken bench-broken
 

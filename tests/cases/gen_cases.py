@@ -36,6 +36,7 @@ OP_CLOCK = 0x42
 OP_TEST_MODE = 0x43
 OP_WAIT = 0x50
 OP_NOTE = 0x51
+OP_CYCLES = 0x52
 OP_FIGURE = 0x53
 OP_END = 0xFF
 
@@ -84,11 +85,10 @@ SPACING = 2112
 CARRIER_HZ = 5e6
 LOOP_GAIN_VALUE = 64
 DSP_CYCLES_PER_BURST = 6000
-# Resampled samples from the last sample of a burst with L = 100 to the middle of the estimator's fit pass
-FIT_PASS_SAMPLES = 130
-# Clock periods of the testbench (ns)
-SMP_PERIOD_NS = 13.888
-DSP_PERIOD_NS = 12.5
+# clk_dsp cycles from the last input sample of a burst with L = 100 to the middle of the estimator's
+# fit pass. demod_start comes about 20 cycles after that sample, and the store is read back from
+# cycle L + 15 to cycle 2L + 15 after demod_start.
+FIT_PASS_CYCLES = 185
 
 
 def linear_coefficients(taps):
@@ -270,6 +270,9 @@ class Case:
     def wait(self, ns, random_ns=0):
         self.row(OP_WAIT, ns, random_ns)
 
+    def cycles(self, count):
+        self.row(OP_CYCLES, count)
+
     def figure(self):
         self.row(OP_FIGURE)
 
@@ -303,15 +306,6 @@ def report(case, stream, results, preamble_length):
 def last_input(stream, start):
     """Index of the input sample that gives the last resampled sample of the burst at start."""
     return stream.input_for(start + 2046) - 1
-
-
-def same_phase_start(stream, reference, near, search=600):
-    """A start near the given one whose last input sample has the clk_smp edge phase of the reference burst,
-    measured against clk_dsp, so that both cross into the core domain alike."""
-    def phase_error(start):
-        shift = (last_input(stream, start) - last_input(stream, reference)) * SMP_PERIOD_NS % DSP_PERIOD_NS
-        return min(shift, DSP_PERIOD_NS - shift)
-    return min(range(near - search, near + search), key=phase_error)
 
 
 def scheduled_bursts(case, stream, base, starts, tready=None):
@@ -634,8 +628,7 @@ def reset_dsp():
     config = configuration(100, seed=9, loop_gain=128, carrier=2.1e6)
     case = Case("reset_dsp", 2000)
     starts = [1500 + SPACING * k for k in range(6)]
-    probe = Stream(config, [], starts[5] + 4 * SPACING, seed=16)
-    starts.append(same_phase_start(probe, starts[4], starts[5] + 2 * SPACING + 1000))
+    starts += [starts[5] + 2 * SPACING + 1000, starts[5] + 3 * SPACING + 1000]
     stream = Stream(config, starts, starts[-1] + 2300, seed=16)
     base = case.add_samples(stream.samples)
 
@@ -676,7 +669,8 @@ def reset_dsp():
 
     # Reset again while the estimator reads back its store for burst 5, which then gives no beats
     case.note("fit reset")
-    case.samples_until(base + stream.input_for(starts[5] + 2046 + FIT_PASS_SAMPLES))
+    case.samples_until(base + last_input(stream, starts[5]) + 1)
+    case.cycles(FIT_PASS_CYCLES)
     case.reset(RESET_DSP)
     case.resume(len(case.beats))
     case.read(DSP, STATUS, 0x1)
@@ -684,16 +678,21 @@ def reset_dsp():
     case.configure_dsp(config)
     last = scheduled_bursts(case, stream, base, starts[6:])
 
-    # Burst 6 reaches an idle demodulator at the clock phase of burst 4, so its first beat
-    # must follow its last input sample by the same time
+    # Bursts 6 and 7 reach an idle demodulator, burst 6 as the first after the reset and
+    # burst 7 after burst 6. The bench takes the last input sample of each at the clock
+    # phase of burst 4, so both first beats must follow it by the same time as burst 4's.
+    case.note("latency")
     case.latency(base + last_input(stream, starts[6]), compare=True)
     result = demod.run_segment(demod.Segment(config, stream.samples, words + later + last))
-    final = [burst for burst in result["bursts"] if burst["start"] + 2 == starts[6]]
-    for burst in final:
-        case.expect_burst(burst)
+    final = [burst for burst in result["bursts"] if burst["start"] + 2 in starts[6:]]
+    assert len(final) == 2
+    case.expect_burst(final[0])
+    case.wait_beats()
+    case.latency(base + last_input(stream, starts[7]), compare=True)
+    case.expect_burst(final[1])
     report(case, stream, first["bursts"][:2] + kept + final, config.preamble_length)
     case.wait_beats()
-    case.counters(done=1, dropped=0, ignored=0, passed=0, marked=6, idle=1)
+    case.counters(done=2, dropped=0, ignored=0, passed=0, marked=7, idle=1)
     case.end()
     return case
 
