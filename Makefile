@@ -38,6 +38,7 @@ help:
 	@echo "make occ-sim            both clock controllers over 16 trigger phases"
 	@echo "make reset-x-sim        four-state reset release of the whole top"
 	@echo "make scan-sim           scan flush through every chain of the placed netlist"
+	@echo "make check-grade        clk_dsp period of design.json, eco/design.json and the limits against the grade"
 	@echo "make checks-negative    see each simulation check fail on a broken input"
 	@echo "make unit-tests         unit testbenches against the model's unit vectors"
 	@echo "make clock-report       insertion delay, skew and shift spread on the final layout"
@@ -332,7 +333,7 @@ test-capture-crossings:
 
 # Sign-off from the netlist up. The simulations run on the final stitched
 # netlist, whose chain lengths the scan stage writes into its log.
-OWN_CHECKS := occ-sim occ-sim-netlist-broken reset-x-sim scan-sim clock-report capture-crossings check-floorplan check-abstract
+OWN_CHECKS := check-grade occ-sim occ-sim-netlist-broken reset-x-sim scan-sim clock-report capture-crossings check-floorplan check-abstract
 
 .PHONY: own-checks
 own-checks: SCAN_NETLIST = $(FINAL).v

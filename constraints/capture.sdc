@@ -1,7 +1,8 @@
 # At-speed capture mode
 
 # Define the clocks
-create_clock -name clk_dsp -period 12.5 [get_ports clk_dsp]
+source [file join [file dirname [info script]] grade.tcl]
+create_clock -name clk_dsp -period $dsp_period_ns [get_ports clk_dsp]
 create_clock -name clk_smp -period 13.8889 [get_ports clk_smp]
 
 # Capture runs with test_mode high and scan_en low. test_mode turns the ring
@@ -24,7 +25,7 @@ source [file join [file dirname [info script]] interfaces.tcl]
 
 # Time the register ring on clk_dsp
 set outside [at_mean_arrival clk_dsp]
-set ring_share [expr {0.4 * 12.5}]
+set ring_share [expr {0.4 * $dsp_period_ns}]
 set_input_delay {*}$outside -max $ring_share [get_ports {ring_in_data[*] ring_in_valid}]
 set_input_delay {*}$outside -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
 set_output_delay {*}$outside -max $ring_share [get_ports {ring_out_data[*] ring_out_valid}]
@@ -32,8 +33,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {ring_out_data[*] ring_out_vali
 
 # The two OCCs pulse independently, so clk_dsp and clk_smp stay asynchronous
 # in capture. Every path between them ends in a synchronizer or in held data,
-# as in functional use, so bound each to the faster period and drop hold.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_dsp]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_smp]
+# as in functional use, so bound each to the faster period, which is clk_dsp's,
+# and drop hold.
+set_max_delay $dsp_period_ns -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_dsp]
+set_max_delay $dsp_period_ns -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_smp]

@@ -39,5 +39,5 @@ source /opt/signoff/sdc.tcl
 # that a release reaches every flop within a cycle of the fastest clock, and
 # drop removal, which the synchronizer or the tester's wait covers.
 set reset_ports [get_ports {dsp_rst_n smp_rst_n ring_rst_n}]
-set_max_delay 12.5 -ignore_clock_latency -from $reset_ports
+set_max_delay $dsp_period_ns -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -1,7 +1,8 @@
 # Functional mode
 
 # Define the clocks
-create_clock -name clk_dsp -period 12.5 [get_ports clk_dsp]
+source [file join [file dirname [info script]] grade.tcl]
+create_clock -name clk_dsp -period $dsp_period_ns [get_ports clk_dsp]
 create_clock -name clk_smp -period 13.8889 [get_ports clk_smp]
 create_clock -name clk_ring -period 100.0 [get_ports clk_ring]
 
@@ -28,11 +29,13 @@ set_output_delay {*}$outside -min 0.0 [get_ports {ring_out_data[*] ring_out_vali
 # in a 2-flop synchronizer or in data held stable under a synchronized request
 # or Gray pointer, so bound each crossing to the faster clock's period, which
 # keeps the skew between pointer bits and held data within one cycle, and
-# drop the hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_dsp]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_smp]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
+# drop the hold check. The clk_dsp bounds take the grade's period because
+# clk_dsp is the fastest clock, and must be revisited for a grade where it
+# is not.
+set_max_delay $dsp_period_ns -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_dsp]
+set_max_delay $dsp_period_ns -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_smp]
+set_max_delay $dsp_period_ns -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
+set_max_delay $dsp_period_ns -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
 set_max_delay 13.8889 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
 set_max_delay 13.8889 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks {clk_dsp clk_ring}]

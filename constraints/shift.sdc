@@ -1,8 +1,9 @@
 # Scan shift mode
 
 # Define the clocks
+source [file join [file dirname [info script]] grade.tcl]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
-create_clock -name clk_dsp -period 12.5 [get_ports clk_dsp]
+create_clock -name clk_dsp -period $dsp_period_ns [get_ports clk_dsp]
 create_clock -name clk_smp -period 13.8889 [get_ports clk_smp]
 
 # Shift runs with test_mode high. scan_en stays free and is timed as an input.

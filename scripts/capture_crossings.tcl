@@ -78,7 +78,13 @@ proc read_exceptions {file} {
     set side both
     regexp -- {-(setup|hold)\M} $line -> side
     set value {}
-    regexp "^$command\\s+(\[0-9.\]+)" $line -> value
+    regexp "^$command\\s+(\[0-9.\]+|\\$\\w+)" $line -> value
+
+    # Take a bound written as a variable, such as the grade's period, from the
+    # constraints just read
+    if {[string index $value 0] eq "$"} {
+      set value [set ::[string range $value 1 end]]
+    }
     lappend exceptions [dict create where "[file tail $file]:[expr {$index + 1}]" command $command \
       text $line from [dict get $ends from] to [dict get $ends to] side $side value $value \
       reason [join $comment " "]]

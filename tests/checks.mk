@@ -7,8 +7,13 @@ SCAN_CHAIN_LIST ?=
 
 CHECK_SIM = SIM="$(SIM)"
 
+# The grade file for every own simulation and for the bench runner, also when
+# it runs from a copy of the sources without constraints/
+GRADE_FILE ?= $(CURDIR)/constraints/grade.tcl
+export GRADE_FILE
+
 .PHONY: occ-sim occ-sim-broken occ-sim-netlist-broken reset-x-sim reset-x-sim-broken
-.PHONY: scan-sim scan-sim-small scan-sim-broken bench-broken checks-negative
+.PHONY: scan-sim scan-sim-small scan-sim-broken bench-broken check-grade check-grade-broken checks-negative
 
 # OCC alone over 16 trigger phases
 occ-sim:
@@ -66,7 +71,36 @@ bench-broken:
 	$(PYTHON) tests/run_bench.py +test=reset_dsp --build $(CHECKS_BUILD)/bench_first_beat_late --no-build --period-ns 11.111 \
 	  --patch tests/cases/bench_broken/first_beat_late_after_reset.patch --expect-fail "after the last input sample, expected"
 
-checks-negative: occ-sim-broken reset-x-sim-broken scan-sim-broken bench-broken
+# The clk_dsp period that sign-off applies to the bench and times against
+GRADE_FILES := design.json eco/design.json signoff/milnthorpe_demod.limits.toml
+GRADE_TEST := $(CHECKS_BUILD)/grade_broken
+
+check-grade:
+	$(PYTHON) scripts/check_grade.py $(GRADE_FILES)
+
+# A design file or limits file with another clk_dsp period must fail, and so
+# must a grade file whose period cannot be read
+check-grade-broken:
+	rm -rf $(GRADE_TEST)
+	mkdir -p $(GRADE_TEST)
+	sed '/"port": "clk_dsp"/,/}/s/"period_ns": [0-9.]*/"period_ns": 99.0/' design.json > $(GRADE_TEST)/design.json
+	! cmp -s design.json $(GRADE_TEST)/design.json
+	if $(PYTHON) scripts/check_grade.py $(GRADE_TEST)/design.json > $(GRADE_TEST)/design.log; then \
+	  cat $(GRADE_TEST)/design.log; echo "grade: passed a design.json with another clk_dsp period"; exit 1; fi
+	grep "FAIL .*design.json: clk_dsp period_ns 99.0" $(GRADE_TEST)/design.log
+	sed '/name = \["clk_dsp"\]/,/^$$/s/^period_ns = .*/period_ns = 99.0/' signoff/milnthorpe_demod.limits.toml > $(GRADE_TEST)/limits.toml
+	! cmp -s signoff/milnthorpe_demod.limits.toml $(GRADE_TEST)/limits.toml
+	if $(PYTHON) scripts/check_grade.py $(GRADE_TEST)/limits.toml > $(GRADE_TEST)/limits.log; then \
+	  cat $(GRADE_TEST)/limits.log; echo "grade: passed limits with another clk_dsp period"; exit 1; fi
+	grep "FAIL .*limits.toml: clk_dsp period_ns 99.0" $(GRADE_TEST)/limits.log
+	sed 's/^set dsp_period_ns .*/set dsp_period_ns [expr {1000.0 \/ 80}]/' constraints/grade.tcl > $(GRADE_TEST)/grade.tcl
+	! cmp -s constraints/grade.tcl $(GRADE_TEST)/grade.tcl
+	if $(PYTHON) scripts/check_grade.py --grade $(GRADE_TEST)/grade.tcl design.json > $(GRADE_TEST)/grade.log; then \
+	  cat $(GRADE_TEST)/grade.log; echo "grade: passed a grade file it cannot read"; exit 1; fi
+	grep "FAIL cannot read the line" $(GRADE_TEST)/grade.log
+	@echo "grade: failed on the other periods and the unreadable grade file, as it must"
+
+checks-negative: occ-sim-broken reset-x-sim-broken scan-sim-broken bench-broken check-grade-broken
 
 # Unit testbenches against the model's unit vectors
 .PHONY: unit-tests

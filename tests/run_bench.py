@@ -10,7 +10,10 @@ import subprocess
 import sys
 import time
 
+from grade import GradeError, dsp_period_ns, grade_file, shown
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+HALF_PERIOD = re.compile(r"clk_dsp half period ([\d.]+) ns")
 
 # Take the runs from design.json, which sign-off reads too
 with open(os.path.join(ROOT, "design.json")) as design:
@@ -77,11 +80,19 @@ def main():
     parser.add_argument("--expect-fail", metavar="TEXT",
                         help="pass only when every run fails with an ERROR line that contains TEXT")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--period-ns", default="12.5", help="clk_dsp period")
+    parser.add_argument("--period-ns", help="clk_dsp period (default: the grade's)")
     parser.add_argument("--no-build", action="store_true", help="run the binary already built")
     arguments = parser.parse_args()
     if arguments.expect_fail and not arguments.patch:
         parser.error("--expect-fail needs --patch")
+    if arguments.period_ns is None:
+        try:
+            arguments.period_ns = dsp_period_ns()
+        except GradeError as error:
+            sys.exit(f"bench: {error}")
+        print(f"clk_dsp period {arguments.period_ns} ns from {shown(grade_file())}", flush=True)
+    else:
+        print(f"clk_dsp period {arguments.period_ns} ns from --period-ns", flush=True)
 
     os.makedirs(arguments.build, exist_ok=True)
     rtl = os.path.abspath(arguments.rtl)
@@ -104,6 +115,9 @@ def main():
         with open(log_path, "w") as log:
             log.write(done.stdout)
         reason = verdict(done.stdout)
+        half = HALF_PERIOD.search(done.stdout)
+        if reason is None and (not half or abs(2 * float(half[1]) - float(arguments.period_ns)) > 0.002):
+            reason = f"the bench did not run clk_dsp at {arguments.period_ns} ns"
         if reason is None:
             print(f"{name:28s} pass  {seconds:6.2f} s", flush=True)
         else:

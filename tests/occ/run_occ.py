@@ -12,8 +12,12 @@ from collections import deque
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-CLOCKS = [("dsp", "12.5"), ("smp", "13.8889")]
+sys.path.insert(0, str(ROOT / "tests"))
+from grade import GradeError, dsp_period_ns, grade_file, shown
+
+SMP_PERIOD_NS = "13.8889"
 SUMMARY = re.compile(r"^(\w+) (\d+) passed, (\d+) failed$")
+PERIOD = re.compile(r"^(\w+) functional period ([\d.]+) ns")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "SUM", "COUT"}
 CONSTANT = re.compile(r"^\d*'[bB][01xXzZ]$")
 
@@ -139,6 +143,7 @@ def simulate(simulator, build, file_list, clock, period):
     command = simulator + ["-f", str(file_list), f"+clock={clock}", f"+period_ns={period}"]
     print(f"occ: simulating {clock} at {period} ns, log {log_path}", flush=True)
     summary = None
+    ran_at = None
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n")
         process = subprocess.Popen(command, cwd=build, stdout=subprocess.PIPE,
@@ -151,9 +156,17 @@ def simulate(simulator, build, file_list, clock, period):
                 match = SUMMARY.match(line)
                 if match:
                     summary = (int(match.group(2)), int(match.group(3)))
+                match = PERIOD.match(line)
+                if match:
+                    ran_at = float(match.group(2))
         returncode = process.wait()
     if summary is None:
         print(f"occ: {clock} ended without a summary (exit {returncode}), see {log_path}")
+
+    # Refuse a run whose bench did not take the period
+    elif ran_at is None or abs(ran_at - float(period)) > 0.001:
+        print(f"occ: FAIL {clock} ran at {ran_at} ns, not at {period} ns")
+        summary = (summary[0], summary[1] + 1)
     return returncode, summary
 
 
@@ -174,12 +187,17 @@ def main():
     simulator = shlex.split(os.environ.get("SIM", ""))
     if not simulator:
         sys.exit("occ: SIM is not set, so the simulation cannot run")
+    try:
+        clocks = [("dsp", dsp_period_ns()), ("smp", SMP_PERIOD_NS)]
+    except GradeError as error:
+        sys.exit(f"occ: {error}")
+    print(f"occ: clk_dsp period {clocks[0][1]} ns from {shown(grade_file())}", flush=True)
 
     build = arguments.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     patch = arguments.patch.resolve() if arguments.patch else None
     rtl = prepare_rtl(build, arguments.rtl.resolve(), patch)
-    file_lists = {clock: write_file_list(build, rtl) for clock, _ in CLOCKS}
+    file_lists = {clock: write_file_list(build, rtl) for clock, _ in clocks}
     cut_failures = 0
 
     # Cut each controller from the netlist in place of the RTL
@@ -190,7 +208,7 @@ def main():
         from run_scan import Netlist
         print(f"occ: reading {arguments.netlist}", flush=True)
         netlist = Netlist(arguments.netlist.resolve(), arguments.top)
-        for clock, _ in CLOCKS:
+        for clock, _ in clocks:
             cut = build / f"occ_{clock}_netlist.v"
             cut_failures += cut_controller(netlist, clock, cut)
             file_lists[clock] = write_file_list(build, rtl, cut, f"occ_{clock}_netlist.f")
@@ -199,7 +217,7 @@ def main():
     total_passed = 0
     total_failed = cut_failures
     complete = True
-    for clock, period in CLOCKS:
+    for clock, period in clocks:
         returncode, summary = simulate(simulator, build, file_lists[clock], clock, period)
         if summary is None:
             complete = False

@@ -5,7 +5,6 @@
 
 module reset_x_tb;
 
-  localparam real DSP_PERIOD = 12.5;
   localparam real SMP_PERIOD = 13.8889;
   localparam real RING_PERIOD = 100.0;
   localparam real DSP_RESET_LENGTH = 400.0;
@@ -67,6 +66,7 @@ module reset_x_tb;
     .scan_out       (scan_out)
   );
 
+  real   dsp_period;
   string phase_name;
   int    passed;
   int    failed;
@@ -80,10 +80,15 @@ module reset_x_tb;
   byte   frame_out[8];
   int    frame_position;
 
-  // Generate the functional clocks
+  // Generate the functional clocks. The clk_dsp period of the grade comes
+  // from the runner, and the bench stops without it.
   initial begin
     clk_dsp = 1'b0;
-    forever #(DSP_PERIOD / 2.0) clk_dsp = ~clk_dsp;
+    if (!$value$plusargs("dsp_period_ns=%f", dsp_period) || dsp_period <= 0.0) begin
+      $fatal(1, "give the clk_dsp period as +dsp_period_ns=");
+    end
+    $display("reset_x clk_dsp period %0.4f ns", dsp_period);
+    forever #(dsp_period / 2.0) clk_dsp = ~clk_dsp;
   end
 
   initial begin

@@ -11,7 +11,11 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests"))
+from grade import GradeError, dsp_period_ns, grade_file, shown
+
 SUMMARY = re.compile(r"^reset_x (\d+) passed, (\d+) failed$")
+PERIOD = re.compile(r"^reset_x clk_dsp period ([\d.]+) ns$")
 
 
 def kit_models():
@@ -66,6 +70,11 @@ def main():
     simulator = shlex.split(os.environ.get("SIM", ""))
     if not simulator:
         sys.exit("reset_x: SIM is not set, so the simulation cannot run")
+    try:
+        period = dsp_period_ns()
+    except GradeError as error:
+        sys.exit(f"reset_x: {error}")
+    print(f"reset_x: clk_dsp period {period} ns from {shown(grade_file())}", flush=True)
 
     build = arguments.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -75,9 +84,10 @@ def main():
 
     # Simulate the whole top
     log_path = build / "reset_x.log"
-    command = simulator + ["-f", str(file_list)]
-    print(f"reset_x: simulating, log {log_path}", flush=True)
+    command = simulator + ["-f", str(file_list), f"+dsp_period_ns={period}"]
+    print(f"reset_x: simulating at {period} ns, log {log_path}", flush=True)
     summary = None
+    ran_at = None
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n")
         process = subprocess.Popen(command, cwd=build, stdout=subprocess.PIPE,
@@ -90,10 +100,16 @@ def main():
                 match = SUMMARY.match(line)
                 if match:
                     summary = (int(match.group(1)), int(match.group(2)))
+                match = PERIOD.match(line)
+                if match:
+                    ran_at = float(match.group(1))
         returncode = process.wait()
 
     if summary is None:
         print(f"reset_x: the simulation ended without a summary (exit {returncode}), see {log_path}")
+        return 1
+    if ran_at is None or abs(ran_at - float(period)) > 0.001:
+        print(f"reset_x: FAIL the bench ran clk_dsp at {ran_at} ns, not at {period} ns")
         return 1
     passed, failed = summary
     if failed == 0 and returncode != 0:

@@ -11,7 +11,11 @@ from collections import defaultdict, deque
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests"))
+from grade import GradeError, dsp_period_ns, grade_file, shown
+
 SUMMARY = re.compile(r"^scan (\d+) passed, (\d+) failed$")
+PERIOD = re.compile(r"^scan clk_dsp period ([\d.]+) ns$")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df\w+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate4sd\d|dlymetal6s\d+s|dlybuf\w*|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
@@ -360,6 +364,11 @@ def main():
         sys.exit("scan: SIM is not set, so the simulation cannot run")
     if not arguments.netlist.is_file():
         sys.exit(f"scan: no stitched netlist at {arguments.netlist}, so the check cannot run")
+    try:
+        period = dsp_period_ns()
+    except GradeError as error:
+        sys.exit(f"scan: {error}")
+    print(f"scan: clk_dsp period {period} ns from {shown(grade_file())}", flush=True)
 
     build = arguments.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -425,14 +434,15 @@ def main():
     lines += [f"-v {model}" for model in kit_models()]
     file_list = build / "scan_tb.f"
     file_list.write_text("\n".join(lines) + "\n")
-    plusargs = [f"+chains={arguments.chains}"]
+    plusargs = [f"+chains={arguments.chains}", f"+dsp_period_ns={period}"]
     for index, length in enumerate(lengths):
         plusargs += [f"+length{index}={length or 0}", f"+invert{index}={inversions[index]}"]
 
     log_path = build / "scan.log"
     command = simulator + ["-f", str(file_list)] + plusargs
-    print(f"scan: simulating {arguments.chains} chains, log {log_path}", flush=True)
+    print(f"scan: simulating {arguments.chains} chains at {period} ns, log {log_path}", flush=True)
     summary = None
+    ran_at = None
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n")
         process = subprocess.Popen(command, cwd=build, stdout=subprocess.PIPE,
@@ -445,10 +455,16 @@ def main():
                 match = SUMMARY.match(line)
                 if match:
                     summary = (int(match.group(1)), int(match.group(2)))
+                match = PERIOD.match(line)
+                if match:
+                    ran_at = float(match.group(1))
         returncode = process.wait()
 
     if summary is None:
         print(f"scan: the simulation ended without a summary (exit {returncode}), see {log_path}")
+        return 1
+    if ran_at is None or abs(ran_at - float(period)) > 0.001:
+        print(f"scan: FAIL the bench ran clk_dsp at {ran_at} ns, not at {period} ns")
         return 1
     passed, failed = summary
     if failed == 0 and returncode != 0:

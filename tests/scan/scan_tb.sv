@@ -11,7 +11,6 @@ module scan_tb;
 
   localparam int  CHAINS = 8;
   localparam int  EXTRA_CYCLES = 64;
-  localparam real DSP_PERIOD = 12.5;
   localparam real SMP_PERIOD = 13.8889;
   localparam real RING_PERIOD = 100.0;
   localparam real SCAN_PERIOD = 40.0;
@@ -71,6 +70,7 @@ module scan_tb;
     .scan_out       (scan_out)
   );
 
+  real dsp_period;
   int chains;
   int length[CHAINS];
   bit invert[CHAINS];
@@ -81,10 +81,15 @@ module scan_tb;
   int passed;
   int failed;
 
-  // Keep the functional clocks running for the OCC synchronizers
+  // Keep the functional clocks running for the OCC synchronizers. The clk_dsp
+  // period of the grade comes from the runner, and the bench stops without it.
   initial begin
     clk_dsp = 1'b0;
-    forever #(DSP_PERIOD / 2.0) clk_dsp = ~clk_dsp;
+    if (!$value$plusargs("dsp_period_ns=%f", dsp_period) || dsp_period <= 0.0) begin
+      $fatal(1, "give the clk_dsp period as +dsp_period_ns=");
+    end
+    $display("scan clk_dsp period %0.4f ns", dsp_period);
+    forever #(dsp_period / 2.0) clk_dsp = ~clk_dsp;
   end
 
   initial begin

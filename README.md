@@ -106,9 +106,10 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same checks on the ECO's
-patched copy with the faults of the new bit, the unit testbenches, the OCC and four-state reset simulations with
-their broken inputs, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the
-early sign-off check on the placed design and the floorplan check, and ends with a line `N passed, N failed`.
+patched copy with the faults of the new bit, the grade check, the unit testbenches, the OCC and four-state reset
+simulations with their broken inputs, synthesis, the flow through placement, equivalence of the placed netlist
+with the RTL, the early sign-off check on the placed design and the floorplan check, and ends with a line
+`N passed, N failed`.
 It takes about 14 minutes on 15 cores.
 
 | Command | What it does |
@@ -126,7 +127,15 @@ It takes about 14 minutes on 15 cores.
 | `make eco-own-checks`, `make eco-reports`, `make eco-picture` | the own checks, timing reports and region picture of the ECO layout |
 | `make signoff` | both layouts to GDS and views, both sign-off runs and the project's own scripts on both |
 | `make clock-report`, `make capture-crossings` | clock and capture reports on the final layout |
+| `make check-grade` | the clk_dsp period of design.json, eco/design.json and the sign-off limits against the grade |
 | `make help-reports` | the timing, SRAM, port and pin reports, pictures and committed summaries |
+
+The clk_dsp period of the speed grade is set once, as `dsp_period_ns` in
+[constraints/grade.tcl](constraints/grade.tcl). The three mode SDCs source it, and the OCC, scan and four-state
+reset simulations and `make bench` read it and print the period they ran. When you change the grade, also change
+the clk_dsp `period_ns` in design.json, eco/design.json and the sign-off limits, which `make check-grade` compares
+with it. The unit testbenches in tests/units keep clk_dsp at 12.5 ns and do not read the grade. The top-level
+bench is the one that is run at other periods (`make grade-bench`).
 
 `build/` holds every output and is never committed. Make it a link to a folder with room (about 20 GB for a whole
 run) before the first build. The layout flow pins its thread count (THREADS = 4), so that a rebuild gives the same
@@ -149,9 +158,9 @@ is sky130A with sky130_fd_sc_hd and its SRAM macros, from `$PDK_ROOT`.
 | rtl/ | SystemVerilog, one module per file |
 | model/ | the bit-exact reference model |
 | tb/, tests/ | the testbench, unit benches, own simulations and the generated vectors in tests/cases |
-| constraints/ | SDC for func, shift and capture |
+| constraints/ | SDC for func, shift and capture, and the grade's clk_dsp period in grade.tcl |
 | flow/ | the layout flow: the block's stage files and settings, and the library in flow/lib |
-| scripts/ | floorplan, clock, capture, report, picture and GDS scripts |
+| scripts/ | floorplan, clock, capture, grade, report, picture and GDS scripts |
 | views/ | the hand-off views of each layout, views/1.1 for release 1.1 and views/1.0 for 1.0 and 1.0.1, with the SHA-256 sums of the views, netlist, SPEFs and GDS |
 | eco/ | the release 1.1 ECO: RTL and bench patches, the layout script and its make includes |
 | signoff/ | the sign-off configurations of the release layout and of the ECO, their common settings, and the locked limits |
