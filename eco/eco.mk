@@ -8,7 +8,7 @@ ECO_FILES := $(sort design.json $(shell find rtl tb tests model -type f -not -pa
 ECO_PATCHES := $(sort $(wildcard eco/*_rtl.patch)) $(sort $(wildcard eco/*_tb.patch))
 ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
 
-.PHONY: eco-source eco-synth eco-equivalence eco-bench eco-bench-broken
+.PHONY: eco-source eco-synth eco-equivalence eco-bench eco-bench-broken eco-bench-meet-broken
 eco-source: $(ECO_DIR)/source.done
 eco-synth: $(ECO_SYNTH)/$(TOP).v
 
@@ -59,7 +59,7 @@ eco-bench: $(ECO_DIR)/source.done
 
 # Each fault of the new bit must fail the run and print the error that the
 # second line of its patch names
-eco-bench-broken: $(ECO_DIR)/source.done
+eco-bench-broken: $(ECO_DIR)/source.done eco-bench-meet-broken
 	for patch in tests/cases/eco_broken/*.patch; do \
 	  run=$$(sed -n '2s/^The \([a-z_]*\) .*/\1/p' $$patch); \
 	  text=$$(sed -n '2s/^[^:]*: //p' $$patch); \
@@ -69,3 +69,31 @@ eco-bench-broken: $(ECO_DIR)/source.done
 	    --expect-fail "$$text" --build $(CURDIR)/$(ECO_DIR)/bench_broken/$$(basename $$patch .patch) --threads $(THREADS) || exit 1; \
 	done
 	@echo "eco-bench-broken: every fault of the new bit failed its run, as it must"
+
+# Faults of the patched bench's drop meetings. Each is applied to a copy of
+# the patched sources, and its run must fail with the error that the second
+# line of the fault names.
+ECO_MEET_BROKEN := $(ECO_DIR)/meet_broken
+
+eco-bench-meet-broken: $(ECO_DIR)/source.done
+	test -n "$(wildcard tests/cases/eco_bench_broken/*.patch)" \
+	  || { echo "eco-bench-meet-broken: no bench fault in tests/cases/eco_bench_broken"; exit 1; }
+	rm -rf $(ECO_MEET_BROKEN)
+	for patch in tests/cases/eco_bench_broken/*.patch; do \
+	  name=$$(basename $$patch .patch); \
+	  run=$$(sed -n '2s/^The \([a-z_]*\) .*/\1/p' $$patch); \
+	  text=$$(sed -n '2s/^[^:]*: //p' $$patch); \
+	  if [ -z "$$run" ] || [ -z "$$text" ]; then echo "eco-bench-meet-broken: $$patch names no run and error"; exit 1; fi; \
+	  echo "eco-bench-meet-broken: $$name in +test=$$run"; \
+	  mkdir -p $(ECO_MEET_BROKEN)/$$name; \
+	  cp -r $(ECO_SOURCE) $(ECO_MEET_BROKEN)/$$name/source; \
+	  patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_MEET_BROKEN)/$$name/source -i $(CURDIR)/$$patch \
+	    || { echo "eco-bench-meet-broken: $$name does not apply"; exit 1; }; \
+	  if $(PYTHON) $(ECO_MEET_BROKEN)/$$name/source/tests/run_bench.py +test=$$run \
+	      --build $(CURDIR)/$(ECO_MEET_BROKEN)/$$name/bench --threads $(THREADS); then \
+	    echo "eco-bench-meet-broken: $$name passed its run"; exit 1; \
+	  fi; \
+	  grep -F "$$text" $(ECO_MEET_BROKEN)/$$name/bench/test=$$run.log | grep ERROR \
+	    || { echo "eco-bench-meet-broken: $$name failed without '$$text'"; exit 1; }; \
+	done
+	@echo "eco-bench-meet-broken: every fault of the drop meetings failed its run, as it must"

@@ -1,18 +1,19 @@
 --- a/tb/milnthorpe_demod_tb.sv
 +++ b/tb/milnthorpe_demod_tb.sv
-@@ -23,9 +23,11 @@
+@@ -23,10 +23,12 @@
    localparam logic [7:0] OP_RESET_SWEEP  = 8'h41;
    localparam logic [7:0] OP_CLOCK        = 8'h42;
    localparam logic [7:0] OP_TEST_MODE    = 8'h43;
 +  localparam logic [7:0] OP_RESET_READ   = 8'h44;
    localparam logic [7:0] OP_WAIT         = 8'h50;
    localparam logic [7:0] OP_NOTE         = 8'h51;
+   localparam logic [7:0] OP_CYCLES       = 8'h52;
    localparam logic [7:0] OP_FIGURE       = 8'h53;
 +  localparam logic [7:0] OP_DROP_MEET    = 8'h60;
    localparam logic [7:0] OP_END          = 8'hFF;
  
    localparam int SCRIPT_DEPTH = 8192;
-@@ -225,7 +227,8 @@
+@@ -243,7 +245,8 @@
  
    // Sample driver
    // Modes: 0 valid low, 1 from the file, 2 random values that the design must ignore,
@@ -22,7 +23,7 @@
    // The script changes these just after a rising edge, so the driver sees them at the next falling edge.
    int sample_mode;
    int unsigned sample_stop;
-@@ -265,6 +268,16 @@
+@@ -304,6 +307,16 @@
          smp_i <= 12'($urandom);
          smp_q <= 12'($urandom);
        end
@@ -39,7 +40,7 @@
        default: smp_valid <= 1'b0;
      endcase
    end
-@@ -461,6 +474,10 @@
+@@ -508,6 +521,10 @@
    ring_expect_t ring_expected [$];
    bit           ring_ignore;
  
@@ -50,7 +51,7 @@
    task automatic ring_send(input logic [63:0] frame, input int length, input int gap);
      for (int n = 0; n < length; n++) begin
        @(negedge frame_clk);
-@@ -500,6 +517,8 @@
+@@ -547,6 +564,8 @@
          fail($sformatf("ring %s: hop %h came back, expected %h", ring_name(expected.frame), received[7:0],
                         expected.expect_hop));
        if (expected.executed) begin
@@ -59,7 +60,7 @@
          if (received[23:8] !== expected.frame[23:8])
            fail($sformatf("ring %s: header came back as %h", ring_name(expected.frame), received[23:8]));
          if (expected.expect_status != 8'h00 && received[63:56] !== expected.expect_status)
-@@ -760,6 +779,175 @@
+@@ -807,6 +826,213 @@
      end
    endtask
  
@@ -95,69 +96,92 @@
 +  endtask
 +
 +  // Drops that meet a core access
-+  // The count stands still with the next sample carrying an armed window
-+  // start, so the drop follows the clk_smp edge that takes that sample, and the
-+  // access follows the clk_ring edge that takes its B7. With clk_smp at 15 ns
-+  // the edges of the three clocks repeat every 300 ns, so for a ring edge of the
-+  // same phase in that period and the sample taken the same number of clk_smp
-+  // edges from it, the access lands at the same core cycle relative to the drop.
-+  // A read of BURSTS_DROPPED at one timing shows whether the access came after
-+  // the drop, since a read returns the value held before its own cycle. A
-+  // clearing write at the same timing must then leave STATUS.dropped at 0, and
-+  // otherwise at 1, which includes the write that lands in the drop's cycle.
-+  localparam int MEET_LEAD = 12;
-+  localparam longint MEET_SMP_PS = 15000;
++  // The drop follows the clk_smp edge that takes the sample carrying the
++  // dropped start, and the access follows the clk_ring edge that takes its B7,
++  // each by a fixed count of edges. Both edges are placed at exact times
++  // against clk_dsp by stretching the low phase before them, so a read and a
++  // clearing write at one setting land alike at any clk_dsp period. B7 is
++  // taken a quarter period after a clk_dsp rising edge. At setting 0 the
++  // sample edge comes MEET_BEFORE_PS ahead of it, rounded up to whole periods,
++  // and each setting moves it half a period later.
++  localparam longint MEET_BEFORE_PS = 215000;
++  localparam longint MEET_LEAD_PS = 1000000;
 +
-+  real meet_anchor_ns;
-+  bit  meet_anchored;
-+  bit  meet_included [int];
++  longint meet_step_ps;
++  bit     meet_included [int];
++  bit     meet_left [int];
 +
-+  task automatic drop_meet(input int kind, input int phase, input int offset, input int unsigned next_stop,
++  // Copy $realtime to a variable before scaling it, because within one
++  // expression Verilator takes it in whole ns.
++  function automatic longint now_ps();
++    real now_ns;
++    now_ns = $realtime;
++    return longint'(now_ns * 1000.0);
++  endfunction
++
++  task automatic drop_meet(input int kind, input int setting, input int unsigned next_stop,
 +                           input int unsigned dropped_before);
-+    longint meet_ps;
-+    longint rise_ps;
-+    longint release_ps;
-+    int key;
++    longint period_ps;
++    longint ring_ps;
++    longint smp_ps;
++    longint dsp_ps;
++    longint b7_ps;
++    longint sample_ps;
++    longint b7_seen_ps;
++    longint b7_phase_ps;
++    longint sample_seen_ps;
++    longint sample_phase_ps;
++    real ahead_ns;
 +    int waited;
-+    key = phase * 1000 + offset;
-+    if (2.0 * smp_half_ns != 15.0) begin
-+      fail("drop meetings need clk_smp at 15 ns");
-+      return;
-+    end
 +
-+    // Take a clk_ring edge whose B7 edge, MEET_LEAD edges on, has the phase asked for
-+    @(posedge clk_ring);
-+    if (!meet_anchored) begin
-+      meet_anchor_ns = $realtime;
-+      meet_anchored = 1'b1;
-+    end
-+    while ((int'(($realtime - meet_anchor_ns) / 100.0) + MEET_LEAD) % 3 != phase)
-+      @(posedge clk_ring);
-+    meet_ps = longint'($realtime * 1000.0) + MEET_LEAD * 100000;
-+
-+    // Release the sample offset clk_smp edges from the first one at or after the B7 edge
-+    #(1ns);
-+    rise_ps = longint'((clk_smp ? smp_edge_ns : smp_edge_ns - smp_half_ns) * 1000.0);
-+    rise_ps += (meet_ps - rise_ps + MEET_SMP_PS - 1) / MEET_SMP_PS * MEET_SMP_PS;
-+    release_ps = rise_ps + offset * MEET_SMP_PS;
-+    if (release_ps - 10000 < longint'($realtime * 1000.0)) begin
-+      fail($sformatf("drop meeting: clk_smp edge %0d comes too early", offset));
-+      return;
-+    end
++    // Place both edges from the last clk_dsp rising edge
++    period_ps = 2 * longint'(dsp_half_ns * 1000.0);
++    ring_ps = 2 * longint'(ring_half_ns * 1000.0);
++    smp_ps = 2 * longint'(smp_half_ns * 1000.0);
++    meet_step_ps = period_ps / 2;
++    dsp_ps = longint'(dsp_rise_ns * 1000.0);
++    b7_ps = dsp_ps + (MEET_LEAD_PS / period_ps + 1) * period_ps + period_ps / 4;
++    sample_ps = b7_ps - (MEET_BEFORE_PS + period_ps - 1) / period_ps * period_ps + setting * meet_step_ps;
++    ahead_ns = real'(b7_ps - sample_ps) / 1000.0;
++    b7_seen_ps = 0;
++    b7_phase_ps = 0;
++    sample_seen_ps = 0;
++    sample_phase_ps = 0;
 +
 +    fork
++      // Stretch clk_ring before the edge that takes B0
 +      begin
-+        repeat (4) @(posedge clk_ring);
-+        if (kind == 0)
-+          ring_access(1'b0, 8'd0, 8'h09, dropped_before, STATUS_OK, 32'h0, 0);
-+        else
-+          ring_access(1'b1, 8'd0, 8'h01, 32'h4, STATUS_OK, 32'h0, 0);
++        longint first_ps;
++        first_ps = b7_ps - 7 * ring_ps;
++        @(posedge clk_ring);
++        while (now_ps() + 2 * ring_ps <= first_ps)
++          @(posedge clk_ring);
++        ring_rise_at_ns = real'(first_ps) / 1000.0;
++        fork
++          begin
++            if (kind == 0)
++              ring_access(1'b0, 8'd0, 8'h09, dropped_before, STATUS_OK, 32'h0, 0);
++            else
++              ring_access(1'b1, 8'd0, 8'h01, 32'h4, STATUS_OK, 32'h0, 0);
++          end
++          begin
++            repeat (8) @(posedge clk_ring);
++            b7_seen_ps = now_ps();
++            b7_phase_ps = b7_seen_ps - longint'(dsp_rise_ns * 1000.0);
++          end
++        join
 +      end
++
++      // Release the sample and stretch clk_smp before the edge that takes it
 +      begin
-+        real delay_ns;
-+        delay_ns = real'(release_ps - 10000) / 1000.0 - $realtime;
-+        #(delay_ns);
++        @(posedge clk_smp);
++        while (now_ps() + 2 * smp_ps <= sample_ps)
++          @(posedge clk_smp);
++        smp_rise_at_ns = real'(sample_ps) / 1000.0;
 +        sample_stop = next_stop;
++        @(posedge clk_smp);
++        sample_seen_ps = now_ps();
++        sample_phase_ps = sample_seen_ps - longint'(dsp_rise_ns * 1000.0);
 +      end
 +    join
 +    ring_sync();
@@ -168,88 +192,103 @@
 +      @(negedge clk_smp);
 +      waited++;
 +    end
++    if (sample_index != next_stop) begin
++      fail($sformatf("drop meeting setting %0d: samples stopped at %0d, expected %0d", setting, sample_index,
++                     next_stop));
++      return;
++    end
 +
++    // Check both edges against their places
++    if (b7_seen_ps != b7_ps || sample_seen_ps != sample_ps) begin
++      fail($sformatf("drop meeting setting %0d: B7 and sample edges at %0d and %0d ps, placed at %0d and %0d ps",
++                     setting, b7_seen_ps, sample_seen_ps, b7_ps, sample_ps));
++      return;
++    end
++    if (b7_phase_ps != period_ps / 4 || sample_phase_ps != (sample_ps - dsp_ps) % period_ps) begin
++      fail($sformatf("drop meeting setting %0d: B7 and sample edges %0d and %0d ps after clk_dsp, not %0d and %0d",
++                     setting, b7_phase_ps, sample_phase_ps, period_ps / 4, (sample_ps - dsp_ps) % period_ps));
++      return;
++    end
++
++    // Record the read, or check the clearing write against the read at this setting
 +    if (kind == 0) begin
 +      if (ring_last_data !== dropped_before && ring_last_data !== dropped_before + 1) begin
-+        fail($sformatf("drop meeting phase %0d edge %0d: BURSTS_DROPPED %0d, expected %0d or %0d", phase, offset,
++        fail($sformatf("drop meeting setting %0d: BURSTS_DROPPED %0d, expected %0d or %0d", setting,
 +                       ring_last_data, dropped_before, dropped_before + 1));
 +      end else begin
 +        string outcome;
-+        meet_included[key] = (ring_last_data == dropped_before + 1);
-+        outcome = meet_included[key] ? "includes" : "misses";
-+        $display("%t drop meets a read, phase %0d, clk_smp edge %0d: the read %s the drop", $realtime, phase,
-+                 offset, outcome);
++        meet_included[setting] = (ring_last_data == dropped_before + 1);
++        outcome = meet_included[setting] ? "includes" : "misses";
++        $display("%t drop meets a read, setting %0d, sample %0.3f ns ahead of B7: the read %s the drop",
++                 $realtime, setting, ahead_ns, outcome);
 +      end
-+    end else if (!meet_included.exists(key)) begin
-+      fail($sformatf("drop meeting phase %0d edge %0d: no read at this timing", phase, offset));
++    end else if (!meet_included.exists(setting)) begin
++      fail($sformatf("drop meeting setting %0d: no read at this setting", setting));
 +    end else begin
-+      $display("%t drop meets a clearing write, phase %0d, clk_smp edge %0d: STATUS.dropped must read %0d",
-+               $realtime, phase, offset, !meet_included[key]);
-+      ring_access(1'b0, 8'd0, 8'h01, meet_included[key] ? 32'h0 : 32'h4, STATUS_OK, 32'hFFFF_FFFF, 0);
++      $display("%t drop meets a clearing write, setting %0d, sample %0.3f ns ahead of B7: dropped must read %0d",
++               $realtime, setting, ahead_ns, !meet_included[setting]);
++      ring_access(1'b0, 8'd0, 8'h01, meet_included[setting] ? 32'h0 : 32'h4, STATUS_OK, 32'hFFFF_FFFF, 0);
++      ring_sync();
++      meet_left[setting] = ring_last_data[2];
 +    end
 +    ring_access(1'b0, 8'd0, 8'h09, dropped_before + 1, STATUS_OK, 32'hFFFF_FFFF, 0);
 +    ring_sync();
 +  endtask
 +
-+  // Check that each phase's reads go from including the drop to missing it
-+  // exactly once. The three phases place the clk_smp edges 5 ns apart against
-+  // the B7 edge, less than a clk_dsp period, so at the first edge that misses
-+  // the drop in one of them the access lands in the drop's own cycle.
-+  task automatic drop_meet_summary();
-+    for (int phase = 0; phase < 3; phase++) begin
-+      int first;
-+      int last;
-+      int boundary;
-+      int changes;
-+      bit previous;
-+      first = 1000;
-+      last = -1000;
-+      foreach (meet_included[key])
-+        if ((key + 500) / 1000 == phase) begin
-+          first = (key - phase * 1000 < first) ? key - phase * 1000 : first;
-+          last = (key - phase * 1000 > last) ? key - phase * 1000 : last;
-+        end
-+      if (first > last)
-+        continue;
-+      changes = 0;
-+      boundary = first;
-+      previous = meet_included[phase * 1000 + first];
-+      for (int offset = first; offset <= last; offset++) begin
-+        if (!meet_included.exists(phase * 1000 + offset))
-+          continue;
-+        if (meet_included[phase * 1000 + offset] != previous) begin
-+          changes++;
-+          boundary = offset;
-+        end
-+        previous = meet_included[phase * 1000 + offset];
++  // Find the meeting in the sweep
++  // A read returns the value held before its own cycle, and each step is
++  // below a clk_dsp period, so the first setting whose read misses the drop
++  // puts the access in the drop's own cycle. The clearing write must leave
++  // STATUS.dropped at 1 there and at 0 one setting before.
++  task automatic drop_meet_summary(input int settings);
++    longint period_ps;
++    int changes;
++    int boundary;
++    period_ps = 2 * longint'(dsp_half_ns * 1000.0);
++    changes = 0;
++    boundary = 0;
++    for (int setting = 0; setting < settings; setting++) begin
++      if (!meet_included.exists(setting) || !meet_left.exists(setting)) begin
++        fail($sformatf("drop meetings: no read and clearing write at setting %0d", setting));
++        return;
 +      end
-+      if (changes != 1 || meet_included[phase * 1000 + first] != 1'b1)
-+        fail($sformatf("drop meetings phase %0d: reads at clk_smp edges %0d to %0d do not pass the drop once",
-+                       phase, first, last));
-+      else
-+        $display("%t drop meetings phase %0d: reads miss the drop from clk_smp edge %0d on", $realtime, phase,
-+                 boundary);
++      if (setting > 0 && meet_included[setting] != meet_included[setting - 1]) begin
++        changes++;
++        boundary = setting;
++      end
++    end
++    if (meet_step_ps <= 0 || meet_step_ps >= period_ps) begin
++      fail($sformatf("drop meetings with clk_dsp at %0d ps: a step of %0d ps", period_ps, meet_step_ps));
++    end else if (changes != 1 || !meet_included[0]) begin
++      fail($sformatf("drop meetings with clk_dsp at %0d ps: reads at settings 0 to %0d do not pass the drop once",
++                     period_ps, settings - 1));
++    end else if (meet_left[boundary] !== 1'b1 || meet_left[boundary - 1] !== 1'b0) begin
++      fail($sformatf("drop meetings: clearing writes at settings %0d and %0d left STATUS.dropped at %0d and %0d",
++                     boundary - 1, boundary, meet_left[boundary - 1], meet_left[boundary]));
++    end else begin
++      $display("%t drop meetings with clk_dsp at %0d ps: reads miss the drop from setting %0d of %0d on",
++               $realtime, period_ps, boundary, settings);
 +    end
 +  endtask
 +
    // Test mode
    // Every capture must give the core and ring domains exactly two clk_dsp
    // pulses. ring_in is held through each capture, so a frame goes in as pairs
-@@ -1272,6 +1460,13 @@
+@@ -1323,6 +1549,13 @@
          end
          OP_RESET_SWEEP: reset_sweep(a, b);
          OP_TEST_MODE: test_mode_check();
 +        OP_RESET_READ: dsp_reset_status_read(a);
 +        OP_DROP_MEET: begin
 +          if (a[31:24] == 8'd2)
-+            drop_meet_summary();
++            drop_meet_summary(a[15:0]);
 +          else
-+            drop_meet(a[31:24], a[23:16], int'($signed(a[15:0])), b, c);
++            drop_meet(a[31:24], a[15:0], b, c);
 +        end
          OP_CLOCK: begin
            if (a == 0) begin
              dsp_running = b[0];
-@@ -1316,9 +1511,12 @@
+@@ -1368,9 +1601,12 @@
    // Start
    initial begin
      string path;
@@ -262,7 +301,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      void'($urandom(seed));
-@@ -1377,11 +1575,11 @@
+@@ -1431,11 +1667,11 @@
        samples[n] = '0;
      for (int n = 0; n < BEAT_DEPTH; n++)
        beats[n] = '0;
@@ -279,19 +318,20 @@
        fail($sformatf("no script for test %s", test_name));
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -34,9 +34,11 @@
+@@ -34,10 +34,12 @@
  OP_RESET_SWEEP = 0x41
  OP_CLOCK = 0x42
  OP_TEST_MODE = 0x43
 +OP_RESET_READ = 0x44
  OP_WAIT = 0x50
  OP_NOTE = 0x51
+ OP_CYCLES = 0x52
  OP_FIGURE = 0x53
 +OP_DROP_MEET = 0x60
  OP_END = 0xFF
  
  # Sample driver modes
-@@ -44,6 +46,16 @@
+@@ -45,6 +47,16 @@
  VALID_FILE = 1
  VALID_JUNK = 2
  VALID_GAPS = 3
@@ -301,10 +341,10 @@
 +MEET_READ = 0
 +MEET_CLEAR = 1
 +MEET_SUMMARY = 2
-+# Where the sample that carries a dropped start is taken, in clk_smp edges from the
-+# B7 edge of the meeting access. The access passes the drop at edge -15 or -14, so
-+# the range leaves four edges or more on either side.
-+MEET_OFFSETS = range(-19, -9)
++# Settings of the sample edge against the B7 edge of the meeting access, half a
++# clk_dsp period apart. At clk_dsp periods of 10 to 12.5 ns the reads pass the
++# drop at settings 4 to 7, which leaves four settings or more on either side.
++MEET_SETTINGS = 12
  
  # Stream sink modes
  TREADY_HIGH = 0
@@ -342,16 +382,16 @@
 +    def reset_read(self, edge):
 +        self.row(OP_RESET_READ, edge)
 +
-+    def meet(self, kind, phase=0, offset=0, stop=0, dropped=0):
-+        self.row(OP_DROP_MEET, kind << 24 | phase << 16 | (offset & 0xFFFF), stop, dropped)
++    def meet(self, kind, setting, stop=0, dropped=0):
++        self.row(OP_DROP_MEET, kind << 24 | setting, stop, dropped)
 +
      def test_mode(self):
          self.row(OP_TEST_MODE)
  
-@@ -681,6 +719,40 @@
+@@ -693,6 +731,40 @@
      report(case, stream, first["bursts"][:2] + kept + final, config.preamble_length)
      case.wait_beats()
-     case.counters(done=1, dropped=0, ignored=0, passed=0, marked=6, idle=1)
+     case.counters(done=2, dropped=0, ignored=0, passed=0, marked=7, idle=1)
 +
 +    # STATUS.dropped through core resets in traffic. Each time, the stream stalls
 +    # with two bursts of made-up samples in the banks, the third is dropped, a
@@ -389,7 +429,7 @@
      case.end()
      return case
  
-@@ -1082,6 +1154,83 @@
+@@ -1094,6 +1166,80 @@
      case.valid(VALID_LOW)
      case.model_counters(result)
  
@@ -404,7 +444,6 @@
 +    case.read(DSP, STATUS, 0x1)
 +    case.read(DSP, BURSTS_DROPPED, 0)
 +    case.sync()
-+    case.clock(SMP, True, period_ns=15.0)
 +    case.schedule(100 + 2)
 +    case.schedule(2200 + 2)
 +    case.valid(VALID_COUNTED, stop=counted.stop_before(200), jump=0)
@@ -416,8 +455,7 @@
 +    case.sync()
 +
 +    # Set by a drop and held over reads and time
-+    meetings = [(kind, phase, offset) for phase in range(3) for offset in MEET_OFFSETS
-+                for kind in (MEET_READ, MEET_CLEAR)]
++    meetings = [(kind, setting) for setting in range(MEET_SETTINGS) for kind in (MEET_READ, MEET_CLEAR)]
 +    windows = [4400 + 40 * k for k in range(len(meetings) + 1)]
 +    case.valid(VALID_COUNTED, stop=counted.stop_before(windows[0]))
 +    case.wait(1000)
@@ -452,19 +490,18 @@
 +    case.read(DSP, BURSTS_DROPPED, 1)
 +    case.sync()
 +
-+    # A drop against a read of BURSTS_DROPPED and then a clearing write at the same timing
++    # A drop against a read of BURSTS_DROPPED and then a clearing write at the same setting
 +    case.note("drop meets")
-+    for k, (kind, phase, offset) in enumerate(meetings):
++    for k, (kind, setting) in enumerate(meetings):
 +        case.schedule(windows[k] + 2)
-+        case.meet(kind, phase, offset, counted.stop_before(windows[k + 1]), 1 + k)
-+    case.meet(MEET_SUMMARY)
++        case.meet(kind, setting, counted.stop_before(windows[k + 1]), 1 + k)
++    case.meet(MEET_SUMMARY, MEET_SETTINGS)
 +    case.read(DSP, BURSTS_DROPPED, 1 + len(meetings))
 +    case.write(DSP, STATUS, 0x6)
 +    case.read(DSP, STATUS, 0x0)
 +    case.sync()
 +
-+    # A core reset empties the banks, and clk_smp returns to its rate
-+    case.clock(SMP, True)
++    # A core reset empties the banks
 +    case.reset(RESET_DSP)
 +    case.read(DSP, STATUS, 0x1)
 +    case.read(DSP, BURSTS_DROPPED, 0)
@@ -475,8 +512,8 @@
      case.note("test mode")
 --- a/tests/cases/reset_dsp.script.hex
 +++ b/tests/cases/reset_dsp.script.hex
-@@ -124,4 +124,157 @@
- 020109800000000006ffffffff
+@@ -130,4 +130,157 @@
+ 020109800000000007ffffffff
  02000180000000000100000001
  04000000000000000000000000
 +51000000000064726f70706564
@@ -632,10 +669,10 @@
 +01000080000000000100000000
 +04000000000000000000000000
 +11000000000000000000000000
- ff000003380000000000000000
+ ff000004060000000000000000
 --- a/tests/cases/ring.script.hex
 +++ b/tests/cases/ring.script.hex
-@@ -708,6 +708,182 @@
+@@ -708,6 +708,108 @@
  020109800000000001ffffffff
  02000180000000000100000001
  04000000000000000000000000
@@ -646,7 +683,6 @@
 +020001800000000001ffffffff
 +020009800000000000ffffffff
 +04000000000000000000000000
-+42000000010000000100001d4c
 +20000000660000019000000000
 +200000089a0000019000000000
 +1100000104000000e200000000
@@ -686,131 +722,58 @@
 +04000000000000000000000000
 +51000064726f70206d65657473
 +20000011320000019000000000
-+600000ffed0000138400000001
++60000000000000138400000001
 +200000115a0000019000000000
-+600100ffed000013b100000002
++6001000000000013b100000002
 +20000011820000019000000000
-+600000ffee000013de00000003
++6000000001000013de00000003
 +20000011aa0000019000000000
-+600100ffee0000140b00000004
++60010000010000140b00000004
 +20000011d20000019000000000
-+600000ffef0000143800000005
++60000000020000143800000005
 +20000011fa0000019000000000
-+600100ffef0000146500000006
++60010000020000146500000006
 +20000012220000019000000000
-+600000fff00000149200000007
++60000000030000149200000007
 +200000124a0000019000000000
-+600100fff0000014bf00000008
++6001000003000014bf00000008
 +20000012720000019000000000
-+600000fff1000014ec00000009
++6000000004000014ec00000009
 +200000129a0000019000000000
-+600100fff1000015190000000a
++6001000004000015190000000a
 +20000012c20000019000000000
-+600000fff2000015460000000b
++6000000005000015460000000b
 +20000012ea0000019000000000
-+600100fff2000015730000000c
++6001000005000015730000000c
 +20000013120000019000000000
-+600000fff3000015a00000000d
++6000000006000015a00000000d
 +200000133a0000019000000000
-+600100fff3000015cd0000000e
++6001000006000015cd0000000e
 +20000013620000019000000000
-+600000fff4000015fa0000000f
++6000000007000015fa0000000f
 +200000138a0000019000000000
-+600100fff40000162700000010
++60010000070000162700000010
 +20000013b20000019000000000
-+600000fff50000165400000011
++60000000080000165400000011
 +20000013da0000019000000000
-+600100fff50000168100000012
++60010000080000168100000012
 +20000014020000019000000000
-+600000fff6000016ae00000013
++6000000009000016ae00000013
 +200000142a0000019000000000
-+600100fff6000016db00000014
++6001000009000016db00000014
 +20000014520000019000000000
-+600001ffed0000170800000015
++600000000a0000170800000015
 +200000147a0000019000000000
-+600101ffed0000173500000016
++600100000a0000173500000016
 +20000014a20000019000000000
-+600001ffee0000176200000017
++600000000b0000176200000017
 +20000014ca0000019000000000
-+600101ffee0000178f00000018
-+20000014f20000019000000000
-+600001ffef000017bc00000019
-+200000151a0000019000000000
-+600101ffef000017e90000001a
-+20000015420000019000000000
-+600001fff0000018160000001b
-+200000156a0000019000000000
-+600101fff0000018430000001c
-+20000015920000019000000000
-+600001fff1000018700000001d
-+20000015ba0000019000000000
-+600101fff10000189d0000001e
-+20000015e20000019000000000
-+600001fff2000018ca0000001f
-+200000160a0000019000000000
-+600101fff2000018f700000020
-+20000016320000019000000000
-+600001fff30000192400000021
-+200000165a0000019000000000
-+600101fff30000195100000022
-+20000016820000019000000000
-+600001fff40000197e00000023
-+20000016aa0000019000000000
-+600101fff4000019ab00000024
-+20000016d20000019000000000
-+600001fff5000019d800000025
-+20000016fa0000019000000000
-+600101fff500001a0500000026
-+20000017220000019000000000
-+600001fff600001a3200000027
-+200000174a0000019000000000
-+600101fff600001a5f00000028
-+20000017720000019000000000
-+600002ffed00001a8c00000029
-+200000179a0000019000000000
-+600102ffed00001ab90000002a
-+20000017c20000019000000000
-+600002ffee00001ae60000002b
-+20000017ea0000019000000000
-+600102ffee00001b130000002c
-+20000018120000019000000000
-+600002ffef00001b400000002d
-+200000183a0000019000000000
-+600102ffef00001b6d0000002e
-+20000018620000019000000000
-+600002fff000001b9a0000002f
-+200000188a0000019000000000
-+600102fff000001bc700000030
-+20000018b20000019000000000
-+600002fff100001bf400000031
-+20000018da0000019000000000
-+600102fff100001c2100000032
-+20000019020000019000000000
-+600002fff200001c4e00000033
-+200000192a0000019000000000
-+600102fff200001c7b00000034
-+20000019520000019000000000
-+600002fff300001ca800000035
-+200000197a0000019000000000
-+600102fff300001cd500000036
-+20000019a20000019000000000
-+600002fff400001d0200000037
-+20000019ca0000019000000000
-+600102fff400001d2f00000038
-+20000019f20000019000000000
-+600002fff500001d5c00000039
-+2000001a1a0000019000000000
-+600102fff500001d890000003a
-+2000001a420000019000000000
-+600002fff600001db60000003b
-+2000001a6a0000019000000000
-+600102fff600001de30000003c
-+60020000000000000000000000
-+02000980000000003dffffffff
++600100000b0000178f00000018
++600200000c0000000000000000
++020009800000000019ffffffff
 +01000180000000000600000000
 +020001800000000000ffffffff
 +04000000000000000000000000
-+42000000010000000100000000
 +40000000010000000000000001
 +020001800000000001ffffffff
 +020009800000000000ffffffff

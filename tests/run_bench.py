@@ -13,7 +13,7 @@ import time
 from grade import GradeError, dsp_period_ns, grade_file, shown
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-HALF_PERIOD = re.compile(r"clk_dsp half period ([\d.]+) ns")
+BENCH_PERIOD = re.compile(r"clk_dsp period ([\d.]+) ns")
 
 # Take the runs from design.json, which sign-off reads too
 with open(os.path.join(ROOT, "design.json")) as design:
@@ -115,8 +115,8 @@ def main():
         with open(log_path, "w") as log:
             log.write(done.stdout)
         reason = verdict(done.stdout)
-        half = HALF_PERIOD.search(done.stdout)
-        if reason is None and (not half or abs(2 * float(half[1]) - float(arguments.period_ns)) > 0.002):
+        ran = BENCH_PERIOD.search(done.stdout)
+        if reason is None and (not ran or abs(float(ran[1]) - float(arguments.period_ns)) > 0.002):
             reason = f"the bench did not run clk_dsp at {arguments.period_ns} ns"
         if reason is None:
             print(f"{name:28s} pass  {seconds:6.2f} s", flush=True)
