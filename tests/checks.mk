@@ -107,3 +107,28 @@ checks-negative: occ-sim-broken reset-x-sim-broken scan-sim-broken bench-broken 
 unit-tests:
 	$(CHECK_SIM) $(PYTHON) tests/units/run_units.py --build $(CHECKS_BUILD)/units
 	$(PYTHON) tests/units/run_back_end.py --build $(CHECKS_BUILD)/back_end
+
+# Data-path mutants, each caught by the run that was extended for it
+.PHONY: bench-broken-mutants
+bench-broken-mutants:
+	$(PYTHON) tests/run_bench.py +test=reset_smp --build $(CHECKS_BUILD)/bench_dsp_status \
+	  --patch tests/cases/bench_broken/dsp_status_every_cycle.patch --expect-fail "write dsp 0x1f: status 80, expected 83"
+	$(PYTHON) tests/run_bench.py +test=run_bits --build $(CHECKS_BUILD)/bench_mark_on_take \
+	  --patch tests/cases/bench_broken/burst_timer_no_mark_on_take.patch --expect-fail "not taken in 400 cycles"
+	$(PYTHON) tests/run_bench.py "+test=offsets +seed=2" --build $(CHECKS_BUILD)/bench_square_q \
+	  --patch tests/cases/bench_broken/burst_writer_square_q_bit9_low.patch --expect-fail "beat 1792:"
+
+checks-negative: bench-broken-mutants
+
+# Mutants that change no output, proved on their module with Yosys and ABC
+.PHONY: mutant-proofs mutant-proof-broken
+mutant-proofs:
+	$(PYTHON) tests/mutants/prove_equivalent.py --build $(CHECKS_BUILD)/proof_cordic0_z11 \
+	  --patch tests/cases/mutant_proofs/cordic0_z11_low.patch
+
+# The same change one CORDIC stage later alters the phase, so its proof must fail
+mutant-proof-broken:
+	$(PYTHON) tests/mutants/prove_equivalent.py --build $(CHECKS_BUILD)/proof_cordic1_z11 \
+	  --patch tests/cases/mutant_proofs/cordic1_z11_low.patch --expect-fail
+
+checks-negative: mutant-proof-broken

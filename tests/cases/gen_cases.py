@@ -513,9 +513,13 @@ def offsets(seed):
     shifts = [-2.5, -1.56, -0.75, 1.0, 0.75, 1.5, 0.0, -2.2]
     starts = [1500 + SPACING * k for k in range(len(shifts))]
     quiet = [(starts[6] - 100, starts[7] + 2200)]
-    stream = Stream(config, starts, starts[-1] + 2300, seed=14, offsets=shifts,
-                    frequencies=[-350e3, 240e3, -120e3, 20e3, 160e3, 400e3, 0.0, 50e3],
-                    gains=[1.2, 0.8, 2.2, 0.5, 1.0, 1.6, 0.0, 0.006], quiet=quiet)
+
+    # One more burst after the ignored starts, a near tie of phases 1 and 2 that phase 1 wins
+    # by under 1% of its energy, so the choice rests on every bit of the squares
+    tie = starts[-1] + 3300
+    stream = Stream(config, starts + [tie], tie + 2300, seed=14, offsets=shifts + [-0.6],
+                    frequencies=[-350e3, 240e3, -120e3, 20e3, 160e3, 400e3, 0.0, 50e3, -200e3],
+                    gains=[1.2, 0.8, 2.2, 0.5, 1.0, 1.6, 0.0, 0.006, 1.0], quiet=quiet)
     base = case.add_samples(stream.samples)
 
     case.note("configure")
@@ -537,8 +541,11 @@ def offsets(seed):
         case.schedule(inside)
         words.append((take, inside))
         take = inside - 1
+    words += scheduled_bursts(case, stream, base, [tie])
     result = demod.run_segment(demod.Segment(config, stream.samples, words))
     assert result["ignored"] == 32
+    energy = result["bursts"][-1]["energies"]
+    assert result["bursts"][-1]["phase_select"] == 1 and 0 < energy[1] - energy[2] < energy[1] // 100
     for burst in result["bursts"]:
         case.expect_burst(burst)
     report(case, stream, result["bursts"], config.preamble_length)
@@ -749,6 +756,33 @@ def reset_smp():
     report(case, second, result["bursts"], config.preamble_length)
     case.wait_beats()
     case.counters(done=4, dropped=0, ignored=0, passed=0, marked=2, idle=1)
+
+    # Land a burst of junk with dsp run clear, so that only the landing locks the configuration
+    case.note("lock")
+    case.write(SMP, CTRL, 0)
+    case.write(SMP, CTRL, 1)
+    case.sync()
+    case.schedule(100)
+    case.write(DSP, CTRL, 0)
+    case.sync()
+    case.valid(VALID_JUNK)
+    case.wait(3000)
+    case.read(DSP, STATUS, 0, mask=0x1)
+    case.sync()
+
+    # Abandon the landing with an smp reset just after a pattern write reaches the core. The
+    # write is refused, and its 0x83 must stand although the lock is gone when the ring
+    # collects the answer. The reset falls 100 ns after B7 arrives, later than the four clk_dsp
+    # cycles in which the core sees the request.
+    case.write(DSP, PATTERN + 15, 0x1234_5678, status=REJECTED, gap=0)
+    case.wait(50)
+    case.reset(RESET_SMP, first_access=False, background=True)
+    case.sync()
+    case.wait(1000)
+    case.read(DSP, PATTERN + 15, 0)
+    case.read(DSP, STATUS, 0x1)
+    case.sync()
+    case.valid(VALID_LOW)
     case.end()
     return case
 
@@ -1150,12 +1184,19 @@ def run_bits():
     # The count starts with the first valid sample after run
     case.note("first valid")
     case.schedule(starts[0])
+
+    # The second word waits for the first to mark its sample and opens its window on the next
+    # one, which arrives in the following cycle. Taken then (C = W), it must mark that sample,
+    # whose start is ignored. Taken later, it passes. Either way the next burst lands.
+    case.schedule(starts[0] + 1)
+    marking = stream.input_for(starts[0] - 1) - 1
+    assert stream.produced_after[marking + 1] == starts[0]
     case.wait(3000)
     case.read(SMP, STATUS, 0)
     case.read(SMP, SAMPLE_COUNT, 0)
     case.sync()
     case.valid(VALID_FILE)
-    words = [(0, starts[0])]
+    words = [(0, starts[0]), (starts[0] - 1, starts[0] + 1)]
     words += scheduled_bursts(case, stream, base, starts[1:2])
 
     # Clearing dsp run stops new words, not the one already taken
@@ -1205,6 +1246,10 @@ def run_bits():
     case.read(SMP, STATUS, 0)
     case.sync()
     first = demod.run_segment(demod.Segment(config, stream.samples[:stop], words))
+    late_take = demod.run_segment(demod.Segment(config, stream.samples[:stop],
+                                                [words[0], (starts[0], starts[0] + 1)] + words[2:]))
+    assert (first["ignored"], first["passed"]) == (1, 0) and (late_take["ignored"], late_take["passed"]) == (0, 1)
+    assert [burst["beats"] for burst in first["bursts"]] == [burst["beats"] for burst in late_take["bursts"]]
     for burst in first["bursts"]:
         case.expect_burst(burst)
     case.wait_beats()
@@ -1227,7 +1272,13 @@ def run_bits():
     report(case, stream, first["bursts"], config.preamble_length)
     report(case, second, result["bursts"], config.preamble_length)
     case.wait_beats()
-    case.counters(done=4, dropped=0, ignored=0, passed=0, marked=4, idle=1)
+    case.counters(done=4, dropped=0, idle=1)
+
+    # How the second word ended moves bit 0 of these three counters
+    case.read(DSP, STARTS_IGNORED, 0, mask=0xFFFF_FFFE)
+    case.read(SMP, SCHEDULE_PASSED, 0, mask=0xFFFF_FFFE)
+    case.read(SMP, BURSTS_MARKED, 4, mask=0xFFFF_FFFE)
+    case.sync()
     case.end()
     return case
 

@@ -89,10 +89,15 @@ Open:
 - Sign-off's mutant draw holds no mutant of the ECO's new lines; seven fault patches of the new bit stand in for
   them, and each fails its run (`make eco-bench-broken`).
 - Mutant draws with other seeds than sign-off's found more survivors (seeds 1 to 3: 23 to 24 of 30 caught, and 13
-  of 20 in control logic for seed 2). The bench now catches 26 of 30 in each and 19, 15 and 18 of 20 in control
+  of 20 in control logic for seed 2). The bench now catches 28, 27 and 26 of 30 and 19, 15 and 18 of 20 in control
   logic, which passes the bars. Of the survivors left, the control ones are equivalent or show only in test mode
-  or with a clock outside the specification; five data-path ones (seed 1 mutants 7, 8 and 28, seed 2 mutant 29,
-  seed 3 mutant 32) have no test yet.
+  or with a clock outside the specification. Of the data-path ones, seed 1 mutants 7 and 8 and seed 2 mutant 29
+  are now caught by the reset_smp, run_bits and offsets runs (`make bench-broken-mutants` repeats them as
+  patches). Seed 1 mutant 28 changes no output, which `make mutant-proofs` proves on freq_estimator, while
+  sign-off's own proof does not decide it in its time. Seed 3 mutant 32 sets a bit of a part-select index that
+  is always 0, so every coefficient read is out of range and gives X. Verilator drops that index bit, and so no
+  run of the bench can see the mutant, while in four-state simulation the ring run fails at its first
+  coefficient read.
 - A burst exactly 1.5 samples late, the edge of the range that the interface document states, lands one symbol
   late in the model and the RTL alike (review case 3). The bench compares the RTL with the model, so it passes.
   The range's edge or the window has to be settled.
