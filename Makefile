@@ -368,6 +368,7 @@ signoff:
 # the netlists and the ECO's patched bench.
 GRADE := build/grade
 GRADE_PERIODS ?= 12.5 11.111 10.0 11.5
+GRADE_PARALLEL ?= 4
 
 .PHONY: grade-bench
 grade-bench:
@@ -375,7 +376,7 @@ grade-bench:
 	for period in $(GRADE_PERIODS); do for name in $(TOP) $(TOP)_eco; do \
 	  $(PYTHON) scripts/grade_config.py signoff/$$name.toml $$period $(GRADE)/$${name}_$$period; \
 	done; done
-	ls $(GRADE)/*/*.toml | xargs -P 4 -I{} sh -c \
+	ls $(GRADE)/*/*.toml | xargs -P $(GRADE_PARALLEL) -I{} sh -c \
 	  'signoff run {} --only bench,gatesim -j 3 --out $$(dirname {})/signoff > $$(dirname {})/signoff.log 2>&1; echo $$? > $$(dirname {})/status'
 	failed=0; for folder in $(GRADE)/*/; do \
 	  echo "$$(basename $$folder): $$(grep -h '^SIGNOFF\|^PASS\|^FAIL' $$folder/signoff.log | tr '\n' ' ')"; \

@@ -7,8 +7,10 @@ against the floorplan, budgets across boundaries and corners, clocks, power
 and the design's own hazards) and reported only faults that they could show.
 Findings 1 to 14 come from that review. Cases S1 to S6 come from a second
 review of the plan, made when the ports, registers and schedule rules were
-fixed. Case L1 came up in layout. The plan was corrected before the RTL was written, and
-:doc:`specification` and :doc:`interface` carry the fixes.
+fixed. Case L1 came up in layout, and cases G1 to G3 when the bench, the own
+simulations and the views were prepared for a faster speed grade. The plan was
+corrected before the RTL was written, and :doc:`specification` and
+:doc:`interface` carry the fixes.
 
 Each row names the test or run that covers the case. Testbench runs are named
 by their ``+test=`` argument, and runs by their record in runs/. Every testbench
@@ -220,6 +222,54 @@ netlists (runs r04, r06 and r11).
        the flops (:doc:`specification`, section SRAM read).
      - ``make read-flops`` on r11's layout: worst +2.047 ns (bank 0, phase
        0), hold at least +6.542 ns at ff (pass)
+
+   * - G1
+     - The bench was tied to clk_dsp at 12.5 ns. reset_dsp compared the
+       first-beat latencies of two bursts whose last input samples were
+       7,808 clk_smp cycles apart, 0.004 ns off the 12.5 ns grid but
+       5.255 ns off the 11.111 ns grid against a window of half a period,
+       so the run passed or failed by phase (it failed at 11.5 ns). The ECO
+       bench found a drop meeting a clearing write by taking the three
+       clocks to repeat every 300 ns, which holds at 12.5 ns only. Both
+       compared bursts followed a core reset, so a first beat held back
+       after every reset passed.
+     - medium
+     - The bench stretches one low phase of clk_smp so that a compared
+       burst's last sample is taken at exactly the reference's clk_dsp
+       phase, and fails if it is not. A third burst, which follows no
+       reset, is compared as well. The meeting places the clk_ring and
+       clk_smp edges at exact times against clk_dsp, sweeps the drop in
+       steps shorter than the period, and fails unless the reads pass the
+       drop exactly once.
+     - ``make grade-bench``: every run of both benches on the RTL and both
+       netlists at 12.5, 11.111, 10.0 and 11.5 ns; the faults of
+       ``make bench-broken`` and ``make eco-bench-meet-broken``
+       (runs/r19_grade_bench.rst, pass)
+   * - G2
+     - A change to the abstract generator makes the abstract rebuilt from a
+       released layout differ from the committed one, so sign-off's rebuilt
+       check fails for both releases. The abstracts also marked the clock
+       pins USE SIGNAL.
+     - low
+     - The clock pins are USE CLOCK, taken from the constraints, and the
+       abstracts of 1.0 and 1.1 are issued again in the same change. Only
+       the LEF and its sums change. The GDS, Liberty views and SDCs keep
+       their sums.
+     - ``make check-abstract`` and ``make test-check-abstract`` on both
+       layouts, rebuilt check of both configurations
+       (runs/r18_abstract_clock_pins.rst, pass)
+   * - G3
+     - The OCC simulation, the scan flush and the four-state reset
+       simulation fixed clk_dsp at 12.5 ns, so the OCC simulation of a
+       faster grade would run, and pass, at 80 MHz.
+     - medium
+     - The grade's clk_dsp period is set once, in constraints/grade.tcl,
+       which the SDCs, the own simulations and the bench runner read. Each
+       simulation prints the period it ran, and its runner fails when the
+       bench ran another. ``make check-grade`` holds the design files and
+       the sign-off limits to it.
+     - own simulations at 12.5 and 11.111 ns, ``make check-grade`` and its
+       failing copies (runs/r19_grade_bench.rst, pass)
 
 The reviewers also checked the following and found them sound: the rates
 through the FIFO (at most 64 Msps written, 80 MHz read), the bank mapping
