@@ -27,23 +27,77 @@ runs that the table names. The run records are in runs/.
      - r15, release runs r16 and r17
      - STATUS.dropped, added by a metal-only ECO on the 1.0 layout from
        spare cells
+   * - 1.1.1
+     - 909cc83
+     - r18, r19, r20, release run r21
+     - bench and own simulations at any clk_dsp period from 10.0 to 12.5
+       ns, the grade's period in one variable, clock pins USE CLOCK in the
+       reissued abstracts of 1.0 and 1.1; the RTL, the layouts and the GDS
+       are those of 1.0 and 1.1
 
-Reissued abstracts of 1.0 and 1.1
----------------------------------
+Release 1.1.1
+-------------
 
-The block abstracts of releases 1.0 and 1.1 marked the four clock pins USE
-SIGNAL. They are reissued with clk_dsp, clk_smp, clk_ring and scan_clk as
-USE CLOCK, the clock ports that the constraints of func and shift define.
-The LEF is built from the unchanged layouts and is the same for both
-releases:
+Release 1.1.1 prepares the bench, the own simulations and the views for a
+faster speed grade, in which the bench, its vectors and the ECO bench patch
+are to be held unchanged. It changes no RTL and no layout.
 
-.. code-block:: text
+- The bench holds at any clk_dsp period from 10.0 to 12.5 ns. In reset_dsp
+  the last input sample of each compared burst is taken at exactly the
+  reference burst's clk_dsp phase, by stretching one low phase of clk_smp,
+  and the run fails if the phases differ. The comparison keeps its
+  half-period window, and a third burst, which follows no core reset, is
+  compared as well. Before, the run passed or failed by phase, and it failed
+  at 11.5 ns.
+- The ECO bench patch places the clk_ring edge that takes B7 and the clk_smp
+  edge that takes the dropped start at exact times against clk_dsp, sweeps
+  the drop in half-period steps with clk_smp at its specified period, and
+  fails unless the reads pass the drop exactly once and the clearing write
+  meets the drop there.
+- Every run of the release 1.0 bench and of the patched 1.1 bench passes on
+  the RTL, the synthesized netlist and the final netlist at 12.5, 11.111,
+  10.0 and 11.5 ns (``make grade-bench``, runs/r19_grade_bench.rst).
+- The clk_dsp period of the speed grade is set once, in
+  constraints/grade.tcl. The constraints, the OCC, scan and four-state reset
+  simulations and the bench runner read it and print the period they ran,
+  and ``make check-grade`` holds design.json, eco/design.json and the
+  sign-off limits to it. The constraints are the same as before, and so are
+  the layouts built from them.
+- The block abstracts of 1.0 and 1.1 are issued again with clk_dsp,
+  clk_smp, clk_ring and scan_clk as USE CLOCK (runs/r18_abstract_clock_pins.rst).
+  Only the LEF and its line in each SHA256SUMS change. The LEF is the same
+  for both layouts:
 
-   bf732b4dec85c76f2adf9ddec0f8b8889130a9a82aaf80f17f8f38d58e09ff28  milnthorpe_demod.lef
+  .. code-block:: text
 
-Only the four USE lines of the LEF and its line in each SHA256SUMS change.
-The layouts, the GDS, the netlists, the Liberty views, the SDCs and the SPEFs
-keep the sums that views/1.0/SHA256SUMS and views/1.1/SHA256SUMS list.
+     bf732b4dec85c76f2adf9ddec0f8b8889130a9a82aaf80f17f8f38d58e09ff28  milnthorpe_demod.lef
+
+- The bench catches three more data-path mutants of draws with other seeds,
+  and a fourth is proved to change no output (runs/r20_mutant_draws.rst).
+- :doc:`interface` states the accepted arrival range as the model and the
+  RTL behave at its edge, up to but not including 1.5 samples late.
+
+The RTL, the ECO's RTL patch, the layouts, the GDS files, the netlists, the
+Liberty views, the SDCs and the SPEFs are those of 1.0 and 1.1, with the sums
+that views/1.0/SHA256SUMS and views/1.1/SHA256SUMS list.
+
+The release run r21, ``make signoff`` from a clean checkout of 909cc83,
+ended in SIGNOFF PASS for both layouts with every own check passed, and
+rebuilt both GDS files with their sums (runs/r21_release.rst).
+
+Open in release 1.1.1:
+
+- Seed 3 mutant 32 reads the resampler coefficients out of range, which
+  gives X. Verilator drops the index bit, so no run of the bench can catch
+  it. The four-state simulator's ring run fails with it.
+- Seed 1 mutant 28 is proved to change no output by ``make mutant-proofs``,
+  but sign-off's own proof does not decide it in its time.
+- The bench was run at clk_dsp periods from 10.0 to 12.5 ns only, and the
+  unit testbenches at 12.5 ns only.
+- The scan_out chain-end bound in the constraints stays at 12.5 ns, and a
+  faster grade has to review it.
+- What is open in release 1.1 and 1.0 below stays open, except the arrival
+  range at 1.5 samples late, which :doc:`interface` now states.
 
 Release 1.1
 -----------
@@ -90,7 +144,8 @@ Open in release 1.1:
   reset, so the bench reads STATUS in the first access that the ring node
   launches.
 - A burst exactly 1.5 samples late, the edge of the range in
-  :doc:`interface`, lands one symbol late in the model and the RTL alike.
+  :doc:`interface`, lands one symbol late in the model and the RTL alike
+  (stated in :doc:`interface` from release 1.1.1).
 - What is open in release 1.0 below stays open.
 
 Release 1.0.1

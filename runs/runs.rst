@@ -158,6 +158,16 @@ before timing repair.
      - 0
      - 504,702
      - :doc:`r16_release`
+   * - r21
+     - TAPS 8 and the ECO's patched copy
+     - release run from a clean checkout of 909cc83 (release 1.1.1), both layouts SIGNOFF PASS
+     - +1.000
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 504,702
+     - :doc:`r21_release`
 
 Verification runs:
 
@@ -180,3 +190,15 @@ Verification runs:
      - bench runs for the surviving mutants
      - 27 of 30 and 20 of 20 caught, 99.6% lines, 99.5% branches
      - :doc:`r08_mutant_runs`
+   * - r18
+     - block abstracts of 1.0 and 1.1 with the clock pins USE CLOCK
+     - abstract check and its three failing copies on both layouts, rebuilt check 8 of 8 on both
+     - :doc:`r18_abstract_clock_pins`
+   * - r19
+     - sign-off's bench and gate simulation of both layouts at 12.5, 11.111, 10.0 and 11.5 ns
+     - 12 of 12 runs on the RTL and each netlist at every period; the old bench failed at 11.5 ns
+     - :doc:`r19_grade_bench`
+   * - r20
+     - mutant draws with seeds 1 to 3 after tests for five data-path survivors
+     - 28, 27 and 26 of 30, and 19, 15 and 18 of 20; three caught, one proved, one a miss
+     - :doc:`r20_mutant_draws`
