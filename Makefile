@@ -333,7 +333,7 @@ test-capture-crossings:
 
 # Sign-off from the netlist up. The simulations run on the final stitched
 # netlist, whose chain lengths the scan stage writes into its log.
-OWN_CHECKS := check-grade occ-sim occ-sim-netlist-broken reset-x-sim scan-sim clock-report capture-crossings check-floorplan check-abstract
+OWN_CHECKS := check-grade occ-sim occ-sim-netlist-broken reset-x-sim bench-four-state scan-sim clock-report capture-crossings check-floorplan check-abstract
 
 .PHONY: own-checks
 own-checks: SCAN_NETLIST = $(FINAL).v

@@ -132,3 +132,20 @@ mutant-proof-broken:
 	  --patch tests/cases/mutant_proofs/cordic1_z11_low.patch --expect-fail
 
 checks-negative: mutant-proof-broken
+
+# Every run of the top testbench in the four-state simulator, which sees X
+# where Verilator's two states cannot
+.PHONY: bench-four-state bench-four-state-broken
+# BENCH_X_SOURCE names a patched copy of the sources, whose own runner,
+# bench, cases and RTL are then used.
+BENCH_X_SOURCE ?= .
+
+bench-four-state:
+	$(CHECK_SIM) $(PYTHON) $(BENCH_X_SOURCE)/tests/four_state/run_bench.py --build $(abspath $(CHECKS_BUILD))/bench_x
+
+# A coefficient read out of range gives X, which only the four-state run sees
+bench-four-state-broken:
+	$(CHECK_SIM) $(PYTHON) tests/four_state/run_bench.py +test=ring --build $(CHECKS_BUILD)/bench_x_coefficient_index \
+	  --patch tests/cases/bench_broken/resampler_coefficient_index_bit11.patch --expect-fail "ring read smp 0x80: 00000xxx"
+
+checks-negative: bench-four-state-broken
