@@ -15,7 +15,7 @@ corrected before the RTL was written, and :doc:`specification` and
 Each row names the test or run that covers the case. Testbench runs are named
 by their ``+test=`` argument, and runs by their record in runs/. Every testbench
 run named here passes on the RTL and in sign-off's gate simulation of both
-netlists (runs r04, r06, r11 and r21).
+netlists (runs r04, r06, r11, r21 and r22).
 
 .. list-table::
    :header-rows: 1

@@ -28,8 +28,8 @@ runs that the table names. The run records are in runs/.
      - STATUS.dropped, added by a metal-only ECO on the 1.0 layout from
        spare cells
    * - 1.1.1
-     - 909cc83
-     - r18, r19, r20, release run r21
+     - 78d0829
+     - r18, r19, r20, release runs r21 and r22
      - bench and own simulations at any clk_dsp period from 10.0 to 12.5
        ns, the grade's period in one variable, clock pins USE CLOCK in the
        reissued abstracts of 1.0 and 1.1; the RTL, the layouts and the GDS
@@ -74,6 +74,9 @@ are to be held unchanged. It changes no RTL and no layout.
 
 - The bench catches three more data-path mutants of draws with other seeds,
   and a fourth is proved to change no output (runs/r20_mutant_draws.rst).
+  ``make bench-four-state`` runs every run of the bench in the four-state
+  simulator as an own check, which catches the fifth, a coefficient read
+  out of range that Verilator cannot see.
 - :doc:`interface` states the accepted arrival range as the model and the
   RTL behave at its edge, up to but not including 1.5 samples late.
 
@@ -81,17 +84,18 @@ The RTL, the ECO's RTL patch, the layouts, the GDS files, the netlists, the
 Liberty views, the SDCs and the SPEFs are those of 1.0 and 1.1, with the sums
 that views/1.0/SHA256SUMS and views/1.1/SHA256SUMS list.
 
-The release run r21, ``make signoff`` from a clean checkout of 909cc83,
+The release run r22, ``make signoff`` from a clean checkout of 78d0829,
 ended in SIGNOFF PASS for both layouts with every own check passed, and
-rebuilt both GDS files with their sums (runs/r21_release.rst).
+rebuilt both GDS files with their sums (runs/r21_release.rst, which also
+holds r21, the same run on 909cc83 before the four-state check was added).
 
 Open in release 1.1.1:
 
-- Seed 3 mutant 32 reads the resampler coefficients out of range, which
-  gives X. Verilator drops the index bit, so no run of the bench can catch
-  it. The four-state simulator's ring run fails with it.
-- Seed 1 mutant 28 is proved to change no output by ``make mutant-proofs``,
-  but sign-off's own proof does not decide it in its time.
+- Seed 3 mutant 32 and seed 1 mutant 28 stay survivors in sign-off's
+  count. The first is caught only by the four-state run of the bench,
+  because Verilator drops the index bit that it inverts. The second is
+  proved to change no output by ``make mutant-proofs``, which sign-off's own
+  proof does not decide in its time.
 - The bench was run at clk_dsp periods from 10.0 to 12.5 ns only, and the
   unit testbenches at 12.5 ns only.
 - The scan_out chain-end bound in the constraints stays at 12.5 ns, and a

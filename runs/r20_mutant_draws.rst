@@ -55,21 +55,24 @@ through the bench.
        of range, which gives X. Verilator evaluates the index in the 11
        bits that the vector needs and drops bit 11, so in its runs the
        mutant behaves as the RTL does.
-     - None. No Verilator run can see it, and it is not equivalent. The
-       ring run in the four-state simulator fails with it (131 errors,
-       first ``ring read smp 0x80: 00000xxx, expected 00000000``) and
-       passes without it.
-     - listed as a miss
+     - ``make bench-four-state`` runs every run of the bench in the
+       four-state simulator as an own check (12 of 12 pass in 15 s). No
+       Verilator run can see the mutant, and it is not equivalent, so it
+       stays a survivor in sign-off's count.
+     - ``ring read smp 0x80: 00000xxx, expected 00000000`` in the four-state
+       ring run
 
-The three caught mutants are kept as fault patches in tests/cases/bench_broken,
-and ``make bench-broken-mutants`` sees each fail its run.
+The four caught mutants are kept as fault patches in tests/cases/bench_broken.
+``make bench-broken-mutants`` sees the first three fail their Verilator runs,
+and ``make bench-four-state-broken`` sees the fourth fail the four-state ring
+run, while the Verilator ring run passes with it.
 
 Draws with the new bench
 ------------------------
 
-The seed draws were run on commit 909cc83, the bench of release 1.1.1, each
+The seed draws were run on commit 909cc83, whose bench is that of release 1.1.1, each
 with ``-j 3`` (13 to 22 minutes, beside other runs). The default draw is
-sign-off's own, from the release run r21, where the ECO configuration drew
+sign-off's own, from the release runs r21 and r22, where the ECO configuration drew
 the same mutants and also caught 27 of 30 and 20 of 20.
 
 .. list-table::
@@ -81,7 +84,7 @@ the same mutants and also caught 27 of 30 and 20 of 20.
      - Control logic
      - Survivors, all
      - Survivors, control
-   * - default (r21)
+   * - default (r21, r22)
      - 27 of 30, 20 of 20
      - 27 of 30
      - 20 of 20

@@ -1,5 +1,8 @@
-Release run of 1.1.1 from a clean checkout
-==========================================
+Release runs of 1.1.1 from a clean checkout
+===========================================
+
+r21, commit 909cc83
+-------------------
 
 r21 cloned commit 909cc83 into a fresh folder, linked build/ to an empty
 folder and ran ``make signoff`` at THREADS = 4, as r17 did for release 1.1.
@@ -88,3 +91,31 @@ simulation and the ECO's negative test.
      - 66
 
 The record check held every main figure within 2% of the committed ones.
+
+r22, commit 78d0829 (release 1.1.1)
+-----------------------------------
+
+Commit 78d0829 adds the four-state run of every bench run to the own checks
+(``make bench-four-state``, on the RTL and on the ECO's patched copy) and
+changes nothing else that the build reads. r22 repeated the whole target
+from a clean checkout of it, beside a CI run, in 56 minutes, and ended with
+every check passed::
+
+    PASS  bench        18 of 18 items passed, 423 s          (release layout)
+    PASS  gatesim      24 of 24 items passed, 1188 s
+    PASS  mutants      2 of 2 items passed, 1608 s
+    PASS  drc          3 of 3 items passed, 2649 s
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    SIGNOFF PASS milnthorpe_demod: 30 passed; not applicable: lock, frozen, levels, faults
+    PASS  frozen       7 of 7 items passed, 386 s            (ECO layout)
+    PASS  drc          3 of 3 items passed, 2677 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS milnthorpe_demod_eco: 31 passed; not applicable: lock, levels, faults
+    bench_x: 12 passed, 0 failed                              (on both layouts' sources)
+    signoff: sign-off and every own check passed on the release layout and its ECO
+
+Both GDS files kept their sums (e821dd90... and 3245b838...), and every
+figure of the table above came out as in r21: setup +0.999726 ns, hold
++0.078445 ns, 27 of 30 and 20 of 20 mutants in both configurations, with
+the survivors 7, 29 and 32.
+

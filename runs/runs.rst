@@ -160,7 +160,17 @@ before timing repair.
      - :doc:`r16_release`
    * - r21
      - TAPS 8 and the ECO's patched copy
-     - release run from a clean checkout of 909cc83 (release 1.1.1), both layouts SIGNOFF PASS
+     - release run from a clean checkout of 909cc83, both layouts SIGNOFF PASS, before the four-state bench check
+     - +1.000
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 504,702
+     - :doc:`r21_release`
+   * - r22
+     - TAPS 8 and the ECO's patched copy
+     - release run from a clean checkout of 78d0829 (release 1.1.1), both layouts SIGNOFF PASS
      - +1.000
      - 0
      - +0.078
@@ -200,5 +210,5 @@ Verification runs:
      - :doc:`r19_grade_bench`
    * - r20
      - mutant draws with seeds 1 to 3 after tests for five data-path survivors
-     - 28, 27 and 26 of 30, and 19, 15 and 18 of 20; three caught, one proved, one a miss
+     - 28, 27 and 26 of 30, and 19, 15 and 18 of 20; three caught, one proved, one caught in four-state simulation only
      - :doc:`r20_mutant_draws`

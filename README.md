@@ -15,17 +15,18 @@ the clk_dsp tree over the same floorplan.
 
 ## Status
 
-**Release 1.1.1 (commit 909cc83), signed off.** It prepares the bench, the own simulations and the views for a
+**Release 1.1.1 (commit 78d0829), signed off.** It prepares the bench, the own simulations and the views for a
 faster speed grade and changes no RTL and no layout. The bench and the ECO bench patch hold at any clk_dsp period
 from 10.0 to 12.5 ns: every run of both passes on the RTL and on both netlists at 12.5, 11.111, 10.0 and 11.5 ns
 ([runs/r19_grade_bench.rst](runs/r19_grade_bench.rst)). The clk_dsp period of the grade is set once, in
 [constraints/grade.tcl](constraints/grade.tcl), for the constraints and every own simulation. The block
 abstracts of 1.0 and 1.1 are issued again with the clock pins USE CLOCK
 ([runs/r18_abstract_clock_pins.rst](runs/r18_abstract_clock_pins.rst)), and the bench catches more mutants of other
-draws ([runs/r20_mutant_draws.rst](runs/r20_mutant_draws.rst)). The release run r21, `make signoff` from a clean
-checkout with an empty build folder, rebuilt release 1.0's layout and the ECO of release 1.1 with the GDS sums of
-both, and ended in SIGNOFF PASS for both configurations with every own check passed on both layouts
-([runs/r21_release.rst](runs/r21_release.rst)). Nothing stands in signoff/pending.
+draws ([runs/r20_mutant_draws.rst](runs/r20_mutant_draws.rst)), with a four-state run of every bench run as a new
+own check. The release run r22, `make signoff` from a clean checkout with an empty build folder, rebuilt release
+1.0's layout and the ECO of release 1.1 with the GDS sums of both, and ended in SIGNOFF PASS for both
+configurations with every own check passed on both layouts ([runs/r21_release.rst](runs/r21_release.rst), which
+also holds r21, the same run on 909cc83 before the four-state bench check). Nothing stands in signoff/pending.
 
 Release 1.1 (commit 642fb1e) added bit 2 of the core STATUS register, dropped, by a metal-only ECO on the routed
 database of release 1.0: 11 spare cells, 23 nets rerouted on met1 to met4, no cell added, moved, resized or
@@ -40,8 +41,8 @@ views in views/1.0 and views/1.1. The RTL is frozen at commit 82b7e52 with a die
 
 The release 1.0 layout (also that of 1.0.1) is the one built from commit ea28d19; its figures come from the whole
 sign-off run r11 ([runs/r11_signoff.rst](runs/r11_signoff.rst)), repeated to the last digit by the release runs r12,
-r14, r17 and r21. The ECO layout's figures come from its whole sign-off run r15, repeated by r17 and r21. Figures that rest on
-the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read flop
+r14, r17, r21 and r22. The ECO layout's figures come from its whole sign-off run r15, repeated by r17, r21 and
+r22. Figures that rest on the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read flop
 and SRAM pin reports read sign-off's parasitics of each layout.
 
 | Target | Specification | Release 1.0 layout | Run | Release 1.1 ECO layout | Run |
@@ -62,8 +63,8 @@ and SRAM pin reports read sign-off's parasitics of each layout.
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | r11 | clean | r15 |
 | Half-cycle SRAM read slack, every macro, ss | above 0 | at least +1.945 ns, estimate | r14 layout, read flop report | the same | r15 layout, read flop report |
 | SRAM pin slew, clock pins and other inputs, ss | at most 0.25 ns and 1.5 ns | 0.178 ns and 1.075 ns | r14 layout, SRAM pin report | the same | r15 layout, SRAM pin report |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | r21 | 90% (27 of 30), 100% (20 of 20) | r21 |
-| Coverage of lines and branches | 90% each | 99.6% and 99.5% | r21 | 99.6% and 99.5% | r21 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | r22 | 90% (27 of 30), 100% (20 of 20) | r22 |
+| Coverage of lines and branches | 90% each | 99.6% and 99.5% | r22 | 99.6% and 99.5% | r22 |
 | Bench at other clk_dsp periods | every run at 12.5, 11.111, 10.0 and 11.5 ns | RTL, synthesized and final netlist: 12 of 12 each | r19 | 12 of 12 each | r19 |
 | OCC pulses per capture over 16 trigger phases | two full-width pulses, no glitch | 70 of 70 cases for both OCCs, on the RTL and cut from the final netlist | r11 netlist, [runs/occ_simulation.txt](runs/occ_simulation.txt) | 70 of 70, cut from the ECO netlist | r15 netlist |
 | Paths between clk_smp and clk_dsp in capture | each timed or cut with a reason | 9,252 pairs, each timed by its bound, worst slack +1.730 ns | r11, capture report | 9,252 pairs, each timed | r15 layout, capture report |
@@ -91,11 +92,12 @@ Open:
 - Three mutants of sign-off's draw survive (27 of 30 caught, bar 85%), each argued in
   [runs/r08_mutant_runs.rst](runs/r08_mutant_runs.rst): 7 shows only in shift, and 29 and 32 are equivalent.
 - In draws with other seeds the bench catches 28, 27 and 26 of 30, and 19, 15 and 18 of 20 in control logic
-  ([runs/r20_mutant_draws.rst](runs/r20_mutant_draws.rst)). Seed 3 mutant 32 is a miss: it reads every resampler
-  coefficient out of range, which gives X, but Verilator drops the index bit, so no run of the bench can see it,
-  while the ring run fails with it in the four-state simulator. Seed 1 mutant 28 is proved to change no output by
-  `make mutant-proofs`, but stays a survivor in sign-off's count. The other survivors of those draws were judged
-  in release 1.1 without a record of each.
+  ([runs/r20_mutant_draws.rst](runs/r20_mutant_draws.rst)). Two of the five data-path survivors that had no test
+  stay survivors in sign-off's count. Seed 3 mutant 32 reads every resampler coefficient out of range, which gives
+  X. Verilator drops the index bit, so sign-off's runs cannot see it, and it is caught by the four-state run of the
+  bench (`make bench-four-state-broken`). Seed 1 mutant 28 is proved to change no output by `make mutant-proofs`,
+  which sign-off's own proof does not decide in its time. The other survivors of those draws were judged in
+  release 1.1 without a record of each.
 - Sign-off's mutant draw holds no mutant of the ECO's new lines; seven fault patches of the new bit stand in for
   them, and each fails its run (`make eco-bench-broken`).
 - The bench was run at clk_dsp periods from 10.0 to 12.5 ns only, and the unit testbenches at 12.5 ns only. The
@@ -120,11 +122,11 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same checks on the ECO's
-patched copy with the faults of the new bit, the grade check, the unit testbenches, the OCC and four-state reset
-simulations with their broken inputs, synthesis, the flow through placement, equivalence of the placed netlist
-with the RTL, the early sign-off check on the placed design and the floorplan check, and ends with a line
-`N passed, N failed`.
-It takes about 14 minutes on 15 cores.
+patched copy with the faults of the new bit and of its drop meetings, the grade check, the unit testbenches, the
+OCC and four-state reset simulations, the four-state run of the bench, the faults that each of these and the
+bench must catch, the mutant proof, synthesis, the flow through placement, equivalence of the placed netlist with
+the RTL, the early sign-off check on the placed design and the floorplan check, and ends with a line
+`N passed, N failed`. It took 23 minutes on 15 cores beside a release run (18 steps).
 
 | Command | What it does |
 |---|---|
@@ -144,6 +146,7 @@ It takes about 14 minutes on 15 cores.
 | `make check-grade` | the clk_dsp period of design.json, eco/design.json and the sign-off limits against the grade |
 | `make grade-bench` | sign-off's bench and gate simulation of both layouts at other clk_dsp periods, after `make signoff` |
 | `make mutant-proofs` | the proof that seed 1 mutant 28 changes no output of freq_estimator |
+| `make bench-four-state` | every testbench run in the four-state simulator |
 | `make help-reports` | the timing, SRAM, port and pin reports, pictures and committed summaries |
 
 The clk_dsp period of the speed grade is set once, as `dsp_period_ns` in
