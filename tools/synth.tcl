@@ -12,7 +12,14 @@ puts "synth: TAPS = $taps into $out"
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
-read_liberty -dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*} \
+# A build may bar more cells, such as a speed grade that keeps enable flops
+# out of its netlist (SYNTH_DONT_USE).
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+  lappend dont_use {*}$::env(SYNTH_DONT_USE)
+}
+puts "synth: cells not used: $dont_use"
+read_liberty -dont_use $dont_use \
   $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach sram $srams {
   read_liberty [glob $kit/sky130_sram_macros/lib/${sram}_TT_*.lib]
@@ -39,8 +46,10 @@ link_design $top
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__sdlclkp_4" *u_cell]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_4" *u_cell]
 
-# Time with the functional constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# Time with the functional constraints of the build's grade
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
+puts "synth: constraints $sdc"
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
 # Build the netlist
 puts "synth: building"
