@@ -10,7 +10,13 @@ include tests/checks.mk
 PYTHON ?= python3
 OPENROAD ?= openroad
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-SDC ?= constraints/func.sdc
+
+# Constraints and layout settings of the build. A speed grade names its own
+# constraints folder, whose mode files source the shared ones, and a file of
+# settings that config.tcl reads after its own.
+CONSTRAINTS ?= constraints
+SDC ?= $(CONSTRAINTS)/func.sdc
+FLOW_SETTINGS ?=
 
 .PHONY: help
 help:
@@ -57,11 +63,13 @@ bench:
 
 # Layout
 FLOW := build/flow
-FLOW_COMMON := flow/config.tcl flow/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard constraints/*)
+CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl $(CONSTRAINTS)/*.sdc $(CONSTRAINTS)/*.tcl))
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(wildcard flow/lib/*.tcl) $(CONSTRAINT_FILES) $(FLOW_SETTINGS)
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := build/synth/views
 SRAM_COPIES := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef $(SRAM_VIEWS)/$(sram).lib)
-LAYOUT_ENV = FLOW_DIR=$(FLOW) FINAL_STAGE=$(notdir $(FINAL)) THREADS=$(THREADS) SDC=$(SDC) SRAM_VIEWS=$(SRAM_VIEWS)
+LAYOUT_ENV = FLOW_DIR=$(FLOW) FINAL_STAGE=$(notdir $(FINAL)) THREADS=$(THREADS) SDC=$(SDC) SRAM_VIEWS=$(SRAM_VIEWS) \
+  FLOW_SETTINGS=$(FLOW_SETTINGS)
 
 .PHONY: floorplan scan place cts picture check-floorplan test-check-floorplan layout
 floorplan: $(FLOW)/1_floorplan.def
@@ -162,11 +170,13 @@ $(VIEWS)/$(TOP).lef: $(FLOW)/views.hash
 	test -n "$(MODES)" && test -n "$(VIEW_CORNERS)" && test -n "$(VIEW_MODE)"
 	rm -rf $(VIEWS) $(VIEW_CONSTRAINTS)
 	mkdir -p $(VIEWS) $(VIEW_CONSTRAINTS)
-	for file in constraints/*; do sed '/^set_driving_cell/d' $$file > $(VIEW_CONSTRAINTS)/$$(basename $$file); done
-	! grep -l set_driving_cell $(VIEW_CONSTRAINTS)/*
+	for file in $(CONSTRAINT_FILES); do \
+	  mkdir -p $(VIEW_CONSTRAINTS)/$$(dirname $$file); sed '/^set_driving_cell/d' $$file > $(VIEW_CONSTRAINTS)/$$file; \
+	done
+	! grep -rl set_driving_cell $(VIEW_CONSTRAINTS)
 	for corner in $(VIEW_CORNERS); do \
 	  echo "views: Liberty of $(VIEW_MODE) at $$corner"; \
-	  $(LAYOUT_ENV) STAGE_INPUT=$(FINAL).odb VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_CONSTRAINTS)/$(VIEW_MODE).sdc \
+	  $(LAYOUT_ENV) STAGE_INPUT=$(FINAL).odb VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_CONSTRAINTS)/$(CONSTRAINTS)/$(VIEW_MODE).sdc \
 	    VIEW_OUT=$(VIEWS)/$(TOP)_$$corner.lib $(PLACE_ROUTE) -exit flow/timing_view.tcl > $(VIEWS)/$$corner.log 2>&1 \
 	    || { tail -5 $(VIEWS)/$$corner.log; exit 1; }; \
 	  grep -q "^library ($(TOP)_$$corner)" $(VIEWS)/$(TOP)_$$corner.lib; \
@@ -174,7 +184,7 @@ $(VIEWS)/$(TOP).lef: $(FLOW)/views.hash
 	done
 	for mode in $(MODES); do \
 	  echo "views: constraints of $$mode"; \
-	  $(LAYOUT_ENV) SDC=constraints/$$mode.sdc STAGE_INPUT=$(FINAL).odb VIEW_OUT=$(VIEWS)/$(TOP)_$$mode.sdc \
+	  $(LAYOUT_ENV) SDC=$(CONSTRAINTS)/$$mode.sdc STAGE_INPUT=$(FINAL).odb VIEW_OUT=$(VIEWS)/$(TOP)_$$mode.sdc \
 	    $(PLACE_ROUTE) -exit flow/mode_sdc.tcl > $(VIEWS)/$$mode.log 2>&1 || { tail -5 $(VIEWS)/$$mode.log; exit 1; }; \
 	done
 	! $(call sdc_sources,$(VIEWS)/*.sdc)
@@ -321,7 +331,7 @@ capture-crossings:
 test-capture-crossings:
 	rm -rf $(CROSSING_TEST)
 	mkdir -p $(CROSSING_TEST)/constraints
-	cp constraints/* $(CROSSING_TEST)/constraints
+	cp constraints/*.sdc constraints/*.tcl $(CROSSING_TEST)/constraints
 	sed -i '/^set_max_delay.*-from \[get_clocks clk_\(smp\|dsp\)\] -to \[get_clocks clk_\(dsp\|smp\)\]/d' $(CROSSING_TEST)/constraints/capture.sdc
 	! grep -q "^set_max_delay.*get_clocks clk_dsp" $(CROSSING_TEST)/constraints/capture.sdc
 	if $(LAYOUT_ENV) CROSSING_SDC=$(CROSSING_TEST)/constraints/capture.sdc CROSSING_REPORT=$(CROSSING_TEST)/capture_crossings.txt \
@@ -387,6 +397,7 @@ grade-bench:
 include scripts/reports.mk
 include eco/eco.mk
 include eco/layout.mk
+include grade90/grade.mk
 
 .PHONY: FORCE
 FORCE:

@@ -1,7 +1,13 @@
 # Functional mode
 
-# Define the clocks
-source [file join [file dirname [info script]] grade.tcl]
+# Define the clocks, with the clk_dsp period of the grade file: this folder's
+# grade.tcl (releases 1.0 and 1.1), or the one that a speed grade's own mode
+# file names in grade_file before it sources this file
+if {![info exists grade_file]} {
+  set grade_file [file join [file dirname [info script]] grade.tcl]
+}
+source $grade_file
+unset grade_file
 create_clock -name clk_dsp -period $dsp_period_ns [get_ports clk_dsp]
 create_clock -name clk_smp -period 13.8889 [get_ports clk_smp]
 create_clock -name clk_ring -period 100.0 [get_ports clk_ring]

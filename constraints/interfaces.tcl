@@ -31,8 +31,11 @@ foreach port [get_ports scan_out*] {
 # Outside shift each scan_out carries the last flop of its chain, which nothing
 # samples. Bound those paths so that they stay timed. Before the chains are
 # stitched the ports are tied low and need nothing. The bound is a fixed
-# 12.5 ns and does not follow the clk_dsp period of the grade, because half
-# of the chains end on clk_smp and no functional edge samples these ports.
+# 12.5 ns in every grade, the 90 MHz one included, and does not follow the
+# clk_dsp period: half of the chains end on clk_smp, no functional or
+# capture edge samples these ports, and shift mode times them against
+# scan_clk. The bound only keeps the paths short; a chain end that met it
+# at 80 MHz meets it at 90 MHz.
 if {[llength $chain_ends]} {
   set_max_delay 12.5 -ignore_clock_latency -to $chain_ends
 }

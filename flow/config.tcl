@@ -175,3 +175,9 @@ set cts_ring_wire_cost 0.0005
 # Clock limits
 set insertion_limit 3.5
 set skew_limit 0.6
+
+# A build's own settings, such as a speed grade's, read last so that they
+# take the place of the ones above
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

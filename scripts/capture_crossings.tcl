@@ -8,7 +8,7 @@ if {[info exists ::env(FINAL_STAGE)]} {
 }
 set_thread_count $threads
 
-set sdc_file [expr {[info exists ::env(CROSSING_SDC)] ? $::env(CROSSING_SDC) : "constraints/capture.sdc"}]
+set sdc_file [expr {[info exists ::env(CROSSING_SDC)] ? $::env(CROSSING_SDC) : [file join $constraints_dir capture.sdc]}]
 set report_file [expr {[info exists ::env(CROSSING_REPORT)] ? $::env(CROSSING_REPORT) : "build/reports/capture_crossings.txt"}]
 set corner_name ss_100C_1v60
 

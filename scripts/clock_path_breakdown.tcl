@@ -8,7 +8,7 @@ set mode [expr {[info exists ::env(BREAKDOWN_MODE)] ? $::env(BREAKDOWN_MODE) : "
 set layout [expr {[info exists ::env(BREAKDOWN_DEF)] ? $::env(BREAKDOWN_DEF) : "$flow_dir/$final_stage.def"}]
 set spef [expr {[info exists ::env(BREAKDOWN_SPEF)] ? $::env(BREAKDOWN_SPEF) : "$flow_dir/${final_stage}_slow.spef"}]
 set report_file [expr {[info exists ::env(BREAKDOWN_REPORT)] ? $::env(BREAKDOWN_REPORT) : "build/reports/clock_path_breakdown.txt"}]
-foreach file [list $layout constraints/$mode.sdc {*}[expr {$spef eq "placement" ? "" : $spef}]] {
+foreach file [list $layout [file join $constraints_dir $mode.sdc] {*}[expr {$spef eq "placement" ? "" : $spef}]] {
   if {![file readable $file]} {
     error "missing $file"
   }
@@ -26,7 +26,7 @@ foreach master $sram_masters {
 }
 read_def $layout
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [file join $constraints_dir $mode.sdc]
 set_propagated_clock [all_clocks]
 
 # Estimate the wires from the placement where no SPEF is given

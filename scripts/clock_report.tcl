@@ -85,7 +85,7 @@ lassign $::env(CLOCK_SESSION) mode corner
 set corner_name [dict get $corner_names $corner]
 set def_file $flow_dir/$final_stage.def
 set spef_file $flow_dir/${final_stage}_$corner.spef
-foreach file [list $def_file $spef_file constraints/$mode.sdc] {
+foreach file [list $def_file $spef_file [file join $constraints_dir $mode.sdc]] {
   if {![file readable $file]} {
     error "missing $file"
   }
@@ -103,7 +103,7 @@ read_def $def_file
 
 # Count the port budgets from the mean arrival of the built tree
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [file join $constraints_dir $mode.sdc]
 set_propagated_clock [all_clocks]
 read_spef $spef_file
 

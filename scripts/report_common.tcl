@@ -16,7 +16,7 @@ set typical_spef [expr {[info exists ::env(REPORT_TYPICAL_SPEF)] ? $::env(REPORT
 # given, so that a report gives sign-off's slack. The flow's own extraction
 # reads about 7% more wire capacitance.
 set signoff_parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : ""}]
-set sdc_dir [expr {[info exists ::env(REPORT_SDC_DIR)] ? $::env(REPORT_SDC_DIR) : "constraints"}]
+set sdc_dir [expr {[info exists ::env(REPORT_SDC_DIR)] ? $::env(REPORT_SDC_DIR) : $constraints_dir}]
 
 # Run the calling script for one mode and corner in a session of its own, as
 # sign-off does. Return the reason when it wrote no result.

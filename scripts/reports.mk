@@ -48,7 +48,7 @@ test-sram-pins: $(TYPICAL_SPEF)
 	  $(PLACE_ROUTE) -exit scripts/sram_pins.tcl > $(REPORT_TESTS)/sram_pins/low_limit.log 2>&1; then \
 	  echo "sram: passed with a 0.15 ns clock pin limit"; exit 1; fi
 	grep "clk0 .*FAIL$$" $(REPORT_TESTS)/sram_pins/low_limit.txt | head -3
-	cp constraints/* $(REPORT_TESTS)/sram_pins/constraints
+	cp constraints/*.sdc constraints/*.tcl $(REPORT_TESTS)/sram_pins/constraints
 	sed -i '/^set sram_\(clock_\)\?max_transition/d' $(REPORT_TESTS)/sram_pins/constraints/common.tcl
 	! grep -q "sram_.*max_transition" $(REPORT_TESTS)/sram_pins/constraints/common.tcl
 	if $(REPORT_ENV) REPORT_SDC_DIR=$(REPORT_TESTS)/sram_pins/constraints SRAM_CORNERS=slow SRAM_MODES=func \
@@ -110,7 +110,7 @@ test-pin-table: $(FINAL).def
 test-port-timing: $(FINAL).def
 	rm -rf $(REPORT_TESTS)/port_timing
 	mkdir -p $(REPORT_TESTS)/port_timing/constraints
-	cp constraints/* $(REPORT_TESTS)/port_timing/constraints
+	cp constraints/*.sdc constraints/*.tcl $(REPORT_TESTS)/port_timing/constraints
 	sed -i 's/-max 6.5 \$$sample_inputs/-max 14.0 $$sample_inputs/' $(REPORT_TESTS)/port_timing/constraints/interfaces.tcl
 	grep -q -- "-max 14.0 \$$sample_inputs" $(REPORT_TESTS)/port_timing/constraints/interfaces.tcl
 	if $(REPORT_ENV) REPORT_SDC_DIR=$(REPORT_TESTS)/port_timing/constraints PORT_REPORT=$(REPORT_TESTS)/port_timing/over_budget.txt \

@@ -1,16 +1,5 @@
-# milnthorpe_demod sign-off settings of the release layout and its ECOs
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
+# milnthorpe_demod sign-off settings of every layout: the release, its ECOs
+# and the speed grades. Each configuration names its own mode constraints.
 
 # SRAMs
 [[macro]]

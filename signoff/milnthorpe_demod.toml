@@ -1,6 +1,20 @@
 include = ["signoff/milnthorpe_demod.limits.toml", "signoff/milnthorpe_demod.common.toml"]
 design = "design.json"
 
+# Modes at the clk_dsp period of constraints/grade.tcl
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# The release layout
 [files]
 synth = "build/synth/milnthorpe_demod.v"
 def = "build/flow/7_eco.def"

@@ -1,6 +1,19 @@
 include = ["signoff/milnthorpe_demod.limits.toml", "signoff/milnthorpe_demod.common.toml"]
 design = "eco/design.json"
 
+# Modes at the clk_dsp period of constraints/grade.tcl
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # The ECO layout of release 1.1 and the patched RTL, synthesized again
 [files]
 synth = "build/eco/synth/milnthorpe_demod.v"
