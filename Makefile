@@ -35,6 +35,8 @@ help:
 	@echo "make handoff-views      stamp the views for hand-off and list their SHA-256 sums with the GDS's"
 	@echo "make handoff            copy the stamped views without the netlist and SPEFs into views/"
 	@echo "make check-abstract     hold the LEF abstract to the final layout and reach every pin with the router"
+	@echo "make check-pin-compat   compare the LEF abstract with release 1.1's: die, keep-out, pins and straps"
+	@echo "make test-check-pin-compat   see the comparison fail on a moved pin, a changed USE, a removed pin, a moved strap and a wider die"
 	@echo "make test-check-abstract   see the abstract check fail on an obstructed keep-out, a covered pin and a clock pin marked SIGNAL"
 	@echo "make picture            picture of the placed layout"
 	@echo "make check-floorplan    hold the placed layout to the floorplan and scan targets"
@@ -44,7 +46,7 @@ help:
 	@echo "make occ-sim            both clock controllers over 16 trigger phases"
 	@echo "make reset-x-sim        four-state reset release of the whole top"
 	@echo "make scan-sim           scan flush through every chain of the placed netlist"
-	@echo "make check-grade        clk_dsp period of design.json, eco/design.json and the limits against the grade"
+	@echo "make check-grade        clk_dsp period of each sign-off configuration against its own grade file"
 	@echo "make checks-negative    see each simulation check fail on a broken input"
 	@echo "make unit-tests         unit testbenches against the model's unit vectors"
 	@echo "make clock-report       insertion delay, skew and shift spread on the final layout"
@@ -343,7 +345,8 @@ test-capture-crossings:
 
 # Sign-off from the netlist up. The simulations run on the final stitched
 # netlist, whose chain lengths the scan stage writes into its log.
-OWN_CHECKS := check-grade occ-sim occ-sim-netlist-broken reset-x-sim bench-four-state scan-sim clock-report capture-crossings check-floorplan check-abstract
+OWN_CHECKS := check-grade occ-sim occ-sim-netlist-broken reset-x-sim bench-four-state scan-sim clock-report capture-crossings check-floorplan check-abstract \
+  check-grade-runs
 
 .PHONY: own-checks
 own-checks: SCAN_NETLIST = $(FINAL).v
@@ -352,26 +355,29 @@ own-checks: SCAN_CHAIN_LIST = $(FLOW)/scan.log
 own-checks: $(OWN_CHECKS)
 
 # Keep the sign-off command off any line that calls make, because make -n
-# runs such lines. The release layout and its ECO are signed off side by
-# side, and every check runs before the target fails.
+# runs such lines. The release layout, its ECO and the 90 MHz grade are
+# signed off side by side, and every check runs before the target fails.
 signoff:
 	$(MAKE) gds views handoff-views
 	$(MAKE) eco-source eco-synth eco-layout
 	$(MAKE) eco-gds eco-views
+	$(MAKE) grade90-gds grade90-views
 	mkdir -p $(REPORTS)
-	signoff run signoff/$(TOP).toml -j 6 --out build/signoff/$(TOP) > $(REPORTS)/signoff.log 2>&1 & release=$$!; \
-	signoff run signoff/$(TOP)_eco.toml -j 6 --out build/signoff/$(TOP)_eco > $(REPORTS)/signoff_eco.log 2>&1 & eco=$$!; \
-	status=0; wait $$release || status=$$?; echo $$status > $(REPORTS)/signoff.status; \
-	status=0; wait $$eco || status=$$?; echo $$status > $(REPORTS)/signoff_eco.status
-	tail -n 4 $(REPORTS)/signoff.log $(REPORTS)/signoff_eco.log
+	for name in $(TOP) $(TOP)_eco $(TOP)_90; do \
+	  { signoff run signoff/$$name.toml -j 4 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
+	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
+	done; wait
+	tail -n 4 $(REPORTS)/signoff_$(TOP).log $(REPORTS)/signoff_$(TOP)_eco.log $(REPORTS)/signoff_$(TOP)_90.log
 	failed=""; \
 	$(MAKE) -k own-checks || failed="$$failed own checks"; \
 	$(MAKE) -k eco-own-checks || failed="$$failed ECO own checks"; \
 	$(MAKE) test-eco-layout || failed="$$failed ECO negative test"; \
-	test "$$(cat $(REPORTS)/signoff.status)" = 0 || failed="$$failed sign-off"; \
-	test "$$(cat $(REPORTS)/signoff_eco.status)" = 0 || failed="$$failed ECO sign-off"; \
+	$(MAKE) -k grade90-own-checks || failed="$$failed grade own checks"; \
+	for name in $(TOP) $(TOP)_eco $(TOP)_90; do \
+	  test "$$(cat $(REPORTS)/signoff_$$name.status)" = 0 || failed="$$failed sign-off of $$name"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-	@echo "signoff: sign-off and every own check passed on the release layout and its ECO"
+	@echo "signoff: sign-off and every own check passed on the release layout, its ECO and the 90 MHz grade"
 
 # Bench and gate simulation of both layouts with clk_dsp at other periods,
 # each in a sign-off run of its own. Run it after make signoff, which builds
@@ -398,6 +404,7 @@ include scripts/reports.mk
 include eco/eco.mk
 include eco/layout.mk
 include grade90/grade.mk
+include scripts/abstracts.mk
 
 .PHONY: FORCE
 FORCE:

@@ -10,7 +10,7 @@ ECO_HANDOFF := views/1.1
 # The layout targets of the top Makefile, pointed at the ECO layout
 ECO_MAKE = $(MAKE) FLOW=$(ECO_FLOW) FINAL=$(ECO_FINAL) REPORTS=$(ECO_DIR)/reports LAYOUT_REPORTS=$(ECO_DIR)/reports \
   CHECKS_BUILD=$(ECO_DIR)/checks FLOORPLAN_DEF=$(ECO_FINAL).def RESET_X_RTL=$(ECO_SOURCE)/rtl HANDOFF=$(ECO_HANDOFF) \
-  BENCH_X_SOURCE=$(ECO_SOURCE) \
+  BENCH_X_SOURCE=$(ECO_SOURCE) GRADE_CONFIG=signoff/milnthorpe_demod_eco.toml=constraints/grade.tcl \
   SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco/parasitics
 
 .PHONY: eco-layout eco-gds eco-views eco-handoff eco-own-checks eco-reports

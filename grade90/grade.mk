@@ -7,16 +7,19 @@ GRADE90_CONSTRAINTS := constraints/grade90
 GRADE90_SETTINGS := flow/grade90.tcl
 GRADE90_HANDOFF := views/1.2
 
-# Cells that the grade's synthesis leaves out, and the constraints it builds for
-GRADE90_DONT_USE ?=
-GRADE90_SYNTH_SDC ?= $(GRADE90_CONSTRAINTS)/func.sdc
+# Synthesis maps no enable flop, whose scan twin (sedfxtp) is 0.3 to 0.5 ns
+# slower from clock to output than sdfxtp behind a mux, and builds for a late
+# derate 5% above the layout's (runs/r23_grade90_classes.rst)
+GRADE90_DONT_USE ?= sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__sedfxtp_*
+GRADE90_SYNTH_SDC ?= $(GRADE90_CONSTRAINTS)/synth.sdc
 
 # The layout targets of the top Makefile, pointed at the grade's netlist,
 # constraints, settings and build folders
 GRADE90_MAKE = $(MAKE) NETLIST=$(GRADE90_SYNTH)/$(TOP).v FLOW=$(GRADE90_FLOW) CONSTRAINTS=$(GRADE90_CONSTRAINTS) \
   FLOW_SETTINGS=$(GRADE90_SETTINGS) GRADE_FILE=$(CURDIR)/$(GRADE90_CONSTRAINTS)/grade.tcl HANDOFF=$(GRADE90_HANDOFF) \
   REPORTS=$(GRADE90_DIR)/reports LAYOUT_REPORTS=$(GRADE90_DIR)/reports CHECKS_BUILD=$(GRADE90_DIR)/checks \
-  RESET_X_RTL=$(ECO_SOURCE)/rtl BENCH_X_SOURCE=$(ECO_SOURCE) SIGNOFF_PARASITICS=build/signoff/$(TOP)_90/parasitics
+  RESET_X_RTL=$(ECO_SOURCE)/rtl BENCH_X_SOURCE=$(ECO_SOURCE) SIGNOFF_PARASITICS=build/signoff/$(TOP)_90/parasitics \
+  GRADE_CONFIG=signoff/milnthorpe_demod_90.toml=$(GRADE90_CONSTRAINTS)/grade.tcl PIN_COMPAT_REPORTS=$(GRADE90_DIR)/reports
 
 .PHONY: grade90-synth grade90-layout grade90-route grade90-final grade90-gds grade90-views grade90-handoff
 .PHONY: grade90-own-checks grade90-reports
@@ -55,8 +58,10 @@ grade90-views: $(GRADE90_SYNTH)/$(TOP).v
 grade90-handoff: $(GRADE90_SYNTH)/$(TOP).v
 	$(GRADE90_MAKE) handoff
 
+# The own checks of the other layouts, and the abstract's pin compatibility
+# with release 1.1's
 grade90-own-checks: $(GRADE90_SYNTH)/$(TOP).v
-	$(GRADE90_MAKE) -k own-checks
+	$(GRADE90_MAKE) -k own-checks check-pin-compat test-check-pin-compat
 
 grade90-reports: $(GRADE90_SYNTH)/$(TOP).v
 	$(GRADE90_MAKE) sram-pins read-flops port-timing worst-paths

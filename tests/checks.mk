@@ -71,34 +71,76 @@ bench-broken:
 	$(PYTHON) tests/run_bench.py +test=reset_dsp --build $(CHECKS_BUILD)/bench_first_beat_late --no-build --period-ns 11.111 \
 	  --patch tests/cases/bench_broken/first_beat_late_after_reset.patch --expect-fail "after the last input sample, expected"
 
-# The clk_dsp period that sign-off applies to the bench and times against
-GRADE_FILES := design.json eco/design.json signoff/milnthorpe_demod.limits.toml
+# Each sign-off configuration and the grade file whose clk_dsp period it
+# must hold. GRADE_SIM_LOGS adds simulation logs, as CONFIG=PATH.
+GRADE_CONFIGS := signoff/milnthorpe_demod.toml=constraints/grade.tcl \
+  signoff/milnthorpe_demod_eco.toml=constraints/grade.tcl \
+  signoff/milnthorpe_demod_90.toml=constraints/grade90/grade.tcl
+GRADE_SIM_LOGS ?=
 GRADE_TEST := $(CHECKS_BUILD)/grade_broken
 
 check-grade:
-	$(PYTHON) scripts/check_grade.py $(GRADE_FILES)
+	$(PYTHON) scripts/check_grade.py $(GRADE_CONFIGS) $(if $(GRADE_SIM_LOGS),--sim-logs $(GRADE_SIM_LOGS))
 
-# A design file or limits file with another clk_dsp period must fail, and so
-# must a grade file whose period cannot be read
+# Run the check on a broken copy ($1, the log's name) with the arguments $2,
+# and stop if it passes
+grade_must_fail = if $(PYTHON) scripts/check_grade.py $2 > $(GRADE_TEST)/$1.log; then \
+	  cat $(GRADE_TEST)/$1.log; echo "grade: passed the broken copy $1"; exit 1; fi
+
+# Copies of the 90 MHz configuration that differ in one thing each must fail
+# on that thing alone: the design file at another period, a mode file that
+# falls back to the 12.5 ns grade file, limits below the grade, a grade file
+# that cannot be read, and a simulation log at another period
 check-grade-broken:
 	rm -rf $(GRADE_TEST)
 	mkdir -p $(GRADE_TEST)
-	sed '/"port": "clk_dsp"/,/}/s/"period_ns": [0-9.]*/"period_ns": 99.0/' design.json > $(GRADE_TEST)/design.json
-	! cmp -s design.json $(GRADE_TEST)/design.json
-	if $(PYTHON) scripts/check_grade.py $(GRADE_TEST)/design.json > $(GRADE_TEST)/design.log; then \
-	  cat $(GRADE_TEST)/design.log; echo "grade: passed a design.json with another clk_dsp period"; exit 1; fi
-	grep "FAIL .*design.json: clk_dsp period_ns 99.0" $(GRADE_TEST)/design.log
-	sed '/name = \["clk_dsp"\]/,/^$$/s/^period_ns = .*/period_ns = 99.0/' signoff/milnthorpe_demod.limits.toml > $(GRADE_TEST)/limits.toml
+
+	# Design file at 12.5 ns
+	sed '/"port": "clk_dsp"/,/}/s/"period_ns": [0-9.]*/"period_ns": 12.5/' grade90/design.json > $(GRADE_TEST)/design.json
+	! cmp -s grade90/design.json $(GRADE_TEST)/design.json
+	sed 's|^design = .*|design = "$(GRADE_TEST)/design.json"|' signoff/milnthorpe_demod_90.toml > $(GRADE_TEST)/design.toml
+	$(call grade_must_fail,design,$(GRADE_TEST)/design.toml=constraints/grade90/grade.tcl)
+	grep "FAIL design .*/design.json: clk_dsp period_ns 12.5, target_ns 11.111, the grade is 11.111" $(GRADE_TEST)/design.log
+	grep "1 configuration, .* 1 failed" $(GRADE_TEST)/design.log
+
+	# Functional mode without its grade_file line, in a copy of constraints/
+	cp -r constraints $(GRADE_TEST)/constraints
+	sed -i '/^set grade_file /d' $(GRADE_TEST)/constraints/grade90/func.sdc
+	! cmp -s constraints/grade90/func.sdc $(GRADE_TEST)/constraints/grade90/func.sdc
+	sed 's|"constraints/grade90/|"$(GRADE_TEST)/constraints/grade90/|' signoff/milnthorpe_demod_90.toml > $(GRADE_TEST)/sdc.toml
+	$(call grade_must_fail,sdc,$(GRADE_TEST)/sdc.toml=constraints/grade90/grade.tcl)
+	grep "FAIL mode func .*/grade90/func.sdc: creates clk_dsp at 12.5 ns, the grade is 11.111" $(GRADE_TEST)/sdc.log
+	grep "1 configuration, .* 1 failed" $(GRADE_TEST)/sdc.log
+
+	# Limits at 11.0 ns
+	sed '/name = \["clk_dsp"\]/,/^$$/s/^period_ns = .*/period_ns = 11.0/' signoff/milnthorpe_demod.limits.toml > $(GRADE_TEST)/limits.toml
 	! cmp -s signoff/milnthorpe_demod.limits.toml $(GRADE_TEST)/limits.toml
-	if $(PYTHON) scripts/check_grade.py $(GRADE_TEST)/limits.toml > $(GRADE_TEST)/limits.log; then \
-	  cat $(GRADE_TEST)/limits.log; echo "grade: passed limits with another clk_dsp period"; exit 1; fi
-	grep "FAIL .*limits.toml: clk_dsp period_ns 99.0" $(GRADE_TEST)/limits.log
-	sed 's/^set dsp_period_ns .*/set dsp_period_ns [expr {1000.0 \/ 80}]/' constraints/grade.tcl > $(GRADE_TEST)/grade.tcl
-	! cmp -s constraints/grade.tcl $(GRADE_TEST)/grade.tcl
-	if $(PYTHON) scripts/check_grade.py --grade $(GRADE_TEST)/grade.tcl design.json > $(GRADE_TEST)/grade.log; then \
-	  cat $(GRADE_TEST)/grade.log; echo "grade: passed a grade file it cannot read"; exit 1; fi
-	grep "FAIL cannot read the line" $(GRADE_TEST)/grade.log
-	@echo "grade: failed on the other periods and the unreadable grade file, as it must"
+	sed 's|"signoff/milnthorpe_demod.limits.toml"|"$(GRADE_TEST)/limits.toml"|' signoff/milnthorpe_demod_90.toml > $(GRADE_TEST)/limits_90.toml
+	$(call grade_must_fail,limits,$(GRADE_TEST)/limits_90.toml=constraints/grade90/grade.tcl)
+	grep "FAIL limits .*/limits.toml: clk_dsp period_ns 11.0 is below the grade's 11.111" $(GRADE_TEST)/limits.log
+	grep "1 configuration, .* 1 failed" $(GRADE_TEST)/limits.log
+
+	# Grade file with an expression
+	sed 's/^set dsp_period_ns .*/set dsp_period_ns [expr {1000.0 \/ 90}]/' constraints/grade90/grade.tcl > $(GRADE_TEST)/grade.tcl
+	! cmp -s constraints/grade90/grade.tcl $(GRADE_TEST)/grade.tcl
+	$(call grade_must_fail,grade,signoff/milnthorpe_demod_90.toml=$(GRADE_TEST)/grade.tcl)
+	grep "FAIL signoff/milnthorpe_demod_90.toml: cannot read the line" $(GRADE_TEST)/grade.log
+	grep "1 configuration, 0 passed, 1 failed" $(GRADE_TEST)/grade.log
+
+	# Bench log at 12.5 ns
+	mkdir -p $(GRADE_TEST)/logs
+	echo "      0.0 ns ring: seed 1, clk_dsp period 12.500 ns" > $(GRADE_TEST)/logs/ring.log
+	$(call grade_must_fail,logs,signoff/milnthorpe_demod_90.toml=constraints/grade90/grade.tcl --sim-logs $(GRADE_TEST)/logs)
+	grep "FAIL log .*/ring.log: ran clk_dsp at 12.500 ns, the grade is 11.111" $(GRADE_TEST)/logs.log
+	grep "1 configuration, .* 1 failed" $(GRADE_TEST)/logs.log
+	@echo "grade: failed on the design file, the mode file, the limits, the grade file and the log, as it must"
+
+# The own simulations of one build, each at the period of the build's grade
+GRADE_CONFIG ?= signoff/milnthorpe_demod.toml=constraints/grade.tcl
+GRADE_RUNS = $(CHECKS_BUILD)/occ $(CHECKS_BUILD)/reset_x $(CHECKS_BUILD)/bench_x
+
+check-grade-runs:
+	$(PYTHON) scripts/check_grade.py $(GRADE_CONFIG) --sim-logs $(GRADE_RUNS)
 
 checks-negative: occ-sim-broken reset-x-sim-broken scan-sim-broken bench-broken check-grade-broken
 

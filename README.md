@@ -143,7 +143,7 @@ the RTL, the early sign-off check on the placed design and the floorplan check, 
 | `make eco-own-checks`, `make eco-reports`, `make eco-picture` | the own checks, timing reports and region picture of the ECO layout |
 | `make signoff` | both layouts to GDS and views, both sign-off runs and the project's own scripts on both |
 | `make clock-report`, `make capture-crossings` | clock and capture reports on the final layout |
-| `make check-grade` | the clk_dsp period of design.json, eco/design.json and the sign-off limits against the grade |
+| `make check-grade` | each sign-off configuration's design file, mode SDCs, limits and goals against its own grade file |
 | `make grade-bench` | sign-off's bench and gate simulation of both layouts at other clk_dsp periods, after `make signoff` |
 | `make mutant-proofs` | the proof that seed 1 mutant 28 changes no output of freq_estimator |
 | `make bench-four-state` | every testbench run in the four-state simulator |
@@ -152,8 +152,11 @@ the RTL, the early sign-off check on the placed design and the floorplan check, 
 The clk_dsp period of the speed grade is set once, as `dsp_period_ns` in
 [constraints/grade.tcl](constraints/grade.tcl). The three mode SDCs source it, and the OCC, scan and four-state
 reset simulations and `make bench` read it and print the period they ran. When you change the grade, also change
-the clk_dsp `period_ns` in design.json, eco/design.json and the sign-off limits, which `make check-grade` compares
-with it. The unit testbenches in tests/units keep clk_dsp at 12.5 ns and do not read the grade. The top-level
+the clk_dsp `period_ns` and `target_ns` in the design file of every configuration that uses it. `make check-grade`
+holds each sign-off configuration to its own grade file (constraints/grade.tcl for releases 1.0 and 1.1,
+constraints/grade90/grade.tcl for the 90 MHz grade): the design file and the clk_dsp that each mode SDC creates
+must match it, and the clk_dsp period of the specification's limits is a ceiling that the grade must not exceed.
+Give `GRADE_SIM_LOGS=CONFIG=PATH` to hold simulation logs to the same period. The unit testbenches in tests/units keep clk_dsp at 12.5 ns and do not read the grade. The top-level
 bench is the one that is run at other periods (`make grade-bench`).
 
 `build/` holds every output and is never committed. Make it a link to a folder with room (about 20 GB for a whole
