@@ -35,8 +35,8 @@ $(ECO_DIR)/source.done: $(ECO_DIR)/source.hash
 	touch $@
 
 # Synthesis reruns only when the patched RTL, the constraints or the script change
-$(ECO_DIR)/synth.hash: FORCE $(ECO_DIR)/source.done $(wildcard constraints/*) tools/synth.tcl
-	@sha256sum $(ECO_SOURCE)/rtl/*.sv $(wildcard constraints/*) tools/synth.tcl | sha256sum > $@.new
+$(ECO_DIR)/synth.hash: FORCE $(ECO_DIR)/source.done $(CONSTRAINT_FILES) tools/synth.tcl
+	@sha256sum $(ECO_SOURCE)/rtl/*.sv $(CONSTRAINT_FILES) tools/synth.tcl | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-synth: RTL or settings changed"; fi
 
 $(ECO_SYNTH)/$(TOP).v: $(ECO_DIR)/synth.hash
