@@ -41,6 +41,7 @@ set macro_liberty [dict create slow $sram_libs typical $sram_libs fast $sram_lib
 
 # Floorplan
 set target_utilization 0.45
+set fixed_die_width ""
 set aspect_ratio 1.25
 set core_margin 10.0
 set keepout_width_share 0.25

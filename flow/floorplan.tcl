@@ -62,6 +62,17 @@ set stack_height [expr {2 * $bank_long + $column_gap}]
 set stack_width [expr {4 * $bank_short + 2 * $channel_width + $cluster_gap}]
 set height_floor [expr {($margin_y + $south_strip + $stack_height + $lane_min + $row_height) / (1.0 - $keepout_height_share)}]
 set width_floor [expr {2 * $margin_x + $stack_width + 2 * ($store_short + 2 * $lane_min)}]
+
+# A build that must fit the slot of an earlier layout takes its die width,
+# as long as the macros fit, and its utilization follows
+if {$fixed_die_width ne ""} {
+  if {$fixed_die_width < max($height_floor * $aspect_ratio, $width_floor)} {
+    error [format "floorplan: the macros do not fit a die %.2f um wide" $fixed_die_width]
+  }
+  set die_width $fixed_die_width
+  puts [format "floorplan: die width fixed at %.2f um, %.1f%% utilization" $die_width \
+    [expr {100 * ($cell_area + $macro_area) / [free_core_area $die_width]}]]
+}
 set die_width [expr {max($die_width, $height_floor * $aspect_ratio, $width_floor)}]
 
 # Snap the core to whole sites and rows
