@@ -12,11 +12,13 @@ OPENROAD ?= openroad
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 # Constraints and layout settings of the build. A speed grade names its own
-# constraints folder, whose mode files source the shared ones, and a file of
-# settings that config.tcl reads after its own.
+# constraints folder, whose mode files source the shared ones, a file of
+# settings that config.tcl reads after its own, and the files that those
+# settings name.
 CONSTRAINTS ?= constraints
 SDC ?= $(CONSTRAINTS)/func.sdc
 FLOW_SETTINGS ?=
+FLOW_INPUTS ?=
 
 .PHONY: help
 help:
@@ -66,7 +68,7 @@ bench:
 # Layout
 FLOW := build/flow
 CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl $(CONSTRAINTS)/*.sdc $(CONSTRAINTS)/*.tcl))
-FLOW_COMMON := flow/config.tcl flow/setup.tcl $(wildcard flow/lib/*.tcl) $(CONSTRAINT_FILES) $(FLOW_SETTINGS)
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(wildcard flow/lib/*.tcl) $(CONSTRAINT_FILES) $(FLOW_SETTINGS) $(FLOW_INPUTS)
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := build/synth/views
 SRAM_COPIES := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef $(SRAM_VIEWS)/$(sram).lib)

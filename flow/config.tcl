@@ -68,6 +68,7 @@ set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_edge_start 40.0
 set pin_pitch 6.0
+set pin_reference ""
 
 # Grid
 set power_net VDD
@@ -142,6 +143,10 @@ set spare_cells {
 set eco_setup_margin 0.0
 set eco_hold_margin 0.02
 set eco_antenna_rounds 3
+# Repair rounds, each on the extraction of the last one's wires: a buffer
+# that repair puts at the far end of a long net can leave the near part of
+# the net over the slew limit until the next round
+set eco_repair_rounds 3
 
 # Clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

@@ -129,117 +129,136 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair limits, setup and hold in every scene
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer share} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $share
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_placement_padding -masters $npc_notch_masters -left 1
-set cells_before [cell_states]
-set pins_before [net_pins]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Legalize with every unchanged cell locked, so that only new, resized and
-# moved cells take new sites
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Repair limits, setup and hold in every scene, then legalize with every
+# unchanged cell locked, so that only new, resized and moved cells take new
+# sites, and route again each net whose pins or cells changed, with the nets
+# that had no wires. Return the names of the rerouted nets.
+proc repair_round {unrouted} {
+  global signal_layers clock_layers layer_adjustments npc_notch_masters eco_setup_margin eco_hold_margin
+  global diode_master antenna_margin eco_antenna_rounds flow_dir
+  set block [ord::get_db_block]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters $npc_notch_masters -left 1
+  set cells_before [cell_states]
+  set pins_before [net_pins]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
 
-# Drop the padding, which the fill is free to use, as the final stage does
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-set_placement_padding -masters $npc_notch_masters -left 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Drop the padding, which the fill is free to use, as the final stage does
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  set_placement_padding -masters $npc_notch_masters -left 0
+
+  set changed [dict create]
+  dict for {name state} [cell_states] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      dict set changed $name 1
+    }
+  }
+  set pins_after [net_pins]
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set reroute [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set reroute 1
+      }
+    }
+    if {$reroute || $name in $unrouted} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted $name
+    }
+  }
+  global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $flow_dir/7_eco_route_drc.rpt
+
+  # Repair antennas on the new wires, and route again after each repair
+  for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+    if {[check_antennas] == 0} {
+      break
+    }
+    repair_antennas $diode_master -ratio_margin $antenna_margin
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $flow_dir/7_eco_route_drc.rpt
+  }
+  return $rerouted
+}
+
+# Repair in rounds. From the second on, a round starts from the extraction
+# of the last one's wires and runs only while something still misses.
+set cells_first [cell_states]
+set rerouted_nets [dict create]
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+  if {$round > 1} {
+    extract_corners 7_eco_round $stage_corners
+    read_scene_parasitics 7_eco_round $modes $stage_corners
+    set misses [below_margins]
+    if {$misses eq ""} {
+      break
+    }
+    foreach miss $misses {
+      puts "eco: round $round to repair: $miss"
+    }
+  }
+  foreach name [repair_round $unrouted] {
+    dict set rerouted_nets $name 1
+  }
+  set unrouted {}
+}
+set rerouted [dict size $rerouted_nets]
 
 # Count the changed cells
 set cells_after [cell_states]
 set added 0
 set resized 0
 set moved 0
-set changed [dict create]
 dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name]} {
+  if {![dict exists $cells_first $name]} {
     incr added
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+  } elseif {[lindex [dict get $cells_first $name] 0] ne [lindex $state 0]} {
     incr resized
-  } elseif {[dict get $cells_before $name] ne $state} {
+  } elseif {[dict get $cells_first $name] ne $state} {
     incr moved
-  } else {
-    continue
   }
-  dict set changed $name 1
 }
 set removed 0
-dict for {name state} $cells_before {
+dict for {name state} $cells_first {
   if {![dict exists $cells_after $name]} {
     incr removed
   }
 }
 
-# Unroute each net whose pins changed or whose cells changed, and route them
-# again with the nets that had no wires
-set pins_after [net_pins]
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set reroute [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed [[$iterm getInst] getName]]} {
-      set reroute 1
-    }
-  }
-  if {$reroute || $name in $unrouted} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
-global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $flow_dir/7_eco_route_drc.rpt
-
-# Repair antennas on the new wires, and route again after each repair
-for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
-  if {[check_antennas] == 0} {
-    break
-  }
-  repair_antennas $diode_master -ratio_margin $antenna_margin
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $flow_dir/7_eco_route_drc.rpt
-}
-
 # Fill again, with a spacer west of each cell with an npc notch as the final
 # stage puts it
-set spacer [[ord::get_db] findMaster [lindex $fill_masters end]]
-set spacers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $npc_notch_masters} {
-    lassign [$inst getLocation] x y
-    set filler [odb::dbInst_create $block $spacer NPC_SPACER_$spacers]
-    $filler setOrient [$inst getOrient]
-    $filler setLocation [expr {$x - [$spacer getWidth]}] $y
-    $filler setPlacementStatus PLACED
-    incr spacers
-  }
-}
+place_npc_spacers
 filler_placement [concat $decap_masters $fill_masters]
 check_placement -verbose
 connect_supplies

@@ -17,30 +17,8 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# Put a filler cell in the free site west of each cell with an npc notch, so
-# that no decap abuts the notch and breaks npc.2. A cell at the west end of
-# its row has no neighbour there and needs none.
-set spacer [[ord::get_db] findMaster [lindex $fill_masters end]]
-set spacers 0
-set row_starts {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend row_starts [$box yMin] [$box xMin]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $npc_notch_masters} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  if {[dict exists $row_starts $y] && $x in [dict get $row_starts $y]} {
-    continue
-  }
-  set filler [odb::dbInst_create $block $spacer NPC_SPACER_$spacers]
-  $filler setOrient [$inst getOrient]
-  $filler setLocation [expr {$x - [$spacer getWidth]}] $y
-  $filler setPlacementStatus PLACED
-  incr spacers
-}
+# Put a filler cell in the free site west of each cell with an npc notch
+set spacers [place_npc_spacers]
 puts "final: $spacers filler cells beside npc notches"
 
 # Fill the rows with decap, and the gaps under three sites with filler cells

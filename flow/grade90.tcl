@@ -9,3 +9,6 @@ set fixed_die_width 2984.48
 # at 3.546 ns and the skew at 0.635 ns, over both limits; with twelve the
 # tree stage estimates 3.341 ns and 0.370 ns (runs/r23_grade90_closure.rst).
 set cts_root_count 12
+
+# The pins of release 1.1's abstract, each on its layer and rectangle
+set pin_reference views/1.1/milnthorpe_demod.lef

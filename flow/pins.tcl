@@ -1,5 +1,44 @@
 # Pin placement
 
+# A build that keeps the pins of a released abstract draws each signal pin
+# on the layer and rectangle that the abstract gives it, to the database
+# unit, since the pin placer rounds a pin's size to an even number of units
+if {$pin_reference ne ""} {
+  set file [open $pin_reference]
+  set pin ""
+  set placed 0
+  set use ""
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set layer ""; set use "" }
+      USE { set use [lindex $words 1] }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$pin ne "" && $use ni {POWER GROUND}} {
+          set bterm [$block findBTerm $pin]
+          if {$bterm eq "NULL"} {
+            error "pins: $pin of $pin_reference is not a port of the design"
+          }
+          set bpin [odb::dbBPin_create $bterm]
+          set box [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]
+          odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+          $bpin setPlacementStatus "FIRM"
+          incr placed
+        }
+      }
+      END { if {[lindex $words 1] eq $pin} { set pin "" } }
+    }
+  }
+  close $file
+  set ports [llength [get_ports *]]
+  puts "pins: $placed pins placed as in $pin_reference"
+  if {$placed != $ports} {
+    error "pins: $placed pins placed from $pin_reference, the design has $ports"
+  }
+  return
+}
+
 proc ports {args} {
   set names {}
   foreach pattern $args {

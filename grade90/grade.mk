@@ -16,12 +16,12 @@ GRADE90_SYNTH_SDC ?= $(GRADE90_CONSTRAINTS)/synth.sdc
 # The layout targets of the top Makefile, pointed at the grade's netlist,
 # constraints, settings and build folders
 GRADE90_MAKE = $(MAKE) NETLIST=$(GRADE90_SYNTH)/$(TOP).v FLOW=$(GRADE90_FLOW) CONSTRAINTS=$(GRADE90_CONSTRAINTS) \
-  FLOW_SETTINGS=$(GRADE90_SETTINGS) GRADE_FILE=$(CURDIR)/$(GRADE90_CONSTRAINTS)/grade.tcl HANDOFF=$(GRADE90_HANDOFF) \
+  FLOW_SETTINGS=$(GRADE90_SETTINGS) FLOW_INPUTS=views/1.1/milnthorpe_demod.lef GRADE_FILE=$(CURDIR)/$(GRADE90_CONSTRAINTS)/grade.tcl HANDOFF=$(GRADE90_HANDOFF) \
   REPORTS=$(GRADE90_DIR)/reports LAYOUT_REPORTS=$(GRADE90_DIR)/reports CHECKS_BUILD=$(GRADE90_DIR)/checks \
   RESET_X_RTL=$(ECO_SOURCE)/rtl BENCH_X_SOURCE=$(ECO_SOURCE) SIGNOFF_PARASITICS=build/signoff/$(TOP)_90/parasitics \
   GRADE_CONFIG=signoff/milnthorpe_demod_90.toml=$(GRADE90_CONSTRAINTS)/grade.tcl PIN_COMPAT_REPORTS=$(GRADE90_DIR)/reports
 
-.PHONY: grade90-synth grade90-layout grade90-route grade90-final grade90-gds grade90-views grade90-handoff
+.PHONY: grade90-synth grade90-place grade90-equivalence grade90-layout grade90-route grade90-final grade90-gds grade90-views grade90-handoff
 .PHONY: grade90-own-checks grade90-reports
 grade90-synth: $(GRADE90_SYNTH)/$(TOP).v
 
@@ -39,6 +39,15 @@ $(GRADE90_SYNTH)/$(TOP).v: $(GRADE90_DIR)/synth.hash
 	RTL_DIR=$(ECO_SOURCE)/rtl SYNTH_SDC=$(GRADE90_SYNTH_SDC) SYNTH_DONT_USE="$(GRADE90_DONT_USE)" THREADS=$(THREADS) \
 	  $(SYNTHESIS) tools/synth.tcl $(GRADE90_SYNTH) $(TAPS) > $(GRADE90_SYNTH)/synth.log 2>&1 || (tail -20 $(GRADE90_SYNTH)/synth.log; false)
 	grep -h "^cells\|^registers\|^area" $(GRADE90_SYNTH)/results.rpt
+
+grade90-place: $(GRADE90_SYNTH)/$(TOP).v
+	$(GRADE90_MAKE) place
+
+# Prove the placed netlist equal to the patched RTL, scan outputs aside
+grade90-equivalence: $(GRADE90_SYNTH)/$(TOP).v
+	$(GRADE90_MAKE) place
+	$(MAKE) equivalence EQUIVALENCE_NAME=grade90_place SYNTH_DIR=$(GRADE90_SYNTH) EQUIVALENCE_NETLIST=$(GRADE90_FLOW)/3_place.v \
+	  EQUIVALENCE_DROP=scan_out RTL="$(ECO_RTL)"
 
 grade90-layout: $(GRADE90_SYNTH)/$(TOP).v
 	$(GRADE90_MAKE) layout
