@@ -638,3 +638,43 @@ The cell ceiling is for the size check only, and the planned size stays at
 RTL freeze. Figures that rest on the SRAM views (the read slack, the macro
 timing arcs and their power in the drop analysis) are estimates from
 typical-only views.
+
+Speed grade at 90 MHz
+---------------------
+
+Release 1.2 is a faster grade of release 1.1 for payload processors that run
+clk_dsp at 90 MHz from the chip PLL. It is laid out again from synthesis at
+its own clock, on the outline, pins and straps of release 1.1, so that both
+grades fit the same slot. Releases 1.0 and 1.1 stay as they are. What the
+grade does not change stays as above.
+
+- clk_dsp is 11.111 ns in func and capture, and the clk_dsp OCC gives its
+  capture pulses at that rate. clk_smp, clk_ring and scan_clk keep their
+  periods. Each crossing bound follows the faster clock of its pair, so the
+  bounds between clk_dsp and the other two clocks are 11.111 ns.
+- The period is set in constraints/grade90/grade.tcl. The grade's mode files
+  in constraints/grade90 source the shared ones with it, and synthesis builds
+  for a late derate 5% above the layout's (constraints/grade90/synth.sdc).
+  The specification's limit on the clk_dsp period, 12.5 ns, is the longest
+  that the statement of work allows; the grade's own sign-off configuration
+  holds the period to at most 11.111 ns as a goal.
+- Setup and hold are signed off in all three modes at ss with OCV, and hold
+  also at ff, with the uncertainty and derates above.
+- The port budgets keep their nanoseconds. The parts outside keep their
+  delays when the core clock speeds up, so the block's share of each
+  clk_dsp port path shrinks by 1.389 ns.
+- The insertion delay stays at most 3.5 ns at ss from the port through the
+  OCC, the skew at most 0.6 ns within clk_dsp and within clk_smp, and the
+  scan_clk window as above.
+- The half-cycle read path of each burst-buffer macro keeps a slack above 0
+  at ss, now within a half period of 5.556 ns.
+- The die (2984.48 x 2388.16 um), keep-out, pins (names, layers, rectangles
+  and USE) and met5 strap pins are those of release 1.1's abstract.
+  ``make check-pin-compat`` compares the two abstracts. The macros stand
+  where they stand in release 1.1.
+- The function is that of release 1.1, STATUS.dropped included. The tracker
+  stays at 4 cycles per symbol, and the LMS recurrence at four cycles with
+  at most a 12x12 multiply and an adder per stage, as in `Tracker stage`_.
+- The static IR drop stays at most 3% per rail with 4 mW a SRAM. The power
+  on the workload at 90 MHz and the cell count are reported beside release
+  1.1's.

@@ -34,20 +34,20 @@ eco-reports: $(ECO_FINAL).def
 
 # A release layout whose length_error has lost its clear decode must stop
 # the ECO before it changes anything
-ECO_TEST := $(ECO_DIR)/eco_test
+ECO_LAYOUT_TEST := $(ECO_DIR)/eco_test
 .PHONY: test-eco-layout
 test-eco-layout: $(RELEASE_FINAL).def
-	rm -rf $(ECO_TEST)
-	mkdir -p $(ECO_TEST)/no_decode
-	STAGE_INPUT=$(RELEASE_FINAL).odb DAMAGED=$(ECO_TEST)/no_decode/7_eco.odb $(PLACE_ROUTE) -exit tests/cases/eco_status_no_decode.tcl \
-	  > $(ECO_TEST)/no_decode/damage.log 2>&1 || { tail -5 $(ECO_TEST)/no_decode/damage.log; exit 1; }
-	grep "^no_decode:" $(ECO_TEST)/no_decode/damage.log
-	for corner in $(VIEW_CORNERS); do cp $(RELEASE_FINAL)_$$corner.spef $(ECO_TEST)/no_decode/; done
-	if FLOW_DIR=$(ECO_TEST)/no_decode THREADS=$(THREADS) SDC=$(SDC) SRAM_VIEWS=$(SRAM_VIEWS) STAGE_INPUT=$(ECO_TEST)/no_decode/7_eco.odb \
-	  SCAN_LOG=$(RELEASE_FLOW)/scan.log $(PLACE_ROUTE) -exit eco/status_dropped.tcl > $(ECO_TEST)/no_decode/eco.log 2>&1; then \
+	rm -rf $(ECO_LAYOUT_TEST)
+	mkdir -p $(ECO_LAYOUT_TEST)/no_decode
+	STAGE_INPUT=$(RELEASE_FINAL).odb DAMAGED=$(ECO_LAYOUT_TEST)/no_decode/7_eco.odb $(PLACE_ROUTE) -exit tests/cases/eco_status_no_decode.tcl \
+	  > $(ECO_LAYOUT_TEST)/no_decode/damage.log 2>&1 || { tail -5 $(ECO_LAYOUT_TEST)/no_decode/damage.log; exit 1; }
+	grep "^no_decode:" $(ECO_LAYOUT_TEST)/no_decode/damage.log
+	for corner in $(VIEW_CORNERS); do cp $(RELEASE_FINAL)_$$corner.spef $(ECO_LAYOUT_TEST)/no_decode/; done
+	if FLOW_DIR=$(ECO_LAYOUT_TEST)/no_decode THREADS=$(THREADS) SDC=$(SDC) SRAM_VIEWS=$(SRAM_VIEWS) STAGE_INPUT=$(ECO_LAYOUT_TEST)/no_decode/7_eco.odb \
+	  SCAN_LOG=$(RELEASE_FLOW)/scan.log $(PLACE_ROUTE) -exit eco/status_dropped.tcl > $(ECO_LAYOUT_TEST)/no_decode/eco.log 2>&1; then \
 	  echo "eco: went on without the clear decode"; exit 1; fi
-	grep "eco: .* has no net" $(ECO_TEST)/no_decode/eco.log
-	test ! -e $(ECO_TEST)/no_decode/$(ECO_STAGE).def
+	grep "eco: .* has no net" $(ECO_LAYOUT_TEST)/no_decode/eco.log
+	test ! -e $(ECO_LAYOUT_TEST)/no_decode/$(ECO_STAGE).def
 	@echo "eco: stopped on the layout without the clear decode, as it must"
 
 # The ECO reruns when its script or the release layout changes

@@ -49,8 +49,8 @@ proc read_exceptions {file} {
   set exception_pattern {^\s*(set_max_delay|set_min_delay|set_false_path|set_multicycle_path|set_clock_groups)\s}
   for {set index 0} {$index < [llength $lines]} {incr index} {
     set line [string trim [lindex $lines $index]]
-    if {[regexp {^source\s+\[file join \[file dirname \[info script\]\] ([\w.]+)\]$} $line -> name]} {
-      lappend exceptions {*}[read_exceptions [file join [file dirname $file] $name]]
+    if {[regexp {^source\s+\[file join \[file dirname (?:\[file normalize )?\[info script\]\]\]? ([\w. ]+)\]$} $line -> name]} {
+      lappend exceptions {*}[read_exceptions [file join [file dirname $file] {*}$name]]
       continue
     }
     if {![regexp $exception_pattern $line -> command]} {
