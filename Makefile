@@ -357,24 +357,33 @@ own-checks: SCAN_CHAIN_LIST = $(FLOW)/scan.log
 own-checks: $(OWN_CHECKS)
 
 # Keep the sign-off command off any line that calls make, because make -n
-# runs such lines. The release layout, its ECO and the 90 MHz grade are
-# signed off side by side, and every check runs before the target fails.
+# runs such lines. The release layout and its ECO are signed off side by
+# side, then the 90 MHz grade while the project's own checks run on all
+# three layouts, since three sign-off runs at once can outgrow the memory.
+# Every check runs before the target fails.
 signoff:
 	$(MAKE) gds views handoff-views
 	$(MAKE) eco-source eco-synth eco-layout
 	$(MAKE) eco-gds eco-views
 	$(MAKE) grade90-gds grade90-views
 	mkdir -p $(REPORTS)
-	for name in $(TOP) $(TOP)_eco $(TOP)_90; do \
-	  { signoff run signoff/$$name.toml -j 4 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
+	for name in $(TOP) $(TOP)_eco; do \
+	  { signoff run signoff/$$name.toml -j 6 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
 	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
 	done; wait
-	tail -n 4 $(REPORTS)/signoff_$(TOP).log $(REPORTS)/signoff_$(TOP)_eco.log $(REPORTS)/signoff_$(TOP)_90.log
+	tail -n 4 $(REPORTS)/signoff_$(TOP).log $(REPORTS)/signoff_$(TOP)_eco.log
+	rm -f $(REPORTS)/signoff_$(TOP)_90.status
+	{ signoff run signoff/$(TOP)_90.toml -j 8 --out build/signoff/$(TOP)_90 > $(REPORTS)/signoff_$(TOP)_90.log 2>&1; \
+	  echo $$? > $(REPORTS)/signoff_$(TOP)_90.status; } &
 	failed=""; \
 	$(MAKE) -k own-checks || failed="$$failed own checks"; \
 	$(MAKE) -k eco-own-checks || failed="$$failed ECO own checks"; \
 	$(MAKE) test-eco-layout || failed="$$failed ECO negative test"; \
 	$(MAKE) -k grade90-own-checks || failed="$$failed grade own checks"; \
+	echo "$$failed" > $(REPORTS)/own_checks.failed
+	while [ ! -s $(REPORTS)/signoff_$(TOP)_90.status ]; do sleep 20; done
+	tail -n 4 $(REPORTS)/signoff_$(TOP)_90.log
+	failed="$$(cat $(REPORTS)/own_checks.failed)"; \
 	for name in $(TOP) $(TOP)_eco $(TOP)_90; do \
 	  test "$$(cat $(REPORTS)/signoff_$$name.status)" = 0 || failed="$$failed sign-off of $$name"; \
 	done; \

@@ -7,8 +7,9 @@ against the floorplan, budgets across boundaries and corners, clocks, power
 and the design's own hazards) and reported only faults that they could show.
 Findings 1 to 14 come from that review. Cases S1 to S6 come from a second
 review of the plan, made when the ports, registers and schedule rules were
-fixed. Case L1 came up in layout, and cases G1 to G3 when the bench, the own
-simulations and the views were prepared for a faster speed grade. The plan was
+fixed. Case L1 came up in layout, cases G1 to G3 when the bench, the own
+simulations and the views were prepared for a faster speed grade, and cases
+G4 and G5 in the 90 MHz grade's own review. The plan was
 corrected before the RTL was written, and :doc:`specification` and
 :doc:`interface` carry the fixes.
 
@@ -270,6 +271,38 @@ netlists (runs r04, r06, r11, r21 and r22).
        the sign-off limits to it.
      - own simulations at 12.5 and 11.111 ns, ``make check-grade`` and its
        failing copies (runs/r19_grade_bench.rst, pass)
+
+   * - G4
+     - At 90 MHz the two worst clk_dsp classes of the 80 MHz layout, the
+       cordic stage from cordic_y[4] to cordic_z[5] (33 stages, about
+       -0.39 ns at 11.111 ns) and the tracker's sine to product_is (26
+       stages, about -0.26 ns), start at mux-enable scan flops (sedfxtp)
+       with 1.216 to 1.414 ns from clock to output, against 0.83 to 0.92 ns
+       for the dfrtp starts. Useful skew cannot close them: neighbouring
+       cordic stages have no slack to lend, the tracker path lies in the
+       four-cycle loop, and capture leaves 0.092 ns of skew room and
+       0.067 ns of insertion room.
+     - high
+     - The grade's synthesis maps no enable flop, so each enable becomes a
+       mux ahead of a flop whose scan twin is sdfxtp, and builds for a late
+       derate 5% above the layout's. The clock trees take twelve roots so
+       that no tree buffer drives a wide group. No useful skew is used.
+     - placed and tree-stage timing by class before (the 1.1 RTL at
+       11.111 ns as it was) and after (runs/r23_grade90_closure.rst): the
+       cordic class from +0.324 ns with a sedfxtp_1 start of 1.157 ns to
+       +0.600 ns with an sdfxtp_2 start of 0.815 ns at the tree stage; the
+       grade's sign-off, setup +0.914 ns at ss in func and capture
+       (runs/r24_grade90_signoff.rst, pass)
+   * - G5
+     - At 90 MHz the half-cycle SRAM reads lose 0.694 ns, half the change
+       of the period, against a worst of about +1.25 ns left on the 80 MHz
+       layout timed at 11.111 ns.
+     - low
+     - None needed: the read flops keep their band, and the grade's layout
+       places them again.
+     - ``make read-flops`` on the grade's layout at 11.111 ns: worst
+       +1.874 ns at ss (bank 0, phase 3), hold at least +5.882 ns at ff
+       (runs/r24_grade90_signoff.rst, pass)
 
 The reviewers also checked the following and found them sound: the rates
 through the FIFO (at most 64 Msps written, 80 MHz read), the bank mapping

@@ -11,6 +11,41 @@ reports made on its layout (runs/r11_signoff.rst) unless a row names another
 run. Release 1.1 is a metal-only ECO of that layout, and its figures are the
 same but where a section says otherwise (runs/r15_eco_status_dropped.rst).
 
+Speed grades
+------------
+
+The block comes in two speed grades that fit the same slot. Both have the
+same function (release 1.1, STATUS.dropped included), the same die,
+keep-out, pins, pin shapes, pin USE and met5 straps, and the same register
+ring and test access, so either can be placed where the other stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 20 40
+
+   * - Grade
+     - Release
+     - clk_dsp
+     - Views
+     - Layout
+   * - 80 MHz
+     - 1.1
+     - 12.5 ns
+     - views/1.1
+     - the ECO of release 1.0's layout (build/eco/flow/8_status_dropped)
+   * - 90 MHz
+     - 1.2
+     - 11.111 ns
+     - views/1.2
+     - laid out again from synthesis at 11.111 ns (build/grade90/flow/7_eco)
+
+``make check-pin-compat`` compares the 90 MHz grade's abstract with release
+1.1's: die, keep-out on every layer, every pin's direction, USE, layer and
+rectangle, and the supply pins with their met5 straps. Only the antenna
+figures of the pins differ, since the wires behind them differ. The figures
+in the rest of this document are those of the 80 MHz grade; the 90 MHz
+grade's are in `At 90 MHz`_.
+
 Outline and placement
 ---------------------
 
@@ -287,9 +322,11 @@ repair on the released layout.
 Hand-off views
 --------------
 
-Each release's views are committed in a folder of its own: views/1.1 for
-release 1.1, the ECO layout, and views/1.0 for releases 1.0 and 1.0.1, the
-layout that the ECO starts from. Use views/1.1. The LEF, Liberty and SDC
+Each release's views are committed in a folder of its own: views/1.2 for
+the 90 MHz grade (see `At 90 MHz`_), views/1.1 for release 1.1, the ECO
+layout, and views/1.0 for releases 1.0 and 1.0.1, the layout that the ECO
+starts from. Use views/1.1 for the 80 MHz grade and views/1.2 for the 90 MHz
+one. The LEF, Liberty and SDC
 views are rebuilt by ``make eco-views`` (``make eco-handoff`` copies them
 into views/1.1), and those of the release 1.0 layout by ``make
 handoff-views`` (``make handoff``). The GDS, the netlist and the SPEFs are
@@ -360,6 +397,114 @@ shapes, free keep-out, covered layers, pin clearance) and each pin's USE to
 the clock ports that it reads from the constraints of every mode, and reads
 the LEF back with the router, which finds access points on all 121 signal
 pins.
+
+At 90 MHz
+---------
+
+The 90 MHz grade (release 1.2) runs clk_dsp at 11.111 ns; the other clocks
+keep their periods. Its figures come from its sign-off run and the reports on
+its final layout (runs/r24_grade90_signoff.rst). The tracker's peak rises to
+22.5 Msym/s at four cycles per symbol, and each buffer bank empties sooner in
+proportion. The latency in clk_dsp cycles from the last sample of a burst to
+its first soft decision, and every other figure counted in cycles in
+:doc:`interface`, is unchanged; in nanoseconds it is 8/9 of the 80 MHz
+grade's.
+
+Clock latency in func mode from ``make clock-report`` on the grade's final
+layout (OCC registers and SRAM clk1 pins left out). In capture mode clk_dsp
+also reaches the ring registers, at most 3.498 ns at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60, min / mean / max (ns)
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - clk_dsp
+     - 2.920 / 3.201 / 3.498
+     - 1.608 / 1.738 / 1.885
+     - 1.059 / 1.142 / 1.240
+   * - clk_smp
+     - 2.903 / 3.221 / 3.456
+     - 1.595 / 1.741 / 1.883
+     - 1.063 / 1.152 / 1.244
+   * - clk_ring
+     - 1.887 / 2.052 / 2.122
+     - 1.041 / 1.142 / 1.185
+     - 0.682 / 0.755 / 0.785
+   * - scan_clk, shift
+     - 3.005 / 3.306 / 3.592
+     - 1.685 / 1.827 / 1.972
+     - 1.115 / 1.205 / 1.302
+
+Port timing in func mode from ``make grade90-reports`` on sign-off's
+parasitics of the grade's layout. The budgets are those of the 80 MHz grade
+in nanoseconds; on clk_dsp the block's share of each port path is 1.389 ns
+shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget (ns)
+     - Setup slack, ss (ns)
+     - Hold slack, ff (ns)
+   * - samples
+     - smp_i, smp_q, smp_valid (in)
+     - clk_smp
+     - 6.5
+     - +4.334
+     - +0.135
+   * - stream
+     - m_axis_tready (in)
+     - clk_dsp
+     - 6.0
+     - +1.093
+     - +0.255
+   * - schedule
+     - sched_data, sched_valid (in)
+     - clk_dsp
+     - 5.5
+     - +1.627
+     - +0.483
+   * - stream
+     - m_axis_tdata, m_axis_tvalid, m_axis_tlast (out)
+     - clk_dsp
+     - 5.0
+     - +1.429
+     - +0.371
+   * - schedule
+     - sched_ready (out)
+     - clk_dsp
+     - 5.0
+     - +1.843
+     - +0.864
+   * - ring
+     - ring_in (in)
+     - clk_ring
+     - 40.0
+     - +54.753
+     - +0.210
+   * - ring
+     - ring_out (out)
+     - clk_ring
+     - 60.0
+     - +37.258
+     - +0.529
+
+The grade's half-cycle SRAM reads keep at least +1.874 ns at ss within the
+5.556 ns half period, and at least +5.882 ns of hold at ff (``make
+read-flops``). Its worst SRAM pin slews at ss are 0.137 ns at clk0, 0.081 ns
+at clk1, 1.084 ns at addr0 and 1.135 ns at din0, against the same limits as
+below.
+
+Its views are in views/1.2, built by ``make grade90-views`` and copied there
+by ``make grade90-handoff``; the GDS is build/grade90/flow/7_eco.gds (``make
+grade90-gds``), and the netlist and SPEFs are in build/grade90/flow/views.
+The LEF differs from release 1.1's in the antenna figures only.
 
 SRAM estimates
 --------------

@@ -34,6 +34,99 @@ runs that the table names. The run records are in runs/.
        ns, the grade's period in one variable, clock pins USE CLOCK in the
        reissued abstracts of 1.0 and 1.1; the RTL, the layouts and the GDS
        are those of 1.0 and 1.1
+   * - 1.2
+     - the commit before the records of r25
+     - r23, r24, release run r25
+     - the 90 MHz grade of release 1.1, laid out again from synthesis at
+       clk_dsp 11.111 ns on 1.1's die, pins and straps; 1.0 and 1.1 rebuild
+       to their committed sums
+
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1 with clk_dsp at 90 MHz
+(11.111 ns), which raises the tracker's peak to 22.5 Msym/s. It has the
+function of release 1.1, STATUS.dropped included, and fits the same slot:
+the die, keep-out, pins, pin USE and met5 straps of its abstract are those
+of views/1.1 (``make check-pin-compat``). It is a new implementation at the
+faster clock, from synthesis to GDS. Releases 1.0 and 1.1 stay as they are.
+
+- Each build takes its own clk_dsp period. The mode files in
+  constraints/grade90 set the grade file to constraints/grade90/grade.tcl
+  and source the shared ones; releases 1.0 and 1.1 keep
+  constraints/grade.tcl at 12.5 ns. ``make check-grade`` holds each sign-off
+  configuration's design file, the clk_dsp that each of its mode SDCs
+  creates, the limits (as a ceiling) and its period goal to its own grade
+  file, and ``check-grade-runs`` holds each build's own simulations to it.
+- signoff/milnthorpe_demod_90.toml signs the grade off with the locked
+  limits, in all three modes at every corner, with goals of a clk_dsp
+  period of at most 11.111 ns and the die of release 1.1.
+- The grade's synthesis maps no enable flop and builds for a late derate
+  5% above the layout's; its clock trees take twelve roots; its die width
+  and its pins come from release 1.1's abstract; and its ECO stage repairs
+  in rounds on fresh extractions (runs/r23_grade90_closure.rst). No RTL
+  changed, and no useful skew is used.
+- The scan_out chain-end bound stays 12.5 ns, with the reason in
+  constraints/interfaces.tcl.
+- The layout scripts of 1.0 changed where the grade needed a setting (die
+  width, pin reference, ECO rounds, npc spacers at a row's west end);
+  with their defaults they rebuild releases 1.0 and 1.1 to the committed
+  sums of views/1.0 and views/1.1.
+
+The grade's sign-off run r24 ended in SIGNOFF PASS (runs/r24_grade90_signoff.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2, 90 MHz
+     - 1.1, 80 MHz
+   * - Setup slack at ss, func and capture
+     - +0.915 ns at 11.111 ns
+     - +1.000 ns at 12.5 ns
+   * - Hold slack at ff
+     - +0.100 ns
+     - +0.078 ns
+   * - clk_dsp insertion and skew at ss
+     - 3.498 ns, 0.578 ns
+     - 3.341 ns, 0.415 ns
+   * - Worst port slack, setup
+     - +1.093 ns (m_axis_tready)
+     - +1.479 ns
+   * - Half-cycle SRAM read slack at ss
+     - +1.874 ns
+     - +1.945 ns
+   * - Cells after synthesis
+     - 38,078
+     - 36,467
+   * - Power on the workload, estimate
+     - 109.8 mW
+     - 103.4 mW
+   * - Static IR drop, estimate
+     - 0.079%
+     - 0.104%
+
+The cells rise by 4.4%: synthesis at the faster clock builds faster
+arithmetic, and the enables of 627 registers become gates ahead of plain
+flops. The power rises by 6.2% for a 12.5% faster clk_dsp, because the
+SRAMs and the clk_smp logic do not speed up.
+
+The views are in views/1.2, with the netlist, the SPEFs and the GDS as make
+targets (``make grade90-gds grade90-views``) and their sums in
+views/1.2/SHA256SUMS. The GDS of release 1.2:
+
+.. code-block:: text
+
+   c73f9c9d35836e4f08454bd417a513d88ab7440e795c0e5160f9ac98b0eca842  milnthorpe_demod.gds
+
+Open in release 1.2:
+
+- The bench rounds the half period to 1 ps, so it applies 11.112 ns for
+  11.111 ns; the grade's timing is signed off at 11.111 ns.
+- The grade's clk_dsp insertion delay is 3.498 ns at ss against the 3.5 ns
+  limit, on the flow's extraction, the figure nearest to its limit.
+- What is open in release 1.1.1 and earlier stays open, except the review
+  of the scan_out chain-end bound.
 
 Release 1.1.1
 -------------

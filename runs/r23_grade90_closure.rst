@@ -160,10 +160,9 @@ What the classes show
 
 - The core classes start at enable flops in A0: the cordic stage starts at
   sedfxtp_1 with 0.94 ns of clock to output at placement and 1.16 ns after
-  the tree, and the tracker's worst path at the tree stage starts at a
-  sedfxtp twin. Without enable flops (A1) the same classes start at sdfxtp
-  with 0.71 to 0.86 ns, and the cordic class gains 0.36 ns at the tree
-  stage. Synthesis for a higher late derate (A2) gains another 0.09 ns on
+  the tree, and the tracker's worst path at placement starts at sedfxtp_1.
+  Without enable flops (A1) the cordic class starts at sdfxtp_2 with 0.79
+  to 0.86 ns and gains 0.36 ns at the tree stage. Synthesis for a higher late derate (A2) gains another 0.09 ns on
   the cordic class and 0.11 ns on the tracker, for 65 cells fewer than A1.
 - A0 already meets 11.111 ns after the tree, unlike the 80 MHz layout timed
   at 11.111 ns (cordic -0.39 ns, tracker -0.26 ns), because synthesis at
@@ -183,4 +182,35 @@ What the classes show
 The grade's layout
 ------------------
 
-@A4LAYOUT@
+``make grade90-gds`` builds A4 from the committed files. The flow's own
+extraction after the final stage gives +0.750 ns of setup at ss and
++0.103 ns of hold at ff. The ECO stage found one slew miss at an SRAM data
+pin (din0[9] of bank 1, phase 1, 1.80 ns against 1.5 ns): its first round
+put a buffer at the pin end and left 1.87 ns at that buffer's input; the
+second round, on the first round's extraction, cleared it, with 5 cells
+added, 3 resized and 14 nets rerouted, and no router or antenna violation.
+The grade's sign-off (runs/r24_grade90_signoff.rst) reads +0.914557 ns of
+setup at ss and +0.100416 ns of hold at ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ss unless named
+     - A2 (utilization die)
+     - A4, the grade
+   * - Setup after the final stage, flow's extraction
+     - +0.617 ns
+     - +0.750 ns
+   * - Hold at ff after the final stage
+     - +0.126 ns
+     - +0.103 ns
+   * - clk_dsp insertion and skew, tree stage estimate
+     - 3.366 ns, 0.459 ns
+     - 3.465 ns, 0.492 ns
+   * - clk_smp insertion and skew, tree stage estimate
+     - 3.340 ns, 0.398 ns
+     - 3.460 ns, 0.432 ns
+   * - Pins against release 1.1's abstract
+     - by the pin placer, 105 moved
+     - 121 the same
+

@@ -178,6 +178,26 @@ before timing repair.
      - 0
      - 504,702
      - :doc:`r21_release`
+   * - r23
+     - the 1.1 RTL at 11.111 ns: as it was, without enable flops, with a higher synthesis derate, then on 1.1's die, pins and twelve clock roots
+     - placement and clock tree for each attempt, the grade routed; setup by class
+     - (-0.404) +0.288 at the tree as it was; +0.750 for the grade after the final stage
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 507,418 (the grade)
+     - :doc:`r23_grade90_closure`
+   * - r24
+     - the grade's netlist, 38,078 cells
+     - whole sign-off of the 90 MHz grade with --record, SIGNOFF PASS, and its own checks
+     - +0.915
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 507,418
+     - :doc:`r24_grade90_signoff`
 
 Verification runs:
 

@@ -13,6 +13,20 @@ milnthorpe_demod,setup_slack_ns,0.999726
 milnthorpe_demod,synth_cells,36422
 milnthorpe_demod,timed_endpoints,72739
 milnthorpe_demod,wire_length_um,2.75176e+06
+milnthorpe_demod_90,bench_tracker_cycles_per_symbol,4
+milnthorpe_demod_90,cell_area_um2,507418
+milnthorpe_demod_90,core_area_um2,7.01458e+06
+milnthorpe_demod_90,die_area_um2,7.12742e+06
+milnthorpe_demod_90,excepted_endpoints,30640
+milnthorpe_demod_90,exceptions,27
+milnthorpe_demod_90,hold_slack_ns,0.100416
+milnthorpe_demod_90,max_delays_ns,77.4999
+milnthorpe_demod_90,period_ns,11.111
+milnthorpe_demod_90,power_mw,109.783
+milnthorpe_demod_90,setup_slack_ns,0.914557
+milnthorpe_demod_90,synth_cells,38078
+milnthorpe_demod_90,timed_endpoints,70661
+milnthorpe_demod_90,wire_length_um,2.6724e+06
 milnthorpe_demod_eco,bench_tracker_cycles_per_symbol,4
 milnthorpe_demod_eco,cell_area_um2,504702
 milnthorpe_demod_eco,core_area_um2,7.01458e+06

@@ -11,9 +11,20 @@ hardened once in sky130hd at 80 MHz and placed eight times.
 
 The routed block, 2984.48 x 2388.16 um, with the two burst-buffer banks, the estimator's store east of them and
 the keep-out for the process monitor in the northeast corner. [runs/clk_dsp_tree.png](runs/clk_dsp_tree.png) shows
-the clk_dsp tree over the same floorplan.
+the clk_dsp tree over the same floorplan. The 90 MHz grade's layout is [runs/grade90_layout.png](runs/grade90_layout.png), with its
+clk_dsp tree in [runs/grade90_clk_dsp_tree.png](runs/grade90_clk_dsp_tree.png).
 
 ## Status
+
+**Release 1.2, signed off: the 90 MHz grade.** Release 1.2 lays out the RTL of release 1.1
+again with clk_dsp at 11.111 ns, from synthesis to GDS, on the die, pins and met5 straps of release 1.1, so that
+both grades fit the same slot (`make check-pin-compat`: 134 of 134 items the same). Its own sign-off
+configuration, [signoff/milnthorpe_demod_90.toml](signoff/milnthorpe_demod_90.toml), ended in SIGNOFF PASS in
+r24 ([runs/r24_grade90_signoff.rst](runs/r24_grade90_signoff.rst)): setup +0.915 ns at ss, hold +0.100 ns at
+ff, with every own check passed at 11.111 ns. The grade closed without an RTL change or useful skew: its synthesis
+maps no enable flop, whose scan twin was the slow start of the worst paths, and builds for a 5% higher late
+derate, and its clock trees take twelve roots ([runs/r23_grade90_closure.rst](runs/r23_grade90_closure.rst)).
+Its views are in views/1.2. The release run of 1.2 from a clean checkout comes after this commit.
 
 **Release 1.1.1 (commit 78d0829), signed off.** It prepares the bench, the own simulations and the views for a
 faster speed grade and changes no RTL and no layout. The bench and the ECO bench patch hold at any clk_dsp period
@@ -32,9 +43,9 @@ Release 1.1 (commit 642fb1e) added bit 2 of the core STATUS register, dropped, b
 database of release 1.0: 11 spare cells, 23 nets rerouted on met1 to met4, no cell added, moved, resized or
 removed ([runs/r15_eco_status_dropped.rst](runs/r15_eco_status_dropped.rst)). The RTL and layout scripts of 1.0
 stay unchanged, and the ECO's RTL and bench changes are patches in eco/. The releases, each named by its commit,
-are in [doc/release_notes.rst](doc/release_notes.rst): 1.0 (5c1fd4a), 1.0.1 (f89188b, block abstract), 1.1 and
-1.1.1. The integration notes for the eight placements are in [doc/integration.rst](doc/integration.rst), and the
-views in views/1.0 and views/1.1. The RTL is frozen at commit 82b7e52 with a die of 2984.48 x 2388.16 um
+are in [doc/release_notes.rst](doc/release_notes.rst): 1.0 (5c1fd4a), 1.0.1 (f89188b, block abstract), 1.1,
+1.1.1 and 1.2. The integration notes for the eight placements, with which grade is which, are in
+[doc/integration.rst](doc/integration.rst), and the views in views/1.0, views/1.1 and views/1.2. The RTL is frozen at commit 82b7e52 with a die of 2984.48 x 2388.16 um
 (7,127,416 um2); see the specification, section Outline.
 
 ## Targets and results
@@ -42,34 +53,36 @@ views in views/1.0 and views/1.1. The RTL is frozen at commit 82b7e52 with a die
 The release 1.0 layout (also that of 1.0.1) is the one built from commit ea28d19; its figures come from the whole
 sign-off run r11 ([runs/r11_signoff.rst](runs/r11_signoff.rst)), repeated to the last digit by the release runs r12,
 r14, r17, r21 and r22. The ECO layout's figures come from its whole sign-off run r15, repeated by r17, r21 and
-r22. Figures that rest on the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read flop
+r22. The 90 MHz grade's figures come from its whole sign-off run r24 and the reports on its layout, with clk_dsp
+at 11.111 ns; its specification is that of the other two but for the clk_dsp period (doc/specification.rst,
+section Speed grade at 90 MHz). Figures that rest on the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read flop
 and SRAM pin reports read sign-off's parasitics of each layout.
 
-| Target | Specification | Release 1.0 layout | Run | Release 1.1 ECO layout | Run |
-|---|---|---|---|---|---|
-| Setup at ss, every clock and mode | clk_dsp 12.5 ns, clk_smp 13.8889 ns, clk_ring 100 ns, scan_clk 40 ns, slack at least 0 | +1.000 ns (func and capture), +3.434 ns (shift) | r11 | +1.000 ns, +3.433 ns | r15 |
-| Hold at ss, tt and ff, every mode | slack at least 0 | +0.078 ns (ff, func and capture), +0.091 ns (ff, shift) | r11 | +0.078 ns, +0.091 ns | r15 |
-| Clock uncertainty, OCV | 0.4 ns setup, 50 ps hold, 5% derate, 10% on SRAMs | in the constraints, sdc check passes | r11 | the same constraints | r15 |
-| Port budgets | inputs 6.5 / 6.0 / 5.5 / 40 ns, outputs 5.0 / 60 ns, scan 40% | worst port slack +1.477 ns setup, +0.086 ns hold | r14 layout, port report | +1.479 ns, +0.086 ns | r15 layout, port report |
-| Skew within clk_dsp and within clk_smp at ss | at most 0.6 ns | 0.415 ns (0.502 ns in capture) and 0.463 ns | r11, clock report | 0.415 ns (0.508 ns) and 0.463 ns | r15 layout, clock report |
-| Insertion delay, port through the OCC, at ss | at most 3.5 ns | clk_dsp 3.341 ns (3.427 ns in capture), clk_smp 3.279 ns | r11, clock report | 3.341 ns (3.433 ns), 3.279 ns | r15 layout, clock report |
-| Registers within 1.2 ns of the mean scan_clk arrival in shift | every register | -0.307 / +0.285 ns at ss | r11, clock report | -0.308 / +0.291 ns | r15 layout, clock report |
-| Die area | at most 7,127,416 um2 | 7,127,416 um2 | r11, goals | the same | r15, goals |
-| Starting utilization | 45% | 45.0% at the floorplan, 45.4% after placement repair | r11 layout, floorplan check | 46.2% of the final cells, without fill | r15 layout, floorplan check |
-| Static IR drop, 4 mW for each SRAM | at most 3% per rail | 0.104% (1.87 mV), estimate | r11 | 0.104%, estimate | r15 |
-| Tracker rate on the sustained workload | at most 4.0 clk_dsp cycles per symbol | 4.000 | r11 bench | 4.000 | r15 bench |
-| Size | 38,000 cells planned, at most 1.5 times | 36,422 cells after synthesis | r11 | 36,467 after synthesis of the patched RTL | r15 |
-| Metal-only change | no cell added, moved, resized or removed | | | 0, 0, 0, 0; 66 nets with changed wires | r15, frozen and goals |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | r11 | clean | r15 |
-| Half-cycle SRAM read slack, every macro, ss | above 0 | at least +1.945 ns, estimate | r14 layout, read flop report | the same | r15 layout, read flop report |
-| SRAM pin slew, clock pins and other inputs, ss | at most 0.25 ns and 1.5 ns | 0.178 ns and 1.075 ns | r14 layout, SRAM pin report | the same | r15 layout, SRAM pin report |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | r22 | 90% (27 of 30), 100% (20 of 20) | r22 |
-| Coverage of lines and branches | 90% each | 99.6% and 99.5% | r22 | 99.6% and 99.5% | r22 |
-| Bench at other clk_dsp periods | every run at 12.5, 11.111, 10.0 and 11.5 ns | RTL, synthesized and final netlist: 12 of 12 each | r19 | 12 of 12 each | r19 |
-| OCC pulses per capture over 16 trigger phases | two full-width pulses, no glitch | 70 of 70 cases for both OCCs, on the RTL and cut from the final netlist | r11 netlist, [runs/occ_simulation.txt](runs/occ_simulation.txt) | 70 of 70, cut from the ECO netlist | r15 netlist |
-| Paths between clk_smp and clk_dsp in capture | each timed or cut with a reason | 9,252 pairs, each timed by its bound, worst slack +1.730 ns | r11, capture report | 9,252 pairs, each timed | r15 layout, capture report |
-| Scan flush | every chain | 8 chains, 7,119 flops | r11 netlist | 8 chains, 7,120 flops (chain 5 one longer) | r15 netlist |
-| Power on the workload | reported | 103.4 mW, estimate | r11 | 103.4 mW, estimate | r15 |
+| Target | Specification | Release 1.0 layout | Run | Release 1.1 ECO layout | Run | Release 1.2, 90 MHz | Run |
+|---|---|---|---|---|---|---|---|
+| Setup at ss, every clock and mode | clk_dsp 12.5 ns, clk_smp 13.8889 ns, clk_ring 100 ns, scan_clk 40 ns, slack at least 0 | +1.000 ns (func and capture), +3.434 ns (shift) | r11 | +1.000 ns, +3.433 ns | r15 | +0.915 ns (func and capture, clk_dsp 11.111 ns), +2.191 ns (shift) | r24 |
+| Hold at ss, tt and ff, every mode | slack at least 0 | +0.078 ns (ff, func and capture), +0.091 ns (ff, shift) | r11 | +0.078 ns, +0.091 ns | r15 | +0.100 ns (ff, every mode) | r24 |
+| Clock uncertainty, OCV | 0.4 ns setup, 50 ps hold, 5% derate, 10% on SRAMs | in the constraints, sdc check passes | r11 | the same constraints | r15 | the same, with clk_dsp at 11.111 ns | r24 |
+| Port budgets | inputs 6.5 / 6.0 / 5.5 / 40 ns, outputs 5.0 / 60 ns, scan 40% | worst port slack +1.477 ns setup, +0.086 ns hold | r14 layout, port report | +1.479 ns, +0.086 ns | r15 layout, port report | +1.093 ns setup (m_axis_tready), +0.135 ns hold | r24 layout, port report |
+| Skew within clk_dsp and within clk_smp at ss | at most 0.6 ns | 0.415 ns (0.502 ns in capture) and 0.463 ns | r11, clock report | 0.415 ns (0.508 ns) and 0.463 ns | r15 layout, clock report | 0.578 ns (0.578 ns) and 0.553 ns | r24 layout, clock report |
+| Insertion delay, port through the OCC, at ss | at most 3.5 ns | clk_dsp 3.341 ns (3.427 ns in capture), clk_smp 3.279 ns | r11, clock report | 3.341 ns (3.433 ns), 3.279 ns | r15 layout, clock report | 3.498 ns (3.498 ns), 3.456 ns | r24 layout, clock report |
+| Registers within 1.2 ns of the mean scan_clk arrival in shift | every register | -0.307 / +0.285 ns at ss | r11, clock report | -0.308 / +0.291 ns | r15 layout, clock report | -0.300 / +0.286 ns | r24 layout, clock report |
+| Die area | at most 7,127,416 um2 | 7,127,416 um2 | r11, goals | the same | r15, goals | 7,127,416 um2, equal to 1.1's | r24, goals |
+| Starting utilization | 45% | 45.0% at the floorplan, 45.4% after placement repair | r11 layout, floorplan check | 46.2% of the final cells, without fill | r15 layout, floorplan check | 45.0% at the floorplan on 1.1's die, 45.4% after placement repair | r24 layout, floorplan check |
+| Static IR drop, 4 mW for each SRAM | at most 3% per rail | 0.104% (1.87 mV), estimate | r11 | 0.104%, estimate | r15 | 0.079% (1.42 mV), estimate | r24 |
+| Tracker rate on the sustained workload | at most 4.0 clk_dsp cycles per symbol | 4.000 | r11 bench | 4.000 | r15 bench | 4.000 | r24 bench |
+| Size | 38,000 cells planned, at most 1.5 times | 36,422 cells after synthesis | r11 | 36,467 after synthesis of the patched RTL | r15 | 38,078 after synthesis, 4.4% over 1.1 (faster arithmetic, enables as gates) | r24 |
+| Metal-only change | no cell added, moved, resized or removed | | | 0, 0, 0, 0; 66 nets with changed wires | r15, frozen and goals | new layout | |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | r11 | clean | r15 | clean | r24 |
+| Half-cycle SRAM read slack, every macro, ss | above 0 | at least +1.945 ns, estimate | r14 layout, read flop report | the same | r15 layout, read flop report | at least +1.874 ns in 5.556 ns, estimate | r24 layout, read flop report |
+| SRAM pin slew, clock pins and other inputs, ss | at most 0.25 ns and 1.5 ns | 0.178 ns and 1.075 ns | r14 layout, SRAM pin report | the same | r15 layout, SRAM pin report | 0.137 ns and 1.135 ns | r24 layout, SRAM pin report |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | r22 | 90% (27 of 30), 100% (20 of 20) | r22 | 90% (27 of 30), 100% (20 of 20) | r24 |
+| Coverage of lines and branches | 90% each | 99.6% and 99.5% | r22 | 99.6% and 99.5% | r22 | 99.6% and 99.5% | r24 |
+| Bench at other clk_dsp periods | every run at 12.5, 11.111, 10.0 and 11.5 ns | RTL, synthesized and final netlist: 12 of 12 each | r19 | 12 of 12 each | r19 | every run at 11.111 ns (as 11.112 ns) on the RTL and both netlists | r24 bench and gatesim |
+| OCC pulses per capture over 16 trigger phases | two full-width pulses, no glitch | 70 of 70 cases for both OCCs, on the RTL and cut from the final netlist | r11 netlist, [runs/occ_simulation.txt](runs/occ_simulation.txt) | 70 of 70, cut from the ECO netlist | r15 netlist | 70 of 70 at 11.111 ns, cut from the grade's netlist | r24 netlist, [runs/grade90_occ_simulation.txt](runs/grade90_occ_simulation.txt) |
+| Paths between clk_smp and clk_dsp in capture | each timed or cut with a reason | 9,252 pairs, each timed by its bound, worst slack +1.730 ns | r11, capture report | 9,252 pairs, each timed | r15 layout, capture report | 9,168 pairs, each timed by its bound, worst +1.221 ns | r24 layout, capture report |
+| Scan flush | every chain | 8 chains, 7,119 flops | r11 netlist | 8 chains, 7,120 flops (chain 5 one longer) | r15 netlist | 8 chains, 7,120 flops | r24 netlist |
+| Power on the workload | reported | 103.4 mW, estimate | r11 | 103.4 mW, estimate | r15 | 109.8 mW, estimate, 6.2% over 1.1 | r24 |
 
 ## Closed and open
 
@@ -85,7 +98,11 @@ STATUS.dropped as a metal-only ECO from spare cells, with its RTL and bench patc
 configuration with a frozen check against the 1.0 layout, and the own checks run on both layouts; release
 1.1.1's bench and ECO bench patch, which hold at any clk_dsp period from 10.0 to 12.5 ns, the grade's clk_dsp
 period in one variable for the constraints and the own simulations, the clock pins of the abstract as USE CLOCK,
-and the accepted arrival range stated as the design behaves at its edge (review case 3).
+and the accepted arrival range stated as the design behaves at its edge (review case 3); release 1.2, the 90 MHz
+grade, with its own constraints folder, synthesis settings, layout settings and sign-off configuration, each
+configuration held to its own clk_dsp period by `make check-grade`, the abstract held to release 1.1's by
+`make check-pin-compat`, the scan_out chain-end bound reviewed for it, and the grade's review cases G4 and G5
+closed with runs r23 and r24.
 
 Open:
 
@@ -101,9 +118,10 @@ Open:
 - Sign-off's mutant draw holds no mutant of the ECO's new lines; seven fault patches of the new bit stand in for
   them, and each fails its run (`make eco-bench-broken`).
 - The bench was run at clk_dsp periods from 10.0 to 12.5 ns only, and the unit testbenches at 12.5 ns only. The
-  bench rounds the half period to 1 ps, so 11.111 ns runs as 11.112 ns.
-- The scan_out chain-end bound in the constraints stays 12.5 ns and does not follow the grade, because half of the
-  chains end on clk_smp; a faster grade has to review it.
+  bench rounds the half period to 1 ps, so for the 90 MHz grade it applies 11.112 ns for 11.111 ns; the grade's
+  timing is signed off at 11.111 ns.
+- The 90 MHz grade's clk_dsp insertion delay is 3.498 ns at ss against the 3.5 ns limit, on the flow's extraction,
+  which reads about 7% more wire capacitance than sign-off's; it is the figure nearest to its limit.
 - The SRAM figures are estimates from typical-only views, and their input edges lie far outside the views'
   tables. The SRAM pin slew limits are checked by the project's SRAM pin report, not by sign-off, because the
   timers take a slew limit on clocks, ports and the design only.
@@ -126,7 +144,16 @@ patched copy with the faults of the new bit and of its drop meetings, the grade 
 OCC and four-state reset simulations, the four-state run of the bench, the faults that each of these and the
 bench must catch, the mutant proof, synthesis, the flow through placement, equivalence of the placed netlist with
 the RTL, the early sign-off check on the placed design and the floorplan check, and ends with a line
-`N passed, N failed`. It took 23 minutes on 15 cores beside a release run (18 steps).
+`N passed, N failed`. It took 23 minutes on 15 cores beside a release run (18 steps) before the 90 MHz grade
+was added; the grade's steps were not yet timed in CI at this commit.
+
+Of the 90 MHz grade, CI runs: the grade check of all three configurations and its failing copies, sign-off's
+design and bench checks at 11.111 ns, the grade's synthesis and placement, equivalence of its placed netlist
+with the patched RTL, the early sign-off check of its placed design, the floorplan check, and the comparison of
+the committed views/1.2 abstract with release 1.1's and its failing copies. CI does not route the grade, and runs
+none of sign-off's layout checks on it (timing, DRC, LVS, power, gate simulation, rebuilt views, mutants and
+coverage at 11.111 ns), nor the grade's own simulations of its final netlist or its reports: `make signoff` does,
+as the release run does.
 
 | Command | What it does |
 |---|---|
@@ -141,7 +168,11 @@ the RTL, the early sign-off check on the placed design and the floorplan check, 
 | `make eco-source eco-synth eco-bench` | the ECO's patched copy, its synthesis and its bench |
 | `make eco-layout eco-gds eco-views` | the ECO on the release 1.0 routed database, its GDS and views; `make eco-handoff` copies the views into views/1.1 |
 | `make eco-own-checks`, `make eco-reports`, `make eco-picture` | the own checks, timing reports and region picture of the ECO layout |
-| `make signoff` | both layouts to GDS and views, both sign-off runs and the project's own scripts on both |
+| `make grade90-synth`, `make grade90-place`, `make grade90-equivalence` | the 90 MHz grade's synthesis, placement and the proof of its placed netlist |
+| `make grade90-gds grade90-views` | the grade's layout to GDS and views; `make grade90-handoff` copies the views into views/1.2 |
+| `make grade90-own-checks`, `make grade90-reports` | the own checks (pin compatibility among them) and timing reports of the grade's layout |
+| `make check-pin-compat`, `make test-check-pin-compat` | an abstract against release 1.1's, and the failing copies |
+| `make signoff` | all three layouts to GDS and views, the three sign-off runs and the project's own scripts on each |
 | `make clock-report`, `make capture-crossings` | clock and capture reports on the final layout |
 | `make check-grade` | each sign-off configuration's design file, mode SDCs, limits and goals against its own grade file |
 | `make grade-bench` | sign-off's bench and gate simulation of both layouts at other clk_dsp periods, after `make signoff` |
@@ -149,9 +180,12 @@ the RTL, the early sign-off check on the placed design and the floorplan check, 
 | `make bench-four-state` | every testbench run in the four-state simulator |
 | `make help-reports` | the timing, SRAM, port and pin reports, pictures and committed summaries |
 
-The clk_dsp period of the speed grade is set once, as `dsp_period_ns` in
-[constraints/grade.tcl](constraints/grade.tcl). The three mode SDCs source it, and the OCC, scan and four-state
-reset simulations and `make bench` read it and print the period they ran. When you change the grade, also change
+The clk_dsp period of each build is set once, as `dsp_period_ns` in a grade file:
+[constraints/grade.tcl](constraints/grade.tcl) (12.5 ns) for releases 1.0 and 1.1, and
+[constraints/grade90/grade.tcl](constraints/grade90/grade.tcl) (11.111 ns) for the 90 MHz grade, whose mode
+files set `grade_file` to it and source the shared ones. The OCC, scan and four-state reset simulations and
+`make bench` read the grade file that GRADE_FILE names and print the period they ran, and `check-grade-runs`
+holds each build's simulation logs to it. When you change the grade, also change
 the clk_dsp `period_ns` and `target_ns` in the design file of every configuration that uses it. `make check-grade`
 holds each sign-off configuration to its own grade file (constraints/grade.tcl for releases 1.0 and 1.1,
 constraints/grade90/grade.tcl for the 90 MHz grade): the design file and the clk_dsp that each mode SDC creates
@@ -161,12 +195,15 @@ bench is the one that is run at other periods (`make grade-bench`).
 
 `build/` holds every output and is never committed. Make it a link to a folder with room (about 20 GB for a whole
 run) before the first build. The layout flow pins its thread count (THREADS = 4), so that a rebuild gives the same
-layout and the same GDS. From a clean checkout, `make signoff` takes about 50 minutes, most of it the DRC decks.
+layout and the same GDS. From a clean checkout, `make signoff` took about 55 minutes for two layouts, most of it the DRC decks; it signs off the release layout
+and its ECO side by side, then the 90 MHz grade while the own checks run, since three sign-off runs at once can
+outgrow 48 GB.
 
 ## Tools
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off, configured in
-[signoff/milnthorpe_demod.toml](signoff/milnthorpe_demod.toml); only SIGNOFF PASS there is signed off. The tools
+[signoff/milnthorpe_demod.toml](signoff/milnthorpe_demod.toml), [signoff/milnthorpe_demod_eco.toml](signoff/milnthorpe_demod_eco.toml)
+and [signoff/milnthorpe_demod_90.toml](signoff/milnthorpe_demod_90.toml); only SIGNOFF PASS there is signed off. The tools
 for synthesis, place and route, four-state simulation and equivalence, with their versions and the step each
 one runs, are listed in [tools/README.rst](tools/README.rst). Open tools do the rest: Verilator for the testbench,
 OpenROAD for pictures and reports, KLayout for the GDS merge, and what the sign-off command runs. The process kit
@@ -180,11 +217,12 @@ is sky130A with sky130_fd_sc_hd and its SRAM macros, from `$PDK_ROOT`.
 | rtl/ | SystemVerilog, one module per file |
 | model/ | the bit-exact reference model |
 | tb/, tests/ | the testbench, unit benches, own simulations and the generated vectors in tests/cases |
-| constraints/ | SDC for func, shift and capture, and the grade's clk_dsp period in grade.tcl |
+| constraints/ | SDC for func, shift and capture, the clk_dsp period of 1.0 and 1.1 in grade.tcl, and the 90 MHz grade's mode files, period and synthesis constraints in grade90/ |
 | flow/ | the layout flow: the block's stage files and settings, and the library in flow/lib |
 | scripts/ | floorplan, clock, capture, grade, report, picture and GDS scripts |
-| views/ | the hand-off views of each layout, views/1.1 for release 1.1 and views/1.0 for 1.0 and 1.0.1, with the SHA-256 sums of the views, netlist, SPEFs and GDS |
+| views/ | the hand-off views of each layout, views/1.2 for the 90 MHz grade, views/1.1 for release 1.1 and views/1.0 for 1.0 and 1.0.1, with the SHA-256 sums of the views, netlist, SPEFs and GDS |
 | eco/ | the release 1.1 ECO: RTL and bench patches, the layout script and its make includes |
-| signoff/ | the sign-off configurations of the release layout and of the ECO, their common settings, and the locked limits |
+| grade90/ | the 90 MHz grade's design file and make include; its layout settings are flow/grade90.tcl |
+| signoff/ | the sign-off configurations of the release layout, the ECO and the 90 MHz grade, their common settings, and the locked limits |
 | runs/ | the run table, run records, report excerpts and the pictures |
 | tools/ | everything that names the tools |
