@@ -35,7 +35,7 @@ runs that the table names. The run records are in runs/.
        reissued abstracts of 1.0 and 1.1; the RTL, the layouts and the GDS
        are those of 1.0 and 1.1
    * - 1.2
-     - the commit before the records of r25
+     - 8e33401
      - r23, r24, release run r25
      - the 90 MHz grade of release 1.1, laid out again from synthesis at
        clk_dsp 11.111 ns on 1.1's die, pins and straps; 1.0 and 1.1 rebuild
@@ -110,6 +110,11 @@ The cells rise by 4.4%: synthesis at the faster clock builds faster
 arithmetic, and the enables of 627 registers become gates ahead of plain
 flops. The power rises by 6.2% for a 12.5% faster clk_dsp, because the
 SRAMs and the clk_smp logic do not speed up.
+
+The release run r25, ``make signoff`` from a clean checkout of 8e33401,
+ended in SIGNOFF PASS for 1.0, 1.1 and the grade with every own check passed
+on all three layouts, and rebuilt the three GDS files with their committed
+sums (runs/r25_release.rst).
 
 The views are in views/1.2, with the netlist, the SPEFs and the GDS as make
 targets (``make grade90-gds grade90-views``) and their sums in

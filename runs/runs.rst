@@ -198,6 +198,16 @@ before timing repair.
      - 0
      - 507,418
      - :doc:`r24_grade90_signoff`
+   * - r25
+     - TAPS 8, the ECO's patched copy and the 90 MHz grade
+     - release run from a clean checkout of 8e33401 (release 1.2), all three layouts SIGNOFF PASS
+     - +1.000 / +0.915
+     - 0
+     - +0.078 / +0.100
+     - 0
+     - 0
+     - 504,702 / 507,418
+     - :doc:`r25_release`
 
 Verification runs:
 

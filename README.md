@@ -16,7 +16,7 @@ clk_dsp tree in [runs/grade90_clk_dsp_tree.png](runs/grade90_clk_dsp_tree.png).
 
 ## Status
 
-**Release 1.2, signed off: the 90 MHz grade.** Release 1.2 lays out the RTL of release 1.1
+**Release 1.2 (commit 8e33401), signed off: the 90 MHz grade.** Release 1.2 lays out the RTL of release 1.1
 again with clk_dsp at 11.111 ns, from synthesis to GDS, on the die, pins and met5 straps of release 1.1, so that
 both grades fit the same slot (`make check-pin-compat`: 134 of 134 items the same). Its own sign-off
 configuration, [signoff/milnthorpe_demod_90.toml](signoff/milnthorpe_demod_90.toml), ended in SIGNOFF PASS in
@@ -24,7 +24,9 @@ r24 ([runs/r24_grade90_signoff.rst](runs/r24_grade90_signoff.rst)): setup +0.915
 ff, with every own check passed at 11.111 ns. The grade closed without an RTL change or useful skew: its synthesis
 maps no enable flop, whose scan twin was the slow start of the worst paths, and builds for a 5% higher late
 derate, and its clock trees take twelve roots ([runs/r23_grade90_closure.rst](runs/r23_grade90_closure.rst)).
-Its views are in views/1.2. The release run of 1.2 from a clean checkout comes after this commit.
+Its views are in views/1.2. The release run r25, `make signoff` from a clean checkout of 8e33401 with an empty
+build folder, ended in SIGNOFF PASS for 1.0, 1.1 and the grade with every own check passed on all three, and
+rebuilt all three GDS files with their committed sums ([runs/r25_release.rst](runs/r25_release.rst)).
 
 **Release 1.1.1 (commit 78d0829), signed off.** It prepares the bench, the own simulations and the views for a
 faster speed grade and changes no RTL and no layout. The bench and the ECO bench patch hold at any clk_dsp period
@@ -52,8 +54,8 @@ are in [doc/release_notes.rst](doc/release_notes.rst): 1.0 (5c1fd4a), 1.0.1 (f89
 
 The release 1.0 layout (also that of 1.0.1) is the one built from commit ea28d19; its figures come from the whole
 sign-off run r11 ([runs/r11_signoff.rst](runs/r11_signoff.rst)), repeated to the last digit by the release runs r12,
-r14, r17, r21 and r22. The ECO layout's figures come from its whole sign-off run r15, repeated by r17, r21 and
-r22. The 90 MHz grade's figures come from its whole sign-off run r24 and the reports on its layout, with clk_dsp
+r14, r17, r21, r22 and r25. The ECO layout's figures come from its whole sign-off run r15, repeated by r17, r21,
+r22 and r25. The 90 MHz grade's figures come from its whole sign-off run r24, repeated by r25, and the reports on its layout, with clk_dsp
 at 11.111 ns; its specification is that of the other two but for the clk_dsp period (doc/specification.rst,
 section Speed grade at 90 MHz). Figures that rest on the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read flop
 and SRAM pin reports read sign-off's parasitics of each layout.
@@ -145,7 +147,7 @@ OCC and four-state reset simulations, the four-state run of the bench, the fault
 bench must catch, the mutant proof, synthesis, the flow through placement, equivalence of the placed netlist with
 the RTL, the early sign-off check on the placed design and the floorplan check, and ends with a line
 `N passed, N failed`. It took 23 minutes on 15 cores beside a release run (18 steps) before the 90 MHz grade
-was added; the grade's steps were not yet timed in CI at this commit.
+was added, and 24 minutes with the grade's steps (25 steps) on 8e33401, beside the release run r25.
 
 Of the 90 MHz grade, CI runs: the grade check of all three configurations and its failing copies, sign-off's
 design and bench checks at 11.111 ns, the grade's synthesis and placement, equivalence of its placed netlist
@@ -195,7 +197,7 @@ bench is the one that is run at other periods (`make grade-bench`).
 
 `build/` holds every output and is never committed. Make it a link to a folder with room (about 20 GB for a whole
 run) before the first build. The layout flow pins its thread count (THREADS = 4), so that a rebuild gives the same
-layout and the same GDS. From a clean checkout, `make signoff` took about 55 minutes for two layouts, most of it the DRC decks; it signs off the release layout
+layout and the same GDS. From a clean checkout, `make signoff` took 79 minutes for the three layouts in r25, most of it the DRC decks; it signs off the release layout
 and its ECO side by side, then the 90 MHz grade while the own checks run, since three sign-off runs at once can
 outgrow 48 GB.
 
