@@ -51,8 +51,8 @@ help:
 	@echo "make check-grade        clk_dsp period of each sign-off configuration against its own grade file"
 	@echo "make checks-negative    see each simulation check fail on a broken input"
 	@echo "make unit-tests         unit testbenches against the model's unit vectors"
-	@echo "make clock-report       insertion delay, skew and shift spread on the final layout"
-	@echo "make test-clock-report  see the clock report fail on a limit below the measured skew"
+	@echo "make clock-report       insertion delay, skew and shift spread on the final layout, on sign-off's parasitics"
+	@echo "make test-clock-report  see the clock report fail on a low skew limit and without a layout or sign-off parasitics"
 	@echo "make capture-crossings  every clk_smp and clk_dsp crossing in capture, timed or cut"
 	@echo "make test-capture-crossings   see the crossing report fail without the crossing bounds"
 	@echo "make own-checks         the project's own checks on the final layout and netlist"
@@ -307,25 +307,37 @@ REPORTS := build/reports
 CLOCK_TEST := $(REPORTS)/clock_report_test
 CROSSING_TEST := $(REPORTS)/capture_crossings_test
 
+# The clock report times on the parasitics of the layout's sign-off run
+CLOCK_ENV = $(LAYOUT_ENV) REPORT_PARASITICS=$(SIGNOFF_PARASITICS)
+
 .PHONY: clock-report test-clock-report capture-crossings test-capture-crossings signoff
 clock-report:
 	mkdir -p $(REPORTS)
-	$(LAYOUT_ENV) CLOCK_REPORT=$(REPORTS)/clock_report.txt $(PLACE_ROUTE) -exit scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.log | { grep --line-buffered "^clock:\|Error" || true; }
+	$(CLOCK_ENV) CLOCK_REPORT=$(REPORTS)/clock_report.txt $(PLACE_ROUTE) -exit scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.log | { grep --line-buffered "^clock:\|Error" || true; }
 
 # A skew limit below the measured skew must fail, and so must a layout that
-# is not there
+# is not there, a parasitics folder that is not there and a folder without
+# the corner's SPEF
 test-clock-report:
 	rm -rf $(CLOCK_TEST)
-	mkdir -p $(CLOCK_TEST)
-	if $(LAYOUT_ENV) CLOCK_MODES=func CLOCK_CORNERS=slow CLOCK_SKEW_LIMIT=0.1 CLOCK_REPORT=$(CLOCK_TEST)/low_skew_limit.txt \
+	mkdir -p $(CLOCK_TEST)/empty_parasitics
+	if $(CLOCK_ENV) CLOCK_MODES=func CLOCK_CORNERS=slow CLOCK_SKEW_LIMIT=0.1 CLOCK_REPORT=$(CLOCK_TEST)/low_skew_limit.txt \
 	  $(PLACE_ROUTE) -exit scripts/clock_report.tcl > $(CLOCK_TEST)/low_skew_limit.log 2>&1; then \
 	  echo "clock: passed with a 0.1 ns skew limit"; exit 1; fi
 	grep "limit 0.1.*FAIL$$" $(CLOCK_TEST)/low_skew_limit.txt
-	if $(LAYOUT_ENV) FLOW_DIR=$(CLOCK_TEST)/no_layout CLOCK_MODES=func CLOCK_CORNERS=slow CLOCK_REPORT=$(CLOCK_TEST)/no_layout.txt \
+	if $(CLOCK_ENV) FLOW_DIR=$(CLOCK_TEST)/no_layout CLOCK_MODES=func CLOCK_CORNERS=slow CLOCK_REPORT=$(CLOCK_TEST)/no_layout.txt \
 	  $(PLACE_ROUTE) -exit scripts/clock_report.tcl > $(CLOCK_TEST)/no_layout.log 2>&1; then \
 	  echo "clock: passed without a layout"; exit 1; fi
 	grep "cannot be read.*FAIL$$" $(CLOCK_TEST)/no_layout.txt
-	@echo "clock: failed on both broken inputs, as it must"
+	if $(LAYOUT_ENV) REPORT_PARASITICS=$(CLOCK_TEST)/absent_parasitics CLOCK_MODES=func CLOCK_CORNERS=slow \
+	  CLOCK_REPORT=$(CLOCK_TEST)/no_parasitics.txt $(PLACE_ROUTE) -exit scripts/clock_report.tcl > $(CLOCK_TEST)/no_parasitics.log 2>&1; then \
+	  echo "clock: passed without the sign-off parasitics folder"; exit 1; fi
+	grep "^no sign-off parasitics folder .*FAIL$$" $(CLOCK_TEST)/no_parasitics.txt
+	if $(LAYOUT_ENV) REPORT_PARASITICS=$(CLOCK_TEST)/empty_parasitics CLOCK_MODES=func CLOCK_CORNERS=slow \
+	  CLOCK_REPORT=$(CLOCK_TEST)/no_spef.txt $(PLACE_ROUTE) -exit scripts/clock_report.tcl > $(CLOCK_TEST)/no_spef.log 2>&1; then \
+	  echo "clock: passed without the sign-off SPEF at ss"; exit 1; fi
+	grep "cannot be read: .*missing .*empty_parasitics/ss_100C_1v60.spef.*FAIL$$" $(CLOCK_TEST)/no_spef.txt
+	@echo "clock: failed on all four broken inputs, as it must"
 
 capture-crossings:
 	mkdir -p $(REPORTS)
@@ -347,20 +359,25 @@ test-capture-crossings:
 
 # Sign-off from the netlist up. The simulations run on the final stitched
 # netlist, whose chain lengths the scan stage writes into its log.
-OWN_CHECKS := check-grade occ-sim occ-sim-netlist-broken reset-x-sim bench-four-state scan-sim clock-report capture-crossings check-floorplan check-abstract \
+OWN_CHECKS := check-grade occ-sim occ-sim-netlist-broken reset-x-sim bench-four-state scan-sim capture-crossings check-floorplan check-abstract \
   check-grade-runs
+
+# Checks that read the parasitics of the layout's sign-off run
+SIGNOFF_CHECKS := clock-report
 
 .PHONY: own-checks
 own-checks: SCAN_NETLIST = $(FINAL).v
 own-checks: OCC_NETLIST = $(FINAL).v
 own-checks: SCAN_CHAIN_LIST = $(FLOW)/scan.log
-own-checks: $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS) $(SIGNOFF_CHECKS)
 
 # Keep the sign-off command off any line that calls make, because make -n
 # runs such lines. The release layout and its ECO are signed off side by
 # side, then the 90 MHz grade while the project's own checks run on all
 # three layouts, since three sign-off runs at once can outgrow the memory.
-# Every check runs before the target fails.
+# The grade's checks that read its sign-off parasitics wait for its run,
+# which empties its folder when it starts. Every check runs before the
+# target fails.
 signoff:
 	$(MAKE) gds views handoff-views
 	$(MAKE) eco-source eco-synth eco-layout
@@ -379,11 +396,12 @@ signoff:
 	$(MAKE) -k own-checks || failed="$$failed own checks"; \
 	$(MAKE) -k eco-own-checks || failed="$$failed ECO own checks"; \
 	$(MAKE) test-eco-layout || failed="$$failed ECO negative test"; \
-	$(MAKE) -k grade90-own-checks || failed="$$failed grade own checks"; \
+	$(MAKE) -k grade90-own-checks SIGNOFF_CHECKS= || failed="$$failed grade own checks"; \
 	echo "$$failed" > $(REPORTS)/own_checks.failed
 	while [ ! -s $(REPORTS)/signoff_$(TOP)_90.status ]; do sleep 20; done
 	tail -n 4 $(REPORTS)/signoff_$(TOP)_90.log
 	failed="$$(cat $(REPORTS)/own_checks.failed)"; \
+	$(MAKE) -k grade90-signoff-checks || failed="$$failed grade checks after sign-off"; \
 	for name in $(TOP) $(TOP)_eco $(TOP)_90; do \
 	  test "$$(cat $(REPORTS)/signoff_$$name.status)" = 0 || failed="$$failed sign-off of $$name"; \
 	done; \

@@ -22,7 +22,7 @@ GRADE90_MAKE = $(MAKE) NETLIST=$(GRADE90_SYNTH)/$(TOP).v FLOW=$(GRADE90_FLOW) CO
   GRADE_CONFIG=signoff/milnthorpe_demod_90.toml=$(GRADE90_CONSTRAINTS)/grade.tcl PIN_COMPAT_REPORTS=$(GRADE90_DIR)/reports
 
 .PHONY: grade90-synth grade90-place grade90-equivalence grade90-layout grade90-route grade90-final grade90-gds grade90-views grade90-handoff
-.PHONY: grade90-own-checks grade90-reports
+.PHONY: grade90-own-checks grade90-signoff-checks grade90-reports
 grade90-synth: $(GRADE90_SYNTH)/$(TOP).v
 
 # Synthesis of the patched RTL with the grade's constraints reruns only when
@@ -71,6 +71,10 @@ grade90-handoff: $(GRADE90_SYNTH)/$(TOP).v
 # with release 1.1's
 grade90-own-checks: $(GRADE90_SYNTH)/$(TOP).v
 	$(GRADE90_MAKE) -k own-checks check-pin-compat test-check-pin-compat
+
+# The checks that read the grade's sign-off parasitics, for after its run
+grade90-signoff-checks: $(GRADE90_SYNTH)/$(TOP).v
+	$(GRADE90_MAKE) -k $(SIGNOFF_CHECKS)
 
 grade90-reports: $(GRADE90_SYNTH)/$(TOP).v
 	$(GRADE90_MAKE) sram-pins read-flops port-timing worst-paths

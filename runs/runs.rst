@@ -242,3 +242,7 @@ Verification runs:
      - mutant draws with seeds 1 to 3 after tests for five data-path survivors
      - 28, 27 and 26 of 30, and 19, 15 and 18 of 20; three caught, one proved, one caught in four-state simulation only
      - :doc:`r20_mutant_draws`
+   * - r26
+     - clock report on sign-off's parasitics of releases 1.0, 1.1 and 1.2, against the flow's extraction
+     - 21 of 21 on each layout with either extraction, clk_dsp at ss 3.376 ns on 1.0 and 1.1 (3.341 on the flow's) and 3.496 ns on the grade (3.498)
+     - :doc:`r26_clock_report_parasitics`

@@ -16,6 +16,11 @@ set work_dir [file rootname $report_file]
 # held to sign-off's port window with macros present, 3% of the 40 ns period.
 set shift_window 1.2
 
+# Time on sign-off's extraction of the same layout, one SPEF per corner. The
+# flow's own extraction reads about 7% more wire capacitance, and the report
+# fails without sign-off's rather than fall back to it.
+set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : ""}]
+
 # Let the environment lower a limit for the failing test
 foreach {name variable} {CLOCK_INSERTION_LIMIT insertion_limit CLOCK_SKEW_LIMIT skew_limit CLOCK_SHIFT_WINDOW shift_window} {
   if {[info exists ::env($name)]} {
@@ -30,7 +35,7 @@ if {![info exists ::env(CLOCK_SESSION)]} {
   set run_corners [expr {[info exists ::env(CLOCK_CORNERS)] ? $::env(CLOCK_CORNERS) : {slow typical fast}}]
   file mkdir $work_dir
   set report [open $report_file w]
-  set notes [list "late arrivals from each clock port, with the constraints' derates and the corner's SPEF" \
+  set notes [list "late arrivals from each clock port, with the constraints' derates and sign-off's SPEF of the corner" \
     "OCC registers (clocked from the port ahead of the OCC) and SRAM clk1 pins are left out of every figure"]
   foreach note $notes {
     puts "clock: $note"
@@ -38,6 +43,33 @@ if {![info exists ::env(CLOCK_SESSION)]} {
   }
   set passed 0
   set failed 0
+
+  # Name the parasitics of each corner and the date that sign-off wrote in them
+  if {$parasitics eq "" || ![file isdirectory $parasitics]} {
+    set line "no sign-off parasitics folder [expr {$parasitics eq "" ? "given (REPORT_PARASITICS)" : $parasitics}]  FAIL"
+    puts "clock: $line"
+    puts $report $line
+    close $report
+    exit 1
+  }
+  foreach corner $run_corners {
+    set spef_file [file join $parasitics [dict get $corner_names $corner].spef]
+    set stamp "missing"
+    if {[file readable $spef_file]} {
+      set channel [open $spef_file]
+      set stamp "no *DATE line"
+      for {set count 0} {$count < 10 && [gets $channel header] >= 0} {incr count} {
+        if {[regexp {^\*DATE\s+"(.*)"} $header -> date]} {
+          set stamp "dated $date"
+          break
+        }
+      }
+      close $channel
+    }
+    set line "parasitics at [dict get $corner_names $corner]: $spef_file, $stamp"
+    puts "clock: $line"
+    puts $report $line
+  }
   foreach corner $run_corners {
     foreach mode $run_modes {
       set corner_name [dict get $corner_names $corner]
@@ -84,7 +116,7 @@ if {![info exists ::env(CLOCK_SESSION)]} {
 lassign $::env(CLOCK_SESSION) mode corner
 set corner_name [dict get $corner_names $corner]
 set def_file $flow_dir/$final_stage.def
-set spef_file $flow_dir/${final_stage}_$corner.spef
+set spef_file [file join $parasitics $corner_name.spef]
 foreach file [list $def_file $spef_file [file join $constraints_dir $mode.sdc]] {
   if {![file readable $file]} {
     error "missing $file"
