@@ -246,3 +246,7 @@ Verification runs:
      - clock report on sign-off's parasitics of releases 1.0, 1.1 and 1.2, against the flow's extraction
      - 21 of 21 on each layout with either extraction, clk_dsp at ss 3.376 ns on 1.0 and 1.1 (3.341 on the flow's) and 3.496 ns on the grade (3.498)
      - :doc:`r26_clock_report_parasitics`
+   * - r27
+     - worst paths of every mode on releases 1.1 and 1.2, and the cause of the shift slack of 1.2
+     - shift setup fell from +3.433 to +2.191 ns at ss with the raw reset bound (12.5 to 11.111 ns), and 1.2's layout reads +3.576 ns at 12.5 ns
+     - :doc:`r27_shift_paths`

@@ -8,8 +8,9 @@ REPORT_TESTS := $(LAYOUT_REPORTS)/report_tests
 PICTURE_DIR ?= runs
 OCC_REPORT ?= runs/occ_simulation.txt
 CROSSING_SUMMARY ?= runs/capture_crossings_summary.txt
+WORST_PATHS_EXCERPT ?= $(LAYOUT_REPORTS)/worst_paths_excerpt.txt
 
-.PHONY: help-reports sram-pins test-sram-pins read-flops test-read-flops worst-paths test-worst-paths port-timing test-port-timing pin-table test-pin-table
+.PHONY: help-reports sram-pins test-sram-pins read-flops test-read-flops worst-paths worst-paths-excerpt test-worst-paths port-timing test-port-timing pin-table test-pin-table
 .PHONY: review-pictures occ-report test-occ-report capture-crossings-report test-capture-crossings-report
 .PHONY: test-reports
 
@@ -19,7 +20,8 @@ help-reports:
 	@echo "make read-flops         read flop distance from dout0 and the half-cycle read slack per macro"
 	@echo "make test-read-flops    see the read flop report fail on a required slack above the measured"
 	@echo "make worst-paths        five worst setup and hold paths per clock pair, mode and corner"
-	@echo "make test-worst-paths   see the path report fail without a layout"
+	@echo "make worst-paths-excerpt   every mode's worst paths at ss, and hold at ff, into $(WORST_PATHS_EXCERPT)"
+	@echo "make test-worst-paths   see the path report fail without a layout and without the shift constraints"
 	@echo "make port-timing        worst setup and hold slack of each port group in func mode"
 	@echo "make pin-table          pin and met5 strap tables of the final layout into doc/pins.inc"
 	@echo "make test-pin-table     see the strap table fail on a strap off the pitch"
@@ -77,6 +79,12 @@ worst-paths: $(TYPICAL_SPEF)
 	$(REPORT_ENV) WORST_PATHS_REPORT=$(LAYOUT_REPORTS)/worst_paths.txt $(PLACE_ROUTE) -exit scripts/worst_paths.tcl 2>&1 \
 	  | tee $(LAYOUT_REPORTS)/worst_paths.log | { grep --line-buffered "^paths:\|Error" || true; }
 
+# Cut the committed excerpt from the full report, which must hold every mode
+worst-paths-excerpt:
+	$(PYTHON) scripts/worst_paths_excerpt.py $(LAYOUT_REPORTS)/worst_paths.txt --modes "$(MODES)" --out $(WORST_PATHS_EXCERPT)
+
+# A run without a layout, and one whose shift constraints are missing, must
+# fail, and so must an excerpt of the second
 test-worst-paths:
 	rm -rf $(REPORT_TESTS)/worst_paths
 	mkdir -p $(REPORT_TESTS)/worst_paths
@@ -86,6 +94,19 @@ test-worst-paths:
 	  echo "paths: passed without a layout"; exit 1; fi
 	grep "^FAIL func at slow cannot be read" $(REPORT_TESTS)/worst_paths/no_layout.txt
 	@echo "paths: failed without a layout, as it must"
+	cp -r constraints $(REPORT_TESTS)/worst_paths/constraints
+	rm $(REPORT_TESTS)/worst_paths/$(CONSTRAINTS)/shift.sdc
+	if $(REPORT_ENV) REPORT_SDC_DIR=$(REPORT_TESTS)/worst_paths/$(CONSTRAINTS) WORST_PATHS_CORNERS=slow \
+	  WORST_PATHS_REPORT=$(REPORT_TESTS)/worst_paths/no_shift.txt \
+	  $(PLACE_ROUTE) -exit scripts/worst_paths.tcl > $(REPORT_TESTS)/worst_paths/no_shift.log 2>&1; then \
+	  echo "paths: passed without the shift constraints"; exit 1; fi
+	grep "^FAIL shift at slow cannot be read: .*missing .*/shift.sdc" $(REPORT_TESTS)/worst_paths/no_shift.txt
+	grep -c "^\(func\|capture\), ss_100C_1v60$$" $(REPORT_TESTS)/worst_paths/no_shift.txt | grep -qx 2
+	@echo "paths: failed without the shift constraints, as it must"
+	if $(PYTHON) scripts/worst_paths_excerpt.py $(REPORT_TESTS)/worst_paths/no_shift.txt --modes "$(MODES)" \
+	  --out $(REPORT_TESTS)/worst_paths/no_shift_excerpt.txt; then echo "paths: the excerpt passed without shift"; exit 1; fi
+	grep "^FAIL no shift section at ss_100C_1v60" $(REPORT_TESTS)/worst_paths/no_shift_excerpt.txt
+	@echo "paths: the excerpt failed without shift, as it must"
 
 port-timing: $(FINAL).def
 	$(REPORT_ENV) PORT_REPORT=$(LAYOUT_REPORTS)/port_timing.txt $(PLACE_ROUTE) -exit scripts/port_timing.tcl 2>&1 \

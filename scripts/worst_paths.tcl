@@ -11,6 +11,7 @@ if {![info exists ::env(REPORT_SESSION)]} {
   set run_corners [expr {[info exists ::env(WORST_PATHS_CORNERS)] ? $::env(WORST_PATHS_CORNERS) : {slow typical fast}}]
   file mkdir $work_dir
   set problems {}
+  set summary {}
   set report [open $report_file w]
   puts $report "Worst $path_count setup and hold paths for each clock pair on $flow_dir/$final_stage.def"
   puts $report "Parasitics: [expr {$signoff_parasitics eq "" ? "the flow's extraction" : "sign-off's extraction in $signoff_parasitics"}]"
@@ -28,14 +29,32 @@ if {![info exists ::env(REPORT_SESSION)]} {
         continue
       }
 
-      # Write the rows of each clock pair and check together
+      # Read the rows back and reject any that do not parse
       set channel [open $result]
-      set rows [lmap line [split [string trim [read $channel]] \n] {expr {$line eq "" ? [continue] : $line}}]
+      set rows {}
+      foreach line [split [string trim [read $channel]] \n] {
+        if {$line eq ""} {
+          continue
+        }
+        if {[catch {llength $line} count] || $count != 7 || ![string is double -strict [lindex $line 2]]} {
+          lappend problems "unparsed line in $result: [string range $line 0 80]"
+          continue
+        }
+        lappend rows $line
+      }
       close $channel
+
+      # Require both checks in every mode
+      foreach check {setup hold} {
+        if {![llength [lsearch -all -glob -index 1 $rows "$check*"]]} {
+          lappend problems "no $check path was found in $mode at $corner"
+        }
+      }
       if {[llength $rows] == 0} {
-        lappend problems "no path was found in $mode at $corner"
         continue
       }
+
+      # Write the rows of each clock pair and check together
       incr total [llength $rows]
       puts $report "\n$mode, $corner_name"
       set heading ""
@@ -51,7 +70,28 @@ if {![info exists ::env(REPORT_SESSION)]} {
       }
       set worst [lindex [lsort -real -index 2 $rows] 0]
       puts "paths: $mode at $corner_name, [llength $rows] paths, worst [format %.3f [lindex $worst 2]] ns ([lindex $worst 0] [lindex $worst 1])"
+      foreach check {setup hold} {
+        set sorted [lsort -real -index 2 [lsearch -all -inline -glob -index 1 $rows "$check*"]]
+        if {[llength $sorted]} {
+          lappend summary [list $mode $corner_name $check {*}[lrange [lindex $sorted 0] 0 2]]
+        }
+      }
     }
+  }
+
+  # Fail on a mode left out of the run
+  foreach mode $modes {
+    if {$mode ni $run_modes} {
+      lappend problems "$mode was not read, so its sections are missing"
+    }
+  }
+
+  # Write the worst path of each mode, corner and check
+  puts $report "\nWorst path of each mode, corner and check"
+  puts $report [format "\n  %-8s %-14s %-6s %8s  %s" mode corner check slack "clock pair"]
+  foreach line $summary {
+    lassign $line mode corner_name check pair label slack
+    puts $report [format "  %-8s %-14s %-6s %8.3f  %s, %s" $mode $corner_name $check $slack $pair $label]
   }
   foreach problem $problems {
     puts "paths: FAIL $problem"
