@@ -96,7 +96,7 @@ $(FLOW)/$(1).hash: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: $(1) inputs changed"; fi
 endef
 
-$(eval $(call stage_inputs,floorplan,$(NETLIST) $(FLOW_COMMON) $(SRAM_COPIES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcells.tcl flow/pdn.tcl flow/scan.tcl))
+$(eval $(call stage_inputs,floorplan,$(NETLIST) $(FLOW_COMMON) $(SRAM_COPIES) flow/floorplan.tcl $(wildcard flow/macros*.tcl) flow/pins.tcl flow/tapcells.tcl flow/pdn.tcl flow/scan.tcl))
 $(eval $(call stage_inputs,scan,$(FLOW)/1_floorplan.def $(FLOW_COMMON) flow/scan_place.tcl flow/scan.tcl))
 $(eval $(call stage_inputs,place,$(FLOW)/2_scan.def $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/report_place.tcl))
 $(eval $(call stage_inputs,cts,$(FLOW)/3_place.def $(FLOW_COMMON) flow/cts.tcl scripts/clock_tree_report.tcl))
@@ -433,6 +433,7 @@ include scripts/reports.mk
 include eco/eco.mk
 include eco/layout.mk
 include grade90/grade.mk
+include compact/compact.mk
 include scripts/abstracts.mk
 
 .PHONY: FORCE

@@ -42,13 +42,17 @@ set macro_liberty [dict create slow $sram_libs typical $sram_libs fast $sram_lib
 # Floorplan
 set target_utilization 0.45
 set fixed_die_width ""
+set fixed_die_height ""
 set aspect_ratio 1.25
 set core_margin 10.0
 set keepout_width_share 0.25
 set keepout_height_share [expr {1.0 / 3}]
 set keepout_layers {met1 met2 met3 met4}
+set keepout_sites ""
+set keepout_rows ""
 
 # Macros
+set macro_script macros.tcl
 set bank_pattern {^u_burst_buffer[./].*u_ram[./]}
 set store_pattern {^u_freq_estimator[./]u_store[./]}
 set south_strip 120.0
@@ -121,6 +125,7 @@ set scan_enable_leaf_buffer sky130_fd_sc_hd__buf_8
 
 # Placement
 set place_density 0.55
+set place_options {}
 set first_place_density 0.55
 
 # Spares. One cluster of these cells, tied low from one tie cell, goes on

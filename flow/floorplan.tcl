@@ -63,6 +63,12 @@ set stack_width [expr {4 * $bank_short + 2 * $channel_width + $cluster_gap}]
 set height_floor [expr {($margin_y + $south_strip + $stack_height + $lane_min + $row_height) / (1.0 - $keepout_height_share)}]
 set width_floor [expr {2 * $margin_x + $stack_width + 2 * ($store_short + 2 * $lane_min)}]
 
+# Another macro arrangement checks its own fit
+if {$macro_script ne "macros.tcl"} {
+  set height_floor 0.0
+  set width_floor 0.0
+}
+
 # A build that must fit the slot of an earlier layout takes its die width,
 # as long as the macros fit, and its utilization follows
 if {$fixed_die_width ne ""} {
@@ -77,7 +83,13 @@ set die_width [expr {max($die_width, $height_floor * $aspect_ratio, $width_floor
 
 # Snap the core to whole sites and rows
 set sites [expr {int(ceil(($die_width - 2 * $margin_x) / $site_width))}]
+if {$fixed_die_width ne ""} {
+  set sites [expr {int(round(($die_width - 2 * $margin_x) / $site_width))}]
+}
 set rows [expr {int(ceil(($die_width / $aspect_ratio - 2 * $margin_y) / $row_height))}]
+if {$fixed_die_height ne ""} {
+  set rows [expr {int(round(($fixed_die_height - 2 * $margin_y) / $row_height))}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -89,9 +101,14 @@ make_tracks
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, %d rows" \
   $die_width $die_height $core_width $core_height $rows]
 
-# Reserve the northeast keep-out on the site grid
+# Reserve the northeast keep-out on the site grid, as a share of the die or
+# at a fixed size in sites and rows
 set keepout_x [expr {$margin_x + floor(((1.0 - $keepout_width_share) * $die_width - $margin_x) / $site_width) * $site_width}]
 set keepout_y [expr {$margin_y + floor(((1.0 - $keepout_height_share) * $die_height - $margin_y) / $row_height) * $row_height}]
+if {$keepout_sites ne ""} {
+  set keepout_x [expr {$die_width - $keepout_sites * $site_width}]
+  set keepout_y [expr {$die_height - $keepout_rows * $row_height}]
+}
 set keepout [odb::Rect]
 $keepout init [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
   [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
@@ -101,6 +118,11 @@ foreach layer $keepout_layers {
     [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]
 }
 puts [format "floorplan: keep-out from (%.2f, %.2f) to the northeast corner" $keepout_x $keepout_y]
+if {$keepout_sites ne ""} {
+  set free [expr {$core_width * $core_height - ($die_width - $margin_x - $keepout_x) * ($die_height - $margin_y - $keepout_y)}]
+  puts [format "floorplan: keep-out %.2f x %.2f um, %.1f%% utilization of %.0f um2 outside it" \
+    [expr {$die_width - $keepout_x}] [expr {$die_height - $keepout_y}] [expr {100 * ($cell_area + $macro_area) / $free}] $free]
+}
 
 # Cut the rows short of the keep-out, the one touching it too, because its
 # upper rail would lie half inside. The rails run 0.1 um past a row's last
@@ -127,7 +149,7 @@ foreach row $cut_rows {
 swap_scan_flops
 
 # Place macros, pins, taps and grid
-source $flow_scripts/macros.tcl
+source $flow_scripts/$macro_script
 source $flow_scripts/pins.tcl
 source $flow_scripts/tapcells.tcl
 source $flow_scripts/pdn.tcl

@@ -34,6 +34,13 @@ if {$keepout_y0 - $stack_y1 < $lane_min} {
   error [format "stack top %.2f is within %.1f um of the keep-out at %.2f" $stack_y1 $lane_min $keepout_y0]
 }
 
+# Pin and strap positions that follow the stack
+set strap_macro_y $stack_y0
+set clk_dsp_pin_x [expr {$stack_x0 + $cluster_width + $cluster_gap / 2}]
+set ring_pin_middle [expr {$clk_dsp_pin_x + $cluster_width / 2}]
+set west_pin_start $pin_edge_start
+set east_pin_start $pin_edge_start
+
 # Turn the west column R90 and the east column MXR90, so that port 0 faces the
 # channel and the control pins sit at the south end
 foreach inst $banks index {0 1 2 3 4 5 6 7} {

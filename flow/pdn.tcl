@@ -4,10 +4,10 @@
 connect_supplies
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
-# Lay met5 pairs on the phase of the bank macros' lower ring segments. The
-# banks are turned a quarter turn, so their met4 rings run east to west and
-# only a strap laid exactly over them can reach them.
-set met5_offset [expr {fmod($stack_y0 + $macro_ring_vss_centre - $core_y0, $met5_pitch)}]
+# Lay met5 pairs on the phase of the turned macros' lower ring segments. A
+# macro turned a quarter turn has its met4 ring running east to west, and
+# only a strap laid exactly over it can reach it.
+set met5_offset [expr {fmod($strap_macro_y + $macro_ring_vss_centre - $core_y0, $met5_pitch)}]
 
 # Rails, met4 stripes and met5 straps over the whole die
 define_pdn_grid -name core -pins met5 -starts_with GROUND

@@ -54,32 +54,30 @@ proc edge_span {start count} {
   return [format "%.2f-%.2f" $start [expr {$start + $count * $pin_pitch}]]
 }
 
-# Samples low on the west edge
+# Samples on the west edge
 set samples [ports clk_smp smp_rst_n smp_valid smp_i* smp_q*]
-set_io_pin_constraint -pin_names $samples -region left:[edge_span $pin_edge_start [llength $samples]]
+set_io_pin_constraint -pin_names $samples -region left:[edge_span $west_pin_start [llength $samples]]
 
-# Stream and schedule low on the east edge, below the keep-out
+# Stream and schedule on the east edge, below the keep-out
 set stream [ports m_axis_* sched_*]
-set east_end [expr {$pin_edge_start + [llength $stream] * $pin_pitch}]
+set east_end [expr {$east_pin_start + [llength $stream] * $pin_pitch}]
 if {$east_end > $keepout_y0} {
   error "east pins reach the keep-out"
 }
-set_io_pin_constraint -pin_names $stream -region right:[edge_span $pin_edge_start [llength $stream]]
+set_io_pin_constraint -pin_names $stream -region right:[edge_span $east_pin_start [llength $stream]]
 
-# Core clock and reset in the middle of the south edge, between the banks
-set bank_gap_middle [expr {$stack_x0 + $cluster_width + $cluster_gap / 2}]
-place_pin -pin_name clk_dsp -layer $pin_layer_vertical -location [list $bank_gap_middle 0] -force_to_die_boundary
+# Core clock and reset on the south edge where the macro placement puts them
+place_pin -pin_name clk_dsp -layer $pin_layer_vertical -location [list $clk_dsp_pin_x 0] -force_to_die_boundary
 place_pin -pin_name dsp_rst_n -layer $pin_layer_vertical \
-  -location [list [expr {$bank_gap_middle + $pin_pitch}] 0] -force_to_die_boundary
+  -location [list [expr {$clk_dsp_pin_x + $pin_pitch}] 0] -force_to_die_boundary
 
-# Scan midway between the two clock controllers, ring under bank 1
+# Scan midway between the two clock controllers, ring east of the clock
 set scan [ports scan_clk scan_en test_mode scan_in* scan_out*]
-set scan_middle [expr {($core_x0 + $bank_gap_middle) / 2}]
+set scan_middle [expr {($core_x0 + $clk_dsp_pin_x) / 2}]
 set scan_start [expr {$scan_middle - [llength $scan] * $pin_pitch / 2}]
 set_io_pin_constraint -pin_names $scan -region bottom:[edge_span $scan_start [llength $scan]]
 set ring [ports clk_ring ring_rst_n ring_in_* ring_out_*]
-set ring_middle [expr {$bank_gap_middle + $cluster_width / 2}]
-set ring_start [expr {$ring_middle - [llength $ring] * $pin_pitch / 2}]
+set ring_start [expr {$ring_pin_middle - [llength $ring] * $pin_pitch / 2}]
 set_io_pin_constraint -pin_names $ring -region bottom:[edge_span $ring_start [llength $ring]]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

@@ -9,8 +9,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [get_nets scan_clk]
 
 # Place for timing from the stitched placement
-global_placement -timing_driven -density $place_density -skip_initial_place
+global_placement -timing_driven {*}$place_options -density $place_density -skip_initial_place
 source $flow_scripts/spares.tcl
+
+# Free the members of any placement region before repair, whose buffers
+# join no region and would be legalized out of it
+foreach region [[ord::get_db_block] getRegions] {
+  puts "place: region [$region getName] released after global placement"
+  odb::dbRegion_destroy $region
+}
 
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement

@@ -1,0 +1,48 @@
+# Layout settings of the compact derivative, read after flow/config.tcl
+
+# Outline: the largest die on the site and row grid at 1.25:1 within three
+# quarters of the release 1.0 area (5,345,562 um2): 5574 sites by 752 rows
+# inside the margins, 2584.28 x 2067.20 um
+set fixed_die_width 2584.28
+set fixed_die_height 2067.2
+
+# The keep-out of release 1.0 as its abstract draws it, 746.12 x 796.96 um,
+# because the process monitor and its sense lines do not shrink
+set keepout_sites 1622
+set keepout_rows 293
+
+# Utilization follows from the outline: 2.90 mm2 of cells and macros in the
+# 4.67 mm2 of core outside the keep-out
+set target_utilization 0.62
+
+# Banks in rows: a 140 um read channel between rows A and B, a 100 um one
+# under row C, which holds the read flops of two macros only, and 60 um under
+# the store. The lane west of rows A and B and the gaps between their banks,
+# 45, 90 and 60 um from the west, carry the nets between the channels.
+set macro_script macros_rows.tcl
+set south_strip 15.0
+set channel_width 200.0
+set upper_channel_width 100.0
+set store_channel_width 60.0
+set row_west_lane 45.0
+set bank_gaps {90.0 60.0}
+set row_c_gap 40.0
+set back_end_width 300.0
+
+# Units of the sample domain that the front end region holds
+set front_end_pattern {^u_(smp_input|nco_mixer|resampler|burst_timer|smp_regs|occ_smp|reset_sync_smp)[./]}
+
+# Twelve clock roots, as in the 90 MHz grade, so that no top group reaches
+# across the rows
+set cts_root_count 12
+
+# Room for ties between row C and the keep-out, whose 15 um lane overflowed
+set row_c_east_lane 30.0
+
+# Let the placer spread cells where global routing would overflow: the
+# junction of the lower channel with the westmost gap, where the FIFO, the
+# writer and the register file meet, overflowed without it
+set place_options {}
+
+# Width of the soft blockages that hold logic within the clk_dsp reach
+set reach_step 50.0
