@@ -118,10 +118,10 @@ $(FLOW)/layout.png: $(FLOW)/3_place.def scripts/layout_picture.tcl
 
 FLOORPLAN_DEF ?= $(FLOW)/3_place.def
 check-floorplan: $(FLOORPLAN_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $<
+	$(PYTHON) scripts/check_floorplan.py --def $< $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS))
 
 test-check-floorplan: $(FLOW)/3_place.def
-	$(PYTHON) tests/cases/floorplan_broken.py --def $< --work $(FLOW)/check_test
+	$(PYTHON) tests/cases/floorplan_broken.py --def $< --work $(FLOW)/check_test $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS))
 
 # Routing and hand-off
 KIT_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)

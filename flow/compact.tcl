@@ -1,10 +1,11 @@
 # Layout settings of the compact derivative, read after flow/config.tcl
 
 # Outline: the largest die on the site and row grid at 1.25:1 within three
-# quarters of the release 1.0 area (5,345,562 um2): 5574 sites by 752 rows
+# quarters of the release 1.0 area (7,127,416 um2): 5574 sites by 752 rows
 # inside the margins, 2584.28 x 2067.20 um
 set fixed_die_width 2584.28
 set fixed_die_height 2067.2
+set die_area_limit 5345562
 
 # The keep-out of release 1.0 as its abstract draws it, 746.12 x 796.96 um,
 # because the process monitor and its sense lines do not shrink

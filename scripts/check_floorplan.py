@@ -14,6 +14,8 @@ SYNCHRONIZER_FIRST = re.compile(r"[./]stage1_q")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e?)df")
 BANK = re.compile(r"^u_burst_buffer[./].*u_ram[./]")
 STORE = re.compile(r"^u_freq_estimator[./]u_store[./]")
+UPRIGHT = ("N", "FS", "FN", "S")
+ASPECT_TOLERANCE = 0.002
 
 failures = []
 
@@ -36,7 +38,7 @@ def read_settings(path):
         value = match.group(2)
         if value.startswith("[expr"):
             value = str(eval(value[7:-2], {"__builtins__": {}}))
-        settings[match.group(1)] = value.strip("{}")
+        settings[match.group(1)] = value.strip("{}") if value.startswith("{") else value.strip('"')
     return settings
 
 
@@ -72,6 +74,17 @@ def read_lef(paths):
                 elif words[1] == name:
                     name = None
     return masters
+
+
+def read_site(path, name):
+    found = None
+    for line in open(path):
+        words = line.split()
+        if words[:2] == ["SITE", name]:
+            found = name
+        elif found and words[:1] == ["SIZE"]:
+            return float(words[1]), float(words[3])
+    raise SystemExit(f"check_floorplan: FAIL no size for site {name} in {path}")
 
 
 def statements(text):
@@ -154,6 +167,23 @@ def covers(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
+def separation(a, b):
+    return max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+
+
+def lane_across(box, side, core, others):
+    lane = {"west": box[0] - core[0], "east": core[2] - box[2],
+            "south": box[1] - core[1], "north": core[3] - box[3]}[side]
+    for other in others:
+        across = (other[1] < box[3] and box[1] < other[3]) if side in ("west", "east") \
+            else (other[0] < box[2] and box[0] < other[2])
+        distance = {"west": box[0] - other[2], "east": other[0] - box[2],
+                    "south": box[1] - other[3], "north": other[1] - box[3]}[side]
+        if across and distance >= 0:
+            lane = min(lane, distance)
+    return lane
+
+
 def transform(orient, width, height, x, y):
     table = {
         "N": (x, y), "S": (width - x, height - y),
@@ -189,137 +219,7 @@ def pin_edges(component, master, units):
     return edges
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", default="flow/config.tcl")
-    parser.add_argument("--limits", default="signoff/milnthorpe_demod.limits.toml")
-    parser.add_argument("--tolerance", type=float, default=5.0,
-                        help="allowed distance from the target utilization, in points")
-    arguments = parser.parse_args()
-
-    settings = read_settings(arguments.config)
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms/sky130hd/lef")
-    srams = glob.glob(os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_sram_macros/lef/*.lef"))
-    masters = read_lef([os.path.join(platform, "sky130_fd_sc_hd_merged.lef")] + srams)
-    design = read_def(arguments.def_file)
-    units = design["units"]
-    die = design["die"]
-    die_width, die_height = die[2] - die[0], die[3] - die[1]
-    components = design["components"]
-    note(f"read {arguments.def_file}: {len(components)} instances, die "
-         f"{die_width / units:.2f} x {die_height / units:.2f} um")
-
-    # Keep-out in the northeast corner
-    keepout = (round(die[2] - float(settings["keepout_width_share"]) * die_width),
-               round(die[3] - float(settings["keepout_height_share"]) * die_height), die[2], die[3])
-    placement = [b for b in design["blockages"] if b["layer"] == "PLACEMENT" and not b["soft"]]
-    if not any(covers(b["rect"], keepout) for b in placement):
-        fail("no placement blockage covers the keep-out")
-    # The final stage pulls the met1 blockage back from the west and south
-    # edges, so a routed layout is held to the keep-out less that strip
-    pullback = round(float(settings.get("keepout_met1_pullback", "0")) * units)
-    for layer in SIGNAL_LAYERS:
-        inner = (keepout[0] + pullback, keepout[1] + pullback, keepout[2], keepout[3]) if layer == "met1" else keepout
-        if not any(b["layer"] == layer and covers(b["rect"], inner) for b in design["blockages"]):
-            fail(f"no {layer} routing blockage covers the keep-out")
-    inside = []
-    boxes = {}
-    for name, component in components.items():
-        master = masters.get(component["master"])
-        if master is None or component["at"] is None:
-            fail(f"{name} is unplaced or has no LEF view")
-            continue
-        boxes[name] = placed_box(component, master, units)
-        if overlaps(boxes[name], keepout):
-            inside.append(name)
-    if inside:
-        fail(f"{len(inside)} instances in the keep-out, such as {inside[0]}")
-    wires = 0
-    for shape in design["special"] + design["routes"]:
-        if shape["layer"] not in SIGNAL_LAYERS:
-            continue
-        half = shape["width"] // 2
-        for start, end in zip(shape["points"], shape["points"][1:] or shape["points"]):
-            rect = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
-                    max(start[0], end[0]) + half, max(start[1], end[1]) + half)
-            if overlaps(rect, keepout):
-                wires += 1
-        for via in shape["vias"]:
-            layers = design["vias"].get(via, ())
-            point = shape["points"][-1] if shape["points"] else None
-            if point and set(layers) & set(SIGNAL_LAYERS) and \
-                    keepout[0] < point[0] < keepout[2] and keepout[1] < point[1] < keepout[3]:
-                wires += 1
-    if wires:
-        fail(f"{wires} met1 to met4 wires or vias in the keep-out")
-    note(f"keep-out from ({keepout[0] / units:.2f}, {keepout[1] / units:.2f}) to the northeast corner checked")
-
-    # Utilization by the floorplan's definition
-    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)",
-                      open(arguments.def_file).read(), re.M)
-    core_x0 = min(int(row[0]) for row in rows)
-    core_y0 = min(int(row[1]) for row in rows)
-    core = (core_x0, core_y0, die[2] - (core_x0 - die[0]), die[3] - (core_y0 - die[1]))
-    keepout_core = (max(keepout[0], core[0]), max(keepout[1], core[1]), min(keepout[2], core[2]),
-                    min(keepout[3], core[3]))
-    free = ((core[2] - core[0]) * (core[3] - core[1]) -
-            (keepout_core[2] - keepout_core[0]) * (keepout_core[3] - keepout_core[1])) / units ** 2
-    cell_area = 0.0
-    macro_area = 0.0
-    fill = set(settings.get("decap_masters", "").split()) | set(settings.get("fill_masters", "").split())
-    for name, component in components.items():
-        master = masters.get(component["master"])
-        if master is None or component["master"] in fill:
-            continue
-        area = master["size"][0] * master["size"][1]
-        if master["class"].startswith("BLOCK"):
-            macro_area += area
-        elif "WELLTAP" not in master["class"] and "SPACER" not in master["class"]:
-            cell_area += area
-    utilization = 100 * (cell_area + macro_area) / free
-    target = 100 * float(settings["target_utilization"])
-    note(f"utilization {utilization:.1f}% ({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros, "
-         f"{free:.0f} um2 of core outside the keep-out), target {target:.0f}%")
-    if abs(utilization - target) > arguments.tolerance:
-        fail(f"utilization {utilization:.1f}% is more than {arguments.tolerance:.0f} points from {target:.0f}%")
-
-    # Pin sides
-    expected = [
-        (re.compile(r"^(smp_|clk_smp$)"), "west"),
-        (re.compile(r"^(m_axis_|sched_)"), "east"),
-        (re.compile(r"^(ring_|clk_ring$|scan_|test_mode$|clk_dsp$|dsp_rst_n$)"), "south"),
-    ]
-    for name, pin in design["pins"].items():
-        if pin["special"]:
-            continue
-        if pin["at"] is None:
-            fail(f"pin {name} is not placed")
-            continue
-        x, y = pin["at"]
-        distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
-        side = min(distance, key=distance.get)
-        wanted = next((edge for pattern, edge in expected if pattern.match(name)), None)
-        if wanted is None:
-            fail(f"pin {name} belongs to no interface")
-        elif side != wanted:
-            fail(f"pin {name} is on the {side} edge, not the {wanted}")
-        elif side in ("west", "east") and y > die[1] + die_height / 3:
-            fail(f"pin {name} is not low on the {side} edge")
-        if side == "east" and y >= keepout[1]:
-            fail(f"pin {name} is beside the keep-out")
-        if not pin["layers"] <= set(SIGNAL_LAYERS):
-            fail(f"pin {name} is on {sorted(pin['layers'])}")
-    note(f"{len(design['pins'])} pins checked")
-
-    # Macro orientation, channels and lanes
-    blocks = {name for name, component in components.items()
-              if masters.get(component["master"], {}).get("class", "").startswith("BLOCK")}
-    banks = sorted(name for name in blocks if BANK.match(name))
-    stores = [name for name in blocks if STORE.match(name)]
-    if len(banks) != 8 or len(stores) != 1:
-        fail(f"found {len(banks)} bank macros and {len(stores)} store macros")
-    macros = banks + stores
+def check_turned_stack(design, components, masters, boxes, banks, macros, core, keepout, settings, units):
     lane_min = float(settings["lane_min"]) * units
     channel = float(settings["channel_width"]) * units
     for name in macros:
@@ -374,6 +274,256 @@ def main():
         if clk_dsp and west_bank and east_bank and not (
                 max(b[2] for b in west_bank) <= clk_dsp[0] <= min(b[0] for b in east_bank)):
             fail("clk_dsp is not between the banks")
+
+
+def check_macro_rows(components, masters, boxes, banks, macros, core, keepout, settings, units):
+    lane_min = round(float(settings["lane_min"]) * units)
+    bank_channel = round(min(float(settings["channel_width"]), float(settings["upper_channel_width"])) * units)
+    store_channel = round(float(settings["store_channel_width"]) * units)
+
+    # Upright or mirrored, port 0 on one end across a read channel
+    channels = {}
+    for name in macros:
+        component = components[name]
+        if component["orient"] not in UPRIGHT:
+            fail(f"{name} is turned ({component['orient']}), not {', '.join(UPRIGHT[:-1])} or {UPRIGHT[-1]}")
+            continue
+        edges = pin_edges(component, masters[component["master"]], units)
+        port0 = sorted(side for side, pins in edges.items() if any(pin.startswith("dout0") for pin, _, _ in pins))
+        if port0 not in (["north"], ["south"]):
+            fail(f"{name} has port 0 on {port0}, not on one end")
+            continue
+        others = [boxes[other] for other in macros if other != name] + [keepout]
+        channel = lane_across(boxes[name], port0[0], core, others)
+        wanted = bank_channel if name in banks else store_channel
+        channels[name] = channel
+        if channel < wanted:
+            fail(f"{name} faces a channel of {channel / units:.1f} um on its {port0[0]} edge with port 0, "
+                 f"under {wanted / units:.0f} um")
+
+    bank_channels = [channels[name] for name in banks if name in channels]
+    store_channels = [channels[name] for name in macros if name in channels and name not in banks]
+    if bank_channels and store_channels:
+        note(f"port 0 faces channels of {min(bank_channels) / units:.1f} um and wider on the banks "
+             f"and {min(store_channels) / units:.1f} um on the store")
+
+    # Lanes to the core edge, the keep-out and every other macro
+    for index, name in enumerate(macros):
+        box = boxes[name]
+        edge = min(box[0] - core[0], core[2] - box[2], box[1] - core[1], core[3] - box[3])
+        if edge < lane_min:
+            fail(f"{name} keeps {edge / units:.1f} um to the core edge, under {lane_min / units:.0f} um")
+        for other, other_box in [(other, boxes[other]) for other in macros[index + 1:]] + [("the keep-out", keepout)]:
+            gap = separation(box, other_box)
+            if gap < 0:
+                fail(f"{name} overlaps {other}")
+            elif gap < lane_min:
+                fail(f"{name} keeps {gap / units:.1f} um to {other}, under {lane_min / units:.0f} um")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", default="flow/config.tcl")
+    parser.add_argument("--settings", default="", help="the build's own settings, read after the config")
+    parser.add_argument("--limits", default="signoff/milnthorpe_demod.limits.toml")
+    parser.add_argument("--tolerance", type=float, default=5.0,
+                        help="allowed distance from the target utilization, in points")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.config)
+    if arguments.settings:
+        settings.update(read_settings(arguments.settings))
+        note(f"settings of {arguments.config} overlaid by {arguments.settings}")
+
+    # A keep-out in sites and rows goes with the macro rows of the compact
+    # derivative. Settings that give only one of the two match neither
+    # floorplan, so the check stops there.
+    marks = [settings.get("keepout_sites", ""), settings.get("keepout_rows", ""),
+             "yes" if settings.get("macro_script") == "macros_rows.tcl" else ""]
+    if any(marks) and not all(marks):
+        print("check_floorplan: FAIL the settings give a keep-out in sites and rows or the macro rows, not both")
+        return 1
+    compact = all(marks)
+    if compact:
+        needed = ["die_area_limit", "aspect_ratio", "upper_channel_width", "store_channel_width", "site"]
+        missing = [name for name in needed if not settings.get(name)]
+        if missing:
+            print(f"check_floorplan: FAIL the settings give no {', '.join(missing)}")
+            return 1
+
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms/sky130hd/lef")
+    srams = glob.glob(os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_sram_macros/lef/*.lef"))
+    masters = read_lef([os.path.join(platform, "sky130_fd_sc_hd_merged.lef")] + srams)
+    design = read_def(arguments.def_file)
+    units = design["units"]
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    components = design["components"]
+    note(f"read {arguments.def_file}: {len(components)} instances, die "
+         f"{die_width / units:.2f} x {die_height / units:.2f} um")
+    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)",
+                      open(arguments.def_file).read(), re.M)
+    if not rows:
+        fail(f"no rows in {arguments.def_file}")
+        print(f"check_floorplan: {len(failures)} failures")
+        return 1
+
+    # Outline on the site and row grid
+    if compact:
+        site_width, row_height = read_site(os.path.join(os.environ["FLOW_HOME"], "platforms/sky130hd/lef",
+                                                        "sky130_fd_sc_hd.tlef"), settings["site"])
+        site = round(site_width * units)
+        row = round(row_height * units)
+        area = die_width * die_height / units ** 2
+        limit = float(settings["die_area_limit"])
+        aspect = die_width / die_height
+        wanted = float(settings["aspect_ratio"])
+        note(f"die {die_width / site:g} sites by {die_height / row:g} rows, {area:.0f} um2 "
+             f"(limit {limit:.0f}), aspect ratio {aspect:.4f}")
+        if area > limit:
+            fail(f"die area {area:.0f} um2 is over the limit of {limit:.0f} um2")
+        if abs(aspect / wanted - 1) > ASPECT_TOLERANCE:
+            fail(f"die aspect ratio {aspect:.4f} is not {wanted:g} within {100 * ASPECT_TOLERANCE:g}%")
+        if die_width % site or die_height % row:
+            fail(f"die {die_width / units:.2f} x {die_height / units:.2f} um is not whole sites and rows")
+        off_grid = [r for r in rows if (int(r[0]) - die[0]) % site or (int(r[1]) - die[1]) % row or int(r[3]) != site]
+        if off_grid:
+            fail(f"{len(off_grid)} rows off the site and row grid, such as one at "
+                 f"({int(off_grid[0][0]) / units:.2f}, {int(off_grid[0][1]) / units:.2f})")
+        core = (min(int(r[0]) for r in rows), min(int(r[1]) for r in rows),
+                max(int(r[0]) + int(r[2]) * int(r[3]) for r in rows), max(int(r[1]) for r in rows) + row)
+        note(f"core from ({core[0] / units:.2f}, {core[1] / units:.2f}) to ({core[2] / units:.2f}, {core[3] / units:.2f})")
+
+    # Keep-out in the northeast corner
+    if compact:
+        keepout_sites = int(settings["keepout_sites"])
+        keepout_rows = int(settings["keepout_rows"])
+        keepout = (die[2] - keepout_sites * site, die[3] - keepout_rows * row, die[2], die[3])
+    else:
+        keepout = (round(die[2] - float(settings["keepout_width_share"]) * die_width),
+                   round(die[3] - float(settings["keepout_height_share"]) * die_height), die[2], die[3])
+    placement = [b for b in design["blockages"] if b["layer"] == "PLACEMENT" and not b["soft"]]
+    if not any(covers(b["rect"], keepout) for b in placement):
+        fail("no placement blockage covers the keep-out")
+    if compact:
+        corner = [b["rect"] for b in placement if b["rect"][2:] == keepout[2:]]
+        for rect in corner:
+            if rect != keepout:
+                width, height = rect[2] - rect[0], rect[3] - rect[1]
+                fail(f"keep-out is {width / units:.2f} x {height / units:.2f} um ({width / site:g} sites by "
+                     f"{height / row:g} rows), not {keepout_sites} sites by {keepout_rows} rows")
+        if not corner:
+            fail("no placement blockage at the northeast corner")
+    # The final stage pulls the met1 blockage back from the west and south
+    # edges, so a routed layout is held to the keep-out less that strip
+    pullback = round(float(settings.get("keepout_met1_pullback", "0")) * units)
+    for layer in SIGNAL_LAYERS:
+        inner = (keepout[0] + pullback, keepout[1] + pullback, keepout[2], keepout[3]) if layer == "met1" else keepout
+        if not any(b["layer"] == layer and covers(b["rect"], inner) for b in design["blockages"]):
+            fail(f"no {layer} routing blockage covers the keep-out")
+    inside = []
+    boxes = {}
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None or component["at"] is None:
+            fail(f"{name} is unplaced or has no LEF view")
+            continue
+        boxes[name] = placed_box(component, master, units)
+        if overlaps(boxes[name], keepout):
+            inside.append(name)
+    if inside:
+        fail(f"{len(inside)} instances in the keep-out, such as {inside[0]}")
+    wires = 0
+    for shape in design["special"] + design["routes"]:
+        if shape["layer"] not in SIGNAL_LAYERS:
+            continue
+        half = shape["width"] // 2
+        for start, end in zip(shape["points"], shape["points"][1:] or shape["points"]):
+            rect = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                    max(start[0], end[0]) + half, max(start[1], end[1]) + half)
+            if overlaps(rect, keepout):
+                wires += 1
+        for via in shape["vias"]:
+            layers = design["vias"].get(via, ())
+            point = shape["points"][-1] if shape["points"] else None
+            if point and set(layers) & set(SIGNAL_LAYERS) and \
+                    keepout[0] < point[0] < keepout[2] and keepout[1] < point[1] < keepout[3]:
+                wires += 1
+    if wires:
+        fail(f"{wires} met1 to met4 wires or vias in the keep-out")
+    note(f"keep-out from ({keepout[0] / units:.2f}, {keepout[1] / units:.2f}) to the northeast corner checked")
+
+    # Utilization by the floorplan's definition
+    if not compact:
+        core_x0 = min(int(row[0]) for row in rows)
+        core_y0 = min(int(row[1]) for row in rows)
+        core = (core_x0, core_y0, die[2] - (core_x0 - die[0]), die[3] - (core_y0 - die[1]))
+    keepout_core = (max(keepout[0], core[0]), max(keepout[1], core[1]), min(keepout[2], core[2]),
+                    min(keepout[3], core[3]))
+    free = ((core[2] - core[0]) * (core[3] - core[1]) -
+            (keepout_core[2] - keepout_core[0]) * (keepout_core[3] - keepout_core[1])) / units ** 2
+    cell_area = 0.0
+    macro_area = 0.0
+    fill = set(settings.get("decap_masters", "").split()) | set(settings.get("fill_masters", "").split())
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None or component["master"] in fill:
+            continue
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            macro_area += area
+        elif "WELLTAP" not in master["class"] and "SPACER" not in master["class"]:
+            cell_area += area
+    utilization = 100 * (cell_area + macro_area) / free
+    target = 100 * float(settings["target_utilization"])
+    note(f"utilization {utilization:.1f}% ({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros, "
+         f"{free:.0f} um2 of core outside the keep-out), target {target:.0f}%")
+    if abs(utilization - target) > arguments.tolerance:
+        fail(f"utilization {utilization:.1f}% is more than {arguments.tolerance:.0f} points from {target:.0f}%")
+
+    # Pin sides
+    expected = [
+        (re.compile(r"^(smp_|clk_smp$)"), "west"),
+        (re.compile(r"^(m_axis_|sched_)"), "east"),
+        (re.compile(r"^(ring_|clk_ring$|scan_|test_mode$|clk_dsp$|dsp_rst_n$)"), "south"),
+    ]
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["at"] is None:
+            fail(f"pin {name} is not placed")
+            continue
+        x, y = pin["at"]
+        distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        side = min(distance, key=distance.get)
+        wanted = next((edge for pattern, edge in expected if pattern.match(name)), None)
+        if wanted is None:
+            fail(f"pin {name} belongs to no interface")
+        elif side != wanted:
+            fail(f"pin {name} is on the {side} edge, not the {wanted}")
+        elif side in (("east",) if compact else ("west", "east")) and y > die[1] + die_height / 3:
+            fail(f"pin {name} is not low on the {side} edge")
+        if side == "east" and y >= keepout[1]:
+            fail(f"pin {name} is beside the keep-out")
+        if not pin["layers"] <= set(SIGNAL_LAYERS):
+            fail(f"pin {name} is on {sorted(pin['layers'])}")
+    if compact and "clk_dsp" not in design["pins"]:
+        fail("no clk_dsp pin")
+    note(f"{len(design['pins'])} pins checked")
+
+    # Macro orientation, channels and lanes
+    blocks = {name for name, component in components.items()
+              if masters.get(component["master"], {}).get("class", "").startswith("BLOCK")}
+    banks = sorted(name for name in blocks if BANK.match(name))
+    stores = [name for name in blocks if STORE.match(name)]
+    if len(banks) != 8 or len(stores) != 1:
+        fail(f"found {len(banks)} bank macros and {len(stores)} store macros")
+    macros = banks + stores
+    if compact:
+        check_macro_rows(components, masters, boxes, banks, macros, core, keepout, settings, units)
+    else:
+        check_turned_stack(design, components, masters, boxes, banks, macros, core, keepout, settings, units)
     note(f"{len(macros)} macros checked")
 
     # Scan chains
