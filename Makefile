@@ -373,40 +373,49 @@ own-checks: $(OWN_CHECKS) $(SIGNOFF_CHECKS)
 
 # Keep the sign-off command off any line that calls make, because make -n
 # runs such lines. The release layout and its ECO are signed off side by
-# side, then the 90 MHz grade while the project's own checks run on all
-# three layouts, since three sign-off runs at once can outgrow the memory.
-# The grade's checks that read its sign-off parasitics wait for its run,
-# which empties its folder when it starts. Every check runs before the
-# target fails.
+# side, then the 90 MHz grade and the compact derivative side by side while
+# the project's own checks run on all four layouts, since three sign-off
+# runs at once can outgrow the memory. The checks that read a layout's
+# sign-off parasitics wait for its run, which empties its folder when it
+# starts. Every check runs before the target fails.
+LATE_SIGNOFFS := $(TOP)_90 $(TOP)_compact
+
 signoff:
 	$(MAKE) gds views handoff-views
 	$(MAKE) eco-source eco-synth eco-layout
 	$(MAKE) eco-gds eco-views
 	$(MAKE) grade90-gds grade90-views
+	$(MAKE) compact-gds compact-views
 	mkdir -p $(REPORTS)
 	for name in $(TOP) $(TOP)_eco; do \
 	  { signoff run signoff/$$name.toml -j 6 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
 	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
 	done; wait
 	tail -n 4 $(REPORTS)/signoff_$(TOP).log $(REPORTS)/signoff_$(TOP)_eco.log
-	rm -f $(REPORTS)/signoff_$(TOP)_90.status
-	{ signoff run signoff/$(TOP)_90.toml -j 8 --out build/signoff/$(TOP)_90 > $(REPORTS)/signoff_$(TOP)_90.log 2>&1; \
-	  echo $$? > $(REPORTS)/signoff_$(TOP)_90.status; } &
+	for name in $(LATE_SIGNOFFS); do \
+	  rm -f $(REPORTS)/signoff_$$name.status; \
+	  { signoff run signoff/$$name.toml -j 6 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
+	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
+	done
 	failed=""; \
 	$(MAKE) -k own-checks || failed="$$failed own checks"; \
 	$(MAKE) -k eco-own-checks || failed="$$failed ECO own checks"; \
 	$(MAKE) test-eco-layout || failed="$$failed ECO negative test"; \
 	$(MAKE) -k grade90-own-checks SIGNOFF_CHECKS= || failed="$$failed grade own checks"; \
+	$(MAKE) -k compact-own-checks SIGNOFF_CHECKS= || failed="$$failed compact own checks"; \
 	echo "$$failed" > $(REPORTS)/own_checks.failed
-	while [ ! -s $(REPORTS)/signoff_$(TOP)_90.status ]; do sleep 20; done
-	tail -n 4 $(REPORTS)/signoff_$(TOP)_90.log
+	for name in $(LATE_SIGNOFFS); do \
+	  while [ ! -s $(REPORTS)/signoff_$$name.status ]; do sleep 20; done; \
+	  tail -n 4 $(REPORTS)/signoff_$$name.log; \
+	done
 	failed="$$(cat $(REPORTS)/own_checks.failed)"; \
 	$(MAKE) -k grade90-signoff-checks || failed="$$failed grade checks after sign-off"; \
-	for name in $(TOP) $(TOP)_eco $(TOP)_90; do \
+	$(MAKE) -k compact-signoff-checks || failed="$$failed compact checks after sign-off"; \
+	for name in $(TOP) $(TOP)_eco $(LATE_SIGNOFFS); do \
 	  test "$$(cat $(REPORTS)/signoff_$$name.status)" = 0 || failed="$$failed sign-off of $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-	@echo "signoff: sign-off and every own check passed on the release layout, its ECO and the 90 MHz grade"
+	@echo "signoff: sign-off and every own check passed on the release layout, its ECO, the 90 MHz grade and the compact derivative"
 
 # Bench and gate simulation of both layouts with clk_dsp at other periods,
 # each in a sign-off run of its own. Run it after make signoff, which builds

@@ -13,7 +13,7 @@ COMPACT_MAKE = $(MAKE) NETLIST=$(ECO_SYNTH)/$(TOP).v FLOW=$(COMPACT_FLOW) FLOW_S
   GRADE_CONFIG=signoff/milnthorpe_demod_compact.toml=constraints/grade.tcl
 
 .PHONY: compact-place compact-equivalence compact-layout compact-route compact-final compact-gds compact-views compact-handoff
-.PHONY: compact-own-checks compact-reports
+.PHONY: compact-own-checks compact-signoff-checks compact-reports
 compact-place: $(ECO_SYNTH)/$(TOP).v
 	$(COMPACT_MAKE) place
 
@@ -43,6 +43,10 @@ compact-handoff: $(ECO_SYNTH)/$(TOP).v
 
 compact-own-checks: $(ECO_SYNTH)/$(TOP).v
 	$(COMPACT_MAKE) -k own-checks
+
+# The checks that read the derivative's sign-off parasitics, for after its run
+compact-signoff-checks: $(ECO_SYNTH)/$(TOP).v
+	$(COMPACT_MAKE) -k $(SIGNOFF_CHECKS)
 
 # The timing reports need the derivative's sign-off run, whose parasitics they read
 compact-reports: $(ECO_SYNTH)/$(TOP).v

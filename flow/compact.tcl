@@ -40,10 +40,18 @@ set cts_root_count 12
 # Room for ties between row C and the keep-out, whose 15 um lane overflowed
 set row_c_east_lane 30.0
 
-# Let the placer spread cells where global routing would overflow: the
-# junction of the lower channel with the westmost gap, where the FIFO, the
-# writer and the register file meet, overflowed without it
-set place_options {}
-
 # Width of the soft blockages that hold logic within the clk_dsp reach
 set reach_step 50.0
+
+# The ring tree. In capture the ring registers hang below the clk_dsp tree
+# through the ring clock mux's test input. With the mux by the clk_ring pin,
+# 670 um west of the clk_dsp controller, and its input joined to a clk_dsp
+# root, the ring registers came 0.42 ns after the latest clk_dsp register
+# (4.101 ns of insertion and 0.991 ns of skew in capture). The mux stands
+# beside the controller instead, its test input joins the controller's mux
+# output, one root stage earlier, and the ring tree is balanced as the core
+# trees are (runs/r28_compact_floorplan.rst, C10).
+set cts_ring_mux_place occ
+set cts_ring_join_at_mux 1
+set cts_ring_balance 1
+set cts_balance_margin {clk_dsp 0.1 clk_smp 0.0 clk_ring 0.0}

@@ -176,6 +176,9 @@ set cts_leaf_span 150.0
 set cts_root_count 8
 set cts_fanouts {6}
 set cts_ring_roots 4
+set cts_ring_mux_place ""
+set cts_ring_balance 0
+set cts_ring_join_at_mux 0
 set cts_top_span 1000.0
 set cts_bottom_sinks 10
 set cts_bottom_span 400.0

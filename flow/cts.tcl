@@ -351,7 +351,18 @@ foreach clock {clk_dsp clk_smp} {
 # Build the ring tree from its mux one level shallower than the core trees.
 # In capture the ring registers hang below the clk_dsp tree, so the ring's
 # own delay counts into clk_dsp's insertion delay there.
+if {$cts_ring_mux_place eq "occ"} {
+  lassign [pin_location [[find_inst {^u_occ_dsp[./]u_clock_mux}] findITerm X]] x y
+  $ring_mux setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  detailed_placement
+  $ring_mux setPlacementStatus FIRM
+  puts [format "cts: ring clock mux moved beside the clk_dsp controller, to (%.1f, %.1f)" $x $y]
+}
+set bottom_cells {}
 build_tree clk_ring [[$ring_mux findITerm X] getNet] $cts_ring_roots {}
+if {$cts_ring_balance} {
+  balance_tree clk_ring $bottom_cells
+}
 detailed_placement
 
 # Join the ring clock mux's test input to the core tree net whose arrival,
@@ -364,7 +375,12 @@ set ring_delay [expr {[mean_arrival [all_registers -clock clk_ring -clock_pins]]
 set target [expr {[mean_arrival [all_registers -clock clk_dsp -clock_pins]] - $ring_delay}]
 lassign [pin_location $ring_test_input] ring_x ring_y
 set best ""
-set nets [list $core_root]
+if {$cts_ring_join_at_mux} {
+  set nets {}
+  set ring_net $core_root
+} else {
+  set nets [list $core_root]
+}
 while {$nets ne ""} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]

@@ -6,6 +6,7 @@ SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
 REPORT_ENV = $(LAYOUT_ENV) REPORT_TYPICAL_SPEF=$(TYPICAL_SPEF) REPORT_PARASITICS=$(SIGNOFF_PARASITICS)
 REPORT_TESTS := $(LAYOUT_REPORTS)/report_tests
 PICTURE_DIR ?= runs
+PIN_TABLE ?= doc/pins.inc
 OCC_REPORT ?= runs/occ_simulation.txt
 CROSSING_SUMMARY ?= runs/capture_crossings_summary.txt
 WORST_PATHS_EXCERPT ?= $(LAYOUT_REPORTS)/worst_paths_excerpt.txt
@@ -23,7 +24,7 @@ help-reports:
 	@echo "make worst-paths-excerpt   every mode's worst paths at ss, and hold at ff, into $(WORST_PATHS_EXCERPT)"
 	@echo "make test-worst-paths   see the path report fail without a layout and without the shift constraints"
 	@echo "make port-timing        worst setup and hold slack of each port group in func mode"
-	@echo "make pin-table          pin and met5 strap tables of the final layout into doc/pins.inc"
+	@echo "make pin-table          pin and met5 strap tables of the final layout into $(PIN_TABLE)"
 	@echo "make test-pin-table     see the strap table fail on a strap off the pitch"
 	@echo "make test-port-timing   see the port report fail on a budget over the clock period"
 	@echo "make review-pictures    final layout and clk_dsp tree pictures into PICTURE_DIR (default runs)"
@@ -114,7 +115,7 @@ port-timing: $(FINAL).def
 
 # Pin and met5 strap tables for the integration notes
 pin-table: $(FINAL).def
-	$(PYTHON) scripts/pin_table.py --def $(FINAL).def --out doc/pins.inc
+	$(PYTHON) scripts/pin_table.py --def $(FINAL).def --out $(PIN_TABLE)
 
 # A met5 strap moved off the pitch must fail the strap table
 test-pin-table: $(FINAL).def
