@@ -308,7 +308,8 @@ CLOCK_TEST := $(REPORTS)/clock_report_test
 CROSSING_TEST := $(REPORTS)/capture_crossings_test
 
 # The clock report times on the parasitics of the layout's sign-off run
-CLOCK_ENV = $(LAYOUT_ENV) REPORT_PARASITICS=$(SIGNOFF_PARASITICS)
+PENDING_NAME ?=
+CLOCK_ENV = $(LAYOUT_ENV) REPORT_PARASITICS=$(SIGNOFF_PARASITICS) CLOCK_PENDING_NAME=$(PENDING_NAME)
 
 .PHONY: clock-report test-clock-report capture-crossings test-capture-crossings signoff
 clock-report:
@@ -316,8 +317,8 @@ clock-report:
 	$(CLOCK_ENV) CLOCK_REPORT=$(REPORTS)/clock_report.txt $(PLACE_ROUTE) -exit scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.log | { grep --line-buffered "^clock:\|Error" || true; }
 
 # A skew limit below the measured skew must fail, and so must a layout that
-# is not there, a parasitics folder that is not there and a folder without
-# the corner's SPEF
+# is not there, a parasitics folder that is not there, a folder without the
+# corner's SPEF, and a skew miss when only the insertion stands pending
 test-clock-report:
 	rm -rf $(CLOCK_TEST)
 	mkdir -p $(CLOCK_TEST)/empty_parasitics
@@ -337,7 +338,13 @@ test-clock-report:
 	  CLOCK_REPORT=$(CLOCK_TEST)/no_spef.txt $(PLACE_ROUTE) -exit scripts/clock_report.tcl > $(CLOCK_TEST)/no_spef.log 2>&1; then \
 	  echo "clock: passed without the sign-off SPEF at ss"; exit 1; fi
 	grep "cannot be read: .*missing .*empty_parasitics/ss_100C_1v60.spef.*FAIL$$" $(CLOCK_TEST)/no_spef.txt
-	@echo "clock: failed on all four broken inputs, as it must"
+	echo "test:clock_report:clk_dsp_insertion  the only open item" > $(CLOCK_TEST)/pending
+	if $(CLOCK_ENV) CLOCK_PENDING=$(CLOCK_TEST)/pending CLOCK_PENDING_NAME=test CLOCK_MODES=func CLOCK_CORNERS=slow \
+	  CLOCK_SKEW_LIMIT=0.1 CLOCK_REPORT=$(CLOCK_TEST)/other_item_pending.txt \
+	  $(PLACE_ROUTE) -exit scripts/clock_report.tcl > $(CLOCK_TEST)/other_item_pending.log 2>&1; then \
+	  echo "clock: a pending insertion row opened a skew miss"; exit 1; fi
+	grep "limit 0.1.*FAIL$$" $(CLOCK_TEST)/other_item_pending.txt
+	@echo "clock: failed on all four broken inputs and on a skew miss with only the insertion pending, as it must"
 
 capture-crossings:
 	mkdir -p $(REPORTS)

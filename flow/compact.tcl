@@ -50,7 +50,7 @@ set reach_step 50.0
 # (4.101 ns of insertion and 0.991 ns of skew in capture). The mux stands
 # beside the controller instead, its test input joins the controller's mux
 # output, one root stage earlier, and the ring tree is balanced as the core
-# trees are (runs/r28_compact_floorplan.rst, C10).
+# trees are (runs/r28_compact_floorplan.rst, C15).
 set cts_ring_mux_place occ
 set cts_ring_join_at_mux 1
 set cts_ring_balance 1

@@ -28,6 +28,21 @@ foreach {name variable} {CLOCK_INSERTION_LIMIT insertion_limit CLOCK_SKEW_LIMIT 
   }
 }
 
+# The pending list: a row is a key and its reason, the key NAME:clock_report:ITEM
+# for this report, with NAME the layout's sign-off configuration
+set pending_name [expr {[info exists ::env(CLOCK_PENDING_NAME)] ? $::env(CLOCK_PENDING_NAME) : ""}]
+set pending_file [expr {[info exists ::env(CLOCK_PENDING)] ? $::env(CLOCK_PENDING) : "signoff/pending"}]
+set pending [dict create]
+if {$pending_name ne "" && [file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach row [split [read $channel] \n] {
+    if {[regexp {^\s*(\S+)\s+(.+?)\s*$} $row -> key reason] && ![string match "#*" $key]} {
+      dict set pending $key $reason
+    }
+  }
+  close $channel
+}
+
 # Time each mode and corner in a session of its own, as sign-off does, and
 # add up the verdicts
 if {![info exists ::env(CLOCK_SESSION)]} {
@@ -42,6 +57,7 @@ if {![info exists ::env(CLOCK_SESSION)]} {
     puts $report $note
   }
   set passed 0
+  set open 0
   set failed 0
 
   # Name the parasitics of each corner and the date that sign-off wrote in them
@@ -97,6 +113,7 @@ if {![info exists ::env(CLOCK_SESSION)]} {
         lassign [split $entry \t] verdict line
         switch $verdict {
           pass {incr passed}
+          OPEN {incr open}
           FAIL {incr failed}
         }
         puts "clock: $line"
@@ -105,7 +122,7 @@ if {![info exists ::env(CLOCK_SESSION)]} {
       close $channel
     }
   }
-  set summary "$passed passed, $failed failed"
+  set summary [expr {$open ? "$passed passed, $open open, $failed failed" : "$passed passed, $failed failed"}]
   puts "clock: $summary"
   puts $report $summary
   close $report
@@ -221,9 +238,31 @@ foreach clock $clocks {
     continue
   }
 
-  # Hold clk_dsp and clk_smp to the insertion and skew limits
-  set verdict [expr {$latest <= $insertion_limit && $skew <= $skew_limit ? "pass" : "FAIL"}]
+  # Hold clk_dsp and clk_smp to the insertion and skew limits. A missed limit
+  # that stands in the pending list, by the layout's name, is reported open
+  # with the list's reason; any other miss fails.
+  set missed {}
+  if {$latest > $insertion_limit} {
+    lappend missed insertion
+  }
+  if {$skew > $skew_limit} {
+    lappend missed skew
+  }
+  set verdict [expr {$missed eq "" ? "pass" : "FAIL"}]
+  set reasons {}
+  foreach limit $missed {
+    set key "$pending_name:clock_report:${clock}_$limit"
+    if {$pending_name eq "" || ![dict exists $pending $key]} {
+      set reasons {}
+      break
+    }
+    lappend reasons "$key: [dict get $pending $key]"
+  }
+  if {$reasons ne ""} {
+    set verdict OPEN
+  }
   record $verdict [format "%s %s (limit %g), skew %.3f ns (limit %g), %s  %s" \
-    $heading $figures $insertion_limit $skew $skew_limit $left_out $verdict] $sinks
+    $heading $figures $insertion_limit $skew $skew_limit $left_out \
+    [expr {$verdict eq "OPEN" ? "OPEN, pending ([join $reasons {; }])" : $verdict}]] $sinks
 }
 close $result
