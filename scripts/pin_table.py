@@ -102,13 +102,26 @@ def main():
         lines += [f"   * - {bus}", f"     - {entry['direction']}", f"     - {entry['bits']}",
                   f"     - {entry['edge']}", f"     - {entry['layer']}", f"     - {span}"]
     lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Supply", "     - met5 straps",
-              "     - Lowest centre (um)", "     - Highest centre (um)", "     - Pitch (um)"]
+              "     - Lowest centre (um)", "     - Highest centre (um)", "     - Pitch (um)",
+              "     - Outside the pitch (um)"]
     for net, centres in sorted(supply.items()):
+        # The grid generator adds a strap between the die edge and the first
+        # strap on the pitch where a row lane there would be left unfed. Such
+        # a strap lies nearer its neighbour than the pitch; a strap moved off
+        # the pitch does not.
+        pitch = max(set(round(high - low, 3) for low, high in zip(centres, centres[1:])),
+                    key=[round(high - low, 3) for low, high in zip(centres, centres[1:])].count)
+        extra = []
+        if len(centres) > 2 and centres[1] - centres[0] < pitch - 1.0:
+            extra.append(centres.pop(0))
+        if len(centres) > 2 and centres[-1] - centres[-2] < pitch - 1.0:
+            extra.append(centres.pop())
         pitches = {round(high - low, 3) for low, high in zip(centres, centres[1:])}
         if len(pitches) != 1:
             sys.exit(f"pins: {net} straps are not evenly spaced: {sorted(pitches)}")
-        lines += [f"   * - {net}", f"     - {len(centres)}", f"     - {centres[0]:.2f}",
-                  f"     - {centres[-1]:.2f}", f"     - {pitches.pop():.2f}"]
+        lines += [f"   * - {net}", f"     - {len(centres) + len(extra)}", f"     - {centres[0]:.2f}",
+                  f"     - {centres[-1]:.2f}", f"     - {pitches.pop():.2f}",
+                  f"     - {', '.join(f'{y:.2f}' for y in extra) if extra else 'none'}"]
     arguments.out.write_text("\n".join(lines) + "\n")
     print(f"pins: {len(pins)} signal pins and {sum(len(c) for c in supply.values())} met5 straps written to {arguments.out}")
 
