@@ -10,7 +10,7 @@ COMPACT_HANDOFF := views/1.3
 COMPACT_MAKE = $(MAKE) NETLIST=$(ECO_SYNTH)/$(TOP).v FLOW=$(COMPACT_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) \
   HANDOFF=$(COMPACT_HANDOFF) REPORTS=$(COMPACT_DIR)/reports LAYOUT_REPORTS=$(COMPACT_DIR)/reports CHECKS_BUILD=$(COMPACT_DIR)/checks \
   RESET_X_RTL=$(ECO_SOURCE)/rtl BENCH_X_SOURCE=$(ECO_SOURCE) SIGNOFF_PARASITICS=build/signoff/$(TOP)_compact/parasitics \
-  GRADE_CONFIG=signoff/milnthorpe_demod_compact.toml=constraints/grade.tcl PENDING_NAME=$(TOP)_compact
+  GRADE_CONFIG=signoff/milnthorpe_demod_compact.toml=constraints/grade.tcl PENDING_NAME=compact
 
 .PHONY: compact-place compact-equivalence compact-layout compact-route compact-final compact-gds compact-views compact-handoff
 .PHONY: compact-own-checks compact-signoff-checks compact-reports

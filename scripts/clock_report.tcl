@@ -29,7 +29,9 @@ foreach {name variable} {CLOCK_INSERTION_LIMIT insertion_limit CLOCK_SKEW_LIMIT 
 }
 
 # The pending list: a row is a key and its reason, the key NAME:clock_report:ITEM
-# for this report, with NAME the layout's sign-off configuration
+# for this report, with NAME the layout's name in the make targets. Sign-off
+# takes a row whose NAME is one of its configurations as its own, so the
+# project's rows use other names.
 set pending_name [expr {[info exists ::env(CLOCK_PENDING_NAME)] ? $::env(CLOCK_PENDING_NAME) : ""}]
 set pending_file [expr {[info exists ::env(CLOCK_PENDING)] ? $::env(CLOCK_PENDING) : "signoff/pending"}]
 set pending [dict create]
@@ -239,7 +241,7 @@ foreach clock $clocks {
   }
 
   # Hold clk_dsp and clk_smp to the insertion and skew limits. A missed limit
-  # that stands in the pending list, by the layout's name, is reported open
+  # that stands in the pending list under the layout's name is reported open
   # with the list's reason; any other miss fails.
   set missed {}
   if {$latest > $insertion_limit} {
