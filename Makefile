@@ -58,6 +58,7 @@ help:
 	@echo "make own-checks         the project's own checks on the final layout and netlist"
 	@echo "make signoff            rebuild to GDS and views, run sign-off and the project's own checks"
 	@echo "make grade-bench        bench and gate simulation of both layouts at other clk_dsp periods"
+	@echo "make compact-gds        the compact derivative of release 1.3 to GDS (compact/compact.mk for its other targets)"
 	@echo "make help-reports       the timing reports, pictures and committed summaries"
 
 # Testbench
@@ -423,6 +424,7 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 	@echo "signoff: sign-off and every own check passed on the release layout, its ECO, the 90 MHz grade and the compact derivative"
+	@if [ -s signoff/pending ]; then echo "signoff: open in signoff/pending:"; cut -d' ' -f1 signoff/pending; fi
 
 # Bench and gate simulation of both layouts with clk_dsp at other periods,
 # each in a sign-off run of its own. Run it after make signoff, which builds

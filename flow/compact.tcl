@@ -55,3 +55,10 @@ set cts_ring_mux_place occ
 set cts_ring_join_at_mux 1
 set cts_ring_balance 1
 set cts_balance_margin {clk_dsp 0.1 clk_smp 0.0 clk_ring 0.0}
+
+# The ECO puts a buffer in front of the clock pin of the earliest clk_dsp
+# register, u_phase_tracker.soft_q[0], which a clock gate copy drives alone:
+# on sign-off's parasitics it came 25 ps before the next register and set
+# the skew at 0.604 ns against 0.6 ns. No size of the gate copy makes it
+# later (runs/r29_compact_signoff.rst).
+set eco_clock_delays {u_phase_tracker.soft_q[0]$_DFFE_PP0P_/CLK sky130_fd_sc_hd__clkbuf_1}

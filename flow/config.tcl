@@ -152,6 +152,9 @@ set eco_antenna_rounds 3
 # that repair puts at the far end of a long net can leave the near part of
 # the net over the slew limit until the next round
 set eco_repair_rounds 3
+# Clock pins that the ECO puts a delay buffer in front of, each with the
+# buffer's master
+set eco_clock_delays {}
 
 # Clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

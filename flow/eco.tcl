@@ -106,8 +106,28 @@ proc finish_eco {summary extract} {
   }
 }
 
+# Clock pins to put a delay buffer in front of, each with the buffer's master
+proc clock_delays_due {} {
+  global eco_clock_delays
+  set due {}
+  foreach {name master} $eco_clock_delays {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+      error "eco: clock pin $name to delay is not in the layout"
+    }
+    set driver [[[sta::sta_to_db_pin $pins] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match eco_clock_delay* [[$driver getInst] getName]]} {
+      lappend due $pins $master
+    }
+  }
+  return $due
+}
+
 # Leave a layout that needs nothing as it is, with its parasitics
 set misses [below_margins]
+if {[clock_delays_due] ne ""} {
+  lappend misses "[expr {[llength [clock_delays_due]] / 2}] clock pins to delay"
+}
 set unrouted [unrouted_nets]
 if {$misses eq "" && $unrouted eq ""} {
   finish_eco "eco: nothing to repair" 0
@@ -146,6 +166,20 @@ proc repair_round {unrouted} {
   set cells_before [cell_states]
   set pins_before [net_pins]
   global_route -start_incremental
+  foreach {pin master} [clock_delays_due] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set dbu [$block getDefUnits]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set net [sta::db_net_to_sta [$iterm getNet]]
+    unset_dont_touch $net
+    set delay [insert_buffer -buffer_cell $master -load_pins $pin -location $location \
+      -buffer_name eco_clock_delay -net_name eco_clock_delay]
+    set_dont_touch $net
+    set_dont_touch $delay
+    set_dont_touch [sta::db_net_to_sta [[[sta::sta_to_db_inst $delay] findITerm X] getNet]]
+    puts "eco: [get_full_name $pin] behind [get_full_name $delay] ($master)"
+  }
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
