@@ -208,6 +208,26 @@ before timing repair.
      - 0
      - 504,702 / 507,418
      - :doc:`r25_release`
+   * - r28
+     - the ECO's patched netlist, 36,476 cells, in the compact outline: eight floorplans and fifteen clock-tree attempts
+     - placement, tree and global route for each, five routed to the ECO stage; the derivative routed
+     - (+0.426) +0.207 for the derivative after the final stage
+     - 0
+     - +0.108
+     - 11,036 (first rows) to 0
+     - 0
+     - 456,509 (the derivative, placed)
+     - :doc:`r28_compact_floorplan`
+   * - r29
+     - the ECO's patched netlist, 36,467 cells
+     - whole sign-off of the compact derivative with --record, SIGNOFF PASS, and its own checks; clk_dsp insertion open
+     - +0.465
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 497,157
+     - :doc:`r29_compact_signoff`
 
 Verification runs:
 

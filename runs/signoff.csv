@@ -27,6 +27,20 @@ milnthorpe_demod_90,setup_slack_ns,0.914557
 milnthorpe_demod_90,synth_cells,38078
 milnthorpe_demod_90,timed_endpoints,70661
 milnthorpe_demod_90,wire_length_um,2.6724e+06
+milnthorpe_demod_compact,bench_tracker_cycles_per_symbol,4
+milnthorpe_demod_compact,cell_area_um2,497157
+milnthorpe_demod_compact,core_area_um2,5.24459e+06
+milnthorpe_demod_compact,die_area_um2,5.34222e+06
+milnthorpe_demod_compact,excepted_endpoints,30536
+milnthorpe_demod_compact,exceptions,27
+milnthorpe_demod_compact,hold_slack_ns,0.055505
+milnthorpe_demod_compact,max_delays_ns,66.3889
+milnthorpe_demod_compact,period_ns,12.5
+milnthorpe_demod_compact,power_mw,104.02
+milnthorpe_demod_compact,setup_slack_ns,0.464696
+milnthorpe_demod_compact,synth_cells,36467
+milnthorpe_demod_compact,timed_endpoints,72467
+milnthorpe_demod_compact,wire_length_um,2.5767e+06
 milnthorpe_demod_eco,bench_tracker_cycles_per_symbol,4
 milnthorpe_demod_eco,cell_area_um2,504702
 milnthorpe_demod_eco,core_area_um2,7.01458e+06
