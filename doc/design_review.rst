@@ -8,8 +8,9 @@ and the design's own hazards) and reported only faults that they could show.
 Findings 1 to 14 come from that review. Cases S1 to S6 come from a second
 review of the plan, made when the ports, registers and schedule rules were
 fixed. Case L1 came up in layout, cases G1 to G3 when the bench, the own
-simulations and the views were prepared for a faster speed grade, and cases
-G4 and G5 in the 90 MHz grade's own review. The plan was
+simulations and the views were prepared for a faster speed grade, cases
+G4 and G5 in the 90 MHz grade's own review, and cases C1 to C5 in the
+compact derivative's review. The plan was
 corrected before the RTL was written, and :doc:`specification` and
 :doc:`interface` carry the fixes.
 
@@ -303,6 +304,67 @@ netlists (runs r04, r06, r11, r21 and r22).
      - ``make read-flops`` on the grade's layout at 11.111 ns: worst
        +1.874 ns at ss (bank 0, phase 3), hold at least +5.882 ns at ff
        (runs/r24_grade90_signoff.rst, pass)
+
+   * - C1
+     - In the compact outline, a keep-out of a quarter of the width by a
+       third of the height, as the statement of work words it, is
+       646.07 x 689.07 um, 100 um narrower and 108 um shorter than the
+       746.12 x 796.96 um that release 1.0's abstract draws, and the process
+       monitor and its sense lines do not shrink.
+     - high
+     - The derivative's keep-out is fixed at 1622 sites by 293 rows at the
+       northeast corner (flow/compact.tcl), and the floorplan check holds
+       its size and position to the site.
+     - ``make compact-check-floorplan`` on the placed layout, and
+       ``make compact-test-check-floorplan``, which fails on a copy with the
+       keep-out one row short (746.12 x 794.24 um) among six broken copies
+       (pass; r29)
+   * - C2
+     - The statement of work's outline (sized for 45%) and utilization do
+       not describe the new slot: three quarters of the area with the same
+       macros leave no room for 45%.
+     - medium
+     - The outline, the keep-out and the starting utilization are the
+       derivative's own figures (doc/specification.rst, Compact derivative):
+       1.25:1 and at most 5,345,562 um\ :sup:`2`, the keep-out above, and
+       the utilization that follows, 62.1% at the floorplan. Its sign-off
+       configuration holds the die area as a goal.
+     - the floorplan check (die 5,342,224 um\ :sup:`2`, 1.2501:1, 62.7% after
+       placement repair, target 62%) and the goal die_area_um2 in the
+       derivative's sign-off (r29)
+   * - C3
+     - CI proves the placed netlist of each layout that it places; with the
+       derivative it places three, and in sequence it took 24 minutes on
+       release 1.2 against an aim of 20.
+     - medium
+     - CI places and proves the derivative as the other two, runs its early
+       check and its floorplan check with the check's negative test, and runs
+       its independent groups side by side.
+     - CI on the release commit, with the derivative's equivalence proof
+       among its steps (r30)
+   * - C4
+     - The clock report read the flow's extraction, about 7% above
+       sign-off's wire capacitance, while the port, read flop and SRAM pin
+       reports read sign-off's parasitics; the 90 MHz grade's clk_dsp
+       insertion, 3.498 ns against 3.5 ns, stood on it.
+     - medium
+     - The clock report reads each layout's sign-off parasitics and fails
+       without them. A limit that a layout misses stands in signoff/pending
+       with its figure and cause, and the report reads it as open.
+     - the clock report on the sign-off parasitics of releases 1.0, 1.1 and
+       1.2 (r26: the grade's clk_dsp at 3.496 ns, pass) and of the
+       derivative (r29, clk_dsp insertion open)
+   * - C5
+     - The 90 MHz grade's setup slack in shift fell from +3.433 to
+       +2.191 ns with no path named, and the worst-path report covered func
+       only.
+     - low
+     - The worst-path report covers every mode at every corner and fails on
+       a missing or empty mode. The shift path is the raw reset's recovery
+       into scan_clk flops, bounded by a max delay that follows the clk_dsp
+       period (12.5 to 11.111 ns); the layout is not slower.
+     - the report on releases 1.1 and 1.2 and on 1.2 timed with 1.1's
+       constraints, +3.576 ns (r27), and on the derivative (r29)
 
 The reviewers also checked the following and found them sound: the rates
 through the FIFO (at most 64 Msps written, 80 MHz read), the bank mapping

@@ -44,7 +44,8 @@ ring and test access, so either can be placed where the other stands.
 rectangle, and the supply pins with their met5 straps. Only the antenna
 figures of the pins differ, since the wires behind them differ. The figures
 in the rest of this document are those of the 80 MHz grade; the 90 MHz
-grade's are in `At 90 MHz`_.
+grade's are in `At 90 MHz`_. Release 1.3 has the 80 MHz grade's function
+in a smaller slot of its own, with other pins; see `Compact slot`_.
 
 Outline and placement
 ---------------------
@@ -322,7 +323,8 @@ repair on the released layout.
 Hand-off views
 --------------
 
-Each release's views are committed in a folder of its own: views/1.2 for
+Each release's views are committed in a folder of its own: views/1.3 for
+the compact derivative (see `Compact slot`_), views/1.2 for
 the 90 MHz grade (see `At 90 MHz`_), views/1.1 for release 1.1, the ECO
 layout, and views/1.0 for releases 1.0 and 1.0.1, the layout that the ECO
 starts from. Use views/1.1 for the 80 MHz grade and views/1.2 for the 90 MHz
@@ -505,6 +507,97 @@ Its views are in views/1.2, built by ``make grade90-views`` and copied there
 by ``make grade90-handoff``; the GDS is build/grade90/flow/7_eco.gds (``make
 grade90-gds``), and the netlist and SPEFs are in build/grade90/flow/views.
 The LEF differs from release 1.1's in the antenna figures only.
+
+Compact slot
+------------
+
+Release 1.3 is the compact derivative of release 1.1 for a new slot: the
+same function (STATUS.dropped included), register ring, test access and
+clocks as the 80 MHz grade, in three quarters of the area. It is not
+pin-compatible with releases 1.1 and 1.2: the outline is smaller and the
+pins move with it. Its views are in views/1.3 (``make compact-views``,
+``make compact-handoff``), its GDS is ``make compact-gds``
+(build/compact/flow/7_eco.gds), and its figures come from its sign-off run
+and the reports on its final layout (runs/r29_compact_signoff.rst).
+
+The block is 2584.28 x 2067.20 um (5,342,224 um2). The keep-out for the
+process monitor runs from (1838.16, 1270.24) um to the northeast corner,
+746.12 x 796.96 um, the same size as in releases 1.0 to 1.2, so the monitor
+and its sense lines fit it as they are. Place each instance as in `Outline
+and placement`_: the west edge toward the ADC sample interface, the east
+edge below the keep-out toward the LDPC decoder and the frame timer, and the
+south edge toward the register ring, the test controller and the clk_dsp
+source. The samples and clk_smp come in halfway up the west edge
+(1485 to 1646 um), the stream and schedule low on the east edge (286 to
+357 um), and clk_dsp at x = 1104.69 um on the south edge.
+
+.. include:: pins_compact.inc
+
+The met5 straps keep the pitch, width and pair spacing of releases 1.0 to
+1.2 but sit on the derivative's own phase. One pair at the south edge lies
+off the pitch, where the grid generator adds it to feed the 15 um lane under
+the lower row of banks; the chip's strap grid need not reach it.
+
+Clock latency in func mode on the derivative's sign-off parasitics (OCC
+registers and SRAM clk1 pins left out). In capture mode clk_dsp also reaches
+the ring registers, within the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60, min / mean / max (ns)
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - clk_dsp
+     - 3.154 / 3.403 / 3.733
+     - 1.727 / 1.859 / 2.044
+     - 1.141 / 1.224 / 1.334
+   * - clk_smp
+     - 2.594 / 2.858 / 3.043
+     - 1.424 / 1.548 / 1.639
+     - 0.949 / 1.025 / 1.086
+
+The clk_dsp insertion delay, up to 3.733 ns at ss, is over the
+specification's 3.5 ns and stands open in signoff/pending: balance the chip's
+clk_dsp tree to it, as to the other grades' figures. Port slack at ss on the
+derivative's layout, with the budgets of `Port timing`_:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - smp_i, smp_q, smp_valid (input, 6.5 ns)
+     - clk_smp
+     - +5.159
+     - +0.121
+   * - m_axis_tready (input, 6.0 ns)
+     - clk_dsp
+     - +0.774
+     - +0.208
+   * - sched_data, sched_valid (input, 5.5 ns)
+     - clk_dsp
+     - +2.216
+     - +0.566
+   * - m_axis_tdata, m_axis_tvalid, m_axis_tlast (output, 5.0 ns)
+     - clk_dsp
+     - +2.220
+     - +0.362
+   * - sched_ready (output, 5.0 ns)
+     - clk_dsp
+     - +1.923
+     - +1.025
+   * - ring_in (input, 40 ns)
+     - clk_ring
+     - +54.001
+     - +0.202
+   * - ring_out (output, 60 ns)
+     - clk_ring
+     - +35.509
+     - +0.599
 
 SRAM estimates
 --------------

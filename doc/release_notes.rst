@@ -40,6 +40,113 @@ runs that the table names. The run records are in runs/.
      - the 90 MHz grade of release 1.1, laid out again from synthesis at
        clk_dsp 11.111 ns on 1.1's die, pins and straps; 1.0 and 1.1 rebuild
        to their committed sums
+   * - 1.3
+     - RELEASE_COMMIT
+     - r26, r27, r28, r29, release run r30
+     - the compact derivative of release 1.1, laid out again in three
+       quarters of the area for a new slot, with the clk_dsp insertion delay
+       open; the clock report on sign-off's parasitics and the worst-path
+       report in every mode; CI's groups side by side; 1.0 to 1.2 rebuild to
+       their committed sums
+
+Release 1.3
+-----------
+
+Release 1.3 is a derivative of release 1.1 in a compact outline, for a new
+slot of the payload processor: 2584.28 x 2067.20 um (5,342,224 um2, three
+quarters of release 1.0's 7,127,416 um2 at most), with release 1.0's
+keep-out of 746.12 x 796.96 um at the northeast corner, because the process
+monitor does not shrink. It has the function of release 1.1, STATUS.dropped
+included, at 80 MHz, and is a new implementation from the ECO's synthesis
+of the patched RTL to GDS, on a floorplan derived anew
+(doc/specification.rst, section Compact derivative). It is not
+pin-compatible with 1.1 or 1.2 (doc/integration.rst, section Compact
+slot). Releases 1.0, 1.1 and 1.2 stay as they are.
+
+- The outline, the keep-out and the starting utilization (62.1%, following
+  from the two) are the derivative's own figures. The floorplan check reads
+  each build's settings and holds the derivative to them; it fails on six
+  broken copies, among them a keep-out one row short.
+- The banks lie unturned in rows: two facing rows of three below the
+  keep-out, two above them, and the store above those. The channels between
+  unturned rows open only through the gaps between the banks, so the gaps
+  are 90 and 60 um wide: with 20 um, global routing overflowed by 11,036
+  tracks (runs/r28_compact_floorplan.rst).
+- The front end is held in a northwest region beside its pins during global
+  placement, and soft blockages hold all logic within the clk_dsp reach of
+  its pin, 1.88 mm, the reach of the store's clock pin.
+- The ring tree is balanced and hung on the clk_dsp controller's mux
+  output, with the ring clock mux beside the controller, so that the ring
+  registers fall within clk_dsp's spread in capture; the ECO stage puts a
+  buffer in front of the one register that came 25 ps early.
+- signoff/milnthorpe_demod_compact.toml signs the derivative off with the
+  locked limits and a goal on the die area, at most 5,345,562 um2.
+- The clock report reads each layout's sign-off parasitics, and reports a
+  limit that stands in signoff/pending as open (r26). The worst-path report
+  covers every mode; the 90 MHz grade's shift slack fell because the raw
+  reset bound follows the clk_dsp period, not because its layout is slower
+  (r27).
+- CI runs its independent groups side by side and adds the derivative's
+  placement, equivalence, early check and floorplan check.
+- The layout scripts changed where the derivative needed a setting (die
+  height, keep-out in sites and rows, the macro script, the pin positions
+  that the macro script gives, placement regions released before repair,
+  the ring tree's mux, balance and join, delay buffers in the ECO stage);
+  with their defaults they rebuild releases 1.0, 1.1 and 1.2 to their
+  committed sums (r30).
+
+The derivative's sign-off run r29 ended in SIGNOFF PASS
+(runs/r29_compact_signoff.rst); its own checks all passed but the clock
+report, which reads the clk_dsp insertion delay as open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3, compact
+     - 1.1
+   * - Die area
+     - 5,342,224 um2
+     - 7,127,416 um2
+   * - Starting utilization
+     - 62.1% (derived)
+     - 45%
+   * - Setup slack at ss, func and capture
+     - +0.465 ns
+     - +1.000 ns
+   * - Hold slack at ff
+     - +0.056 ns
+     - +0.078 ns
+   * - clk_dsp insertion and skew at ss, sign-off's parasitics
+     - 3.733 ns (open), 0.580 ns
+     - 3.376 ns, 0.456 ns (r26)
+   * - Worst port slack, setup
+     - +0.774 ns (m_axis_tready)
+     - +1.479 ns
+   * - Half-cycle SRAM read slack at ss
+     - +2.381 ns
+     - +1.945 ns
+   * - Cells after synthesis
+     - 36,467
+     - 36,467
+   * - Power on the workload, estimate
+     - 104.0 mW
+     - 103.4 mW
+   * - Static IR drop, estimate
+     - 0.070% (1.25 mV)
+     - 0.104%
+
+The clk_dsp insertion delay stays over the specification's 3.5 ns after the
+attempts of r28 and stands in signoff/pending. The release run r30 is
+recorded in runs/r30_release.rst.
+
+The views are in views/1.3, with the netlist, the SPEFs and the GDS as make
+targets (``make compact-gds compact-views``) and their sums in
+views/1.3/SHA256SUMS. The GDS of release 1.3:
+
+.. code-block:: text
+
+   0e658f114fdf07b4f6fc0167040dcbc8b6b4a79d1d0bc8be1ddacbc6abe03d55  milnthorpe_demod.gds
 
 Release 1.2
 -----------

@@ -678,3 +678,172 @@ grade does not change stays as above.
 - The static IR drop stays at most 3% per rail with 4 mW a SRAM. The power
   on the workload at 90 MHz and the cell count are reported beside release
   1.1's.
+
+Compact derivative
+------------------
+
+Release 1.3 is a derivative of release 1.1 for a new slot of the payload
+processor, in an outline of at most three quarters of release 1.0's area.
+The eight demodulators on the chip make each square millimetre of the block
+eight on the chip. It is laid out again from the synthesis of release 1.1's
+RTL, with a floorplan derived anew for the smaller outline. Releases 1.0,
+1.1 and 1.2 stay as they are.
+
+Its own figures
+~~~~~~~~~~~~~~~
+
+Three figures of the statement of work's floorplan are the derivative's
+own, because a new slot is the point of it. None is looser than the
+statement of work's: the outline is smaller, the keep-out larger, and the
+utilization follows from the two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Figure
+     - Statement of work (releases 1.0 to 1.2)
+     - Derivative (release 1.3)
+   * - Outline
+     - 1.25:1, sized for 45% starting utilization: 2984.48 x 2388.16 um,
+       7,127,416 um\ :sup:`2`
+     - 1.25:1 on the site and row grid, at most 5,345,562 um\ :sup:`2`
+       (three quarters): the largest such die, 5574 sites by 752 rows inside
+       the margins, 2584.28 x 2067.20 um, 5,342,224 um\ :sup:`2`, 1.2501:1
+   * - Keep-out
+     - northeast, a quarter of the width by a third of the height
+     - northeast, 746.12 x 796.96 um (1622 sites by 293 rows), the size of
+       release 1.0's keep-out as its abstract draws it, because the process
+       monitor and its sense lines do not shrink: 28.9% of the width by
+       38.5% of the height, from x = 1838.16 um and y = 1270.24 um to the
+       corner
+   * - Starting utilization
+     - 45%
+     - follows from the two above: 0.431 mm\ :sup:`2` of cells after scan
+       insertion and 2.467 mm\ :sup:`2` of macros in the 4.666 mm\ :sup:`2`
+       of core outside the keep-out, 62.1%
+
+The floorplan check holds the derivative to these figures, from its own
+settings (flow/compact.tcl): die area, aspect ratio, grid, keep-out size and
+position, utilization within 5 points of 62%, pin edges and macro
+orientations.
+
+The rest stays as in release 1.1: the function with STATUS.dropped (the
+ECO's patched RTL and bench), clk_dsp at 12.5 ns, clk_smp at 13.8889 ns,
+clk_ring at 100 ns and scan_clk at 40 ns in the three modes, and every
+target of `Budgets`_, the port budgets, the clock limits, the half-cycle
+SRAM reads, the SRAM pin slews, the static IR drop and the tracker rate
+among them. The pins stand on the edges that the statement of work gives,
+but move with the outline, so the derivative is not pin-compatible with
+release 1.1. Signals route on met1 to met4, and met5 carries the grid and
+the strap pins. Spare-cell clusters stand on the same 140 um grid as in
+release 1.0.
+
+Why the stack is arranged anew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The turned stack of `Burst buffer`_ is 2006 x 1427 um. West of a 746 um
+keep-out in a die 2584 um wide only 1823 um remain, and below the keep-out
+only 1244 um of height, so the stack fits neither beside nor under it.
+Turned macros are 683 um tall, two of them 1427 um, so a turned cluster can
+stand only west of the keep-out, and one cluster of four is all that fits
+there. The banks therefore lie unturned, 683.1 um wide and 416.54 um tall,
+in rows:
+
+- Rows A and B, three banks each below the keep-out's lower edge. Row A is
+  mirrored (MX), so that the port-0 edges (din0, dout0, wmask0) of both rows
+  face a 200 um read channel between them, with each macro's control pins
+  (clk0, csb0, web0, addr0) at its west end next to the channel.
+- Row C, two banks upright (R0) west of the keep-out, facing a 100 um
+  channel above row B's port-1 edge, which holds the read flops and address
+  drivers of two macros only.
+- The store, upright above the middle of row C, facing it across a 60 um
+  channel. With the store east of the rows, the die would leave 87 um for
+  both gaps between the banks and the store's lane together.
+
+The channels between unturned rows open only at their ends and through the
+gaps between the banks, unlike the turned stack's, which open south. Every
+net between the lower channel, the upper channel, the south lane and the
+front end passes those gaps, so the rows take the whole width: a 45 um lane
+west of them, gaps of 90 and 60 um, the west one wider because the front
+end's nets pass it, and a 300 um column east of them for the back end and
+the east pins. Row C keeps 30 um to the keep-out for the ties of its port-1
+pins on that edge. With 20 um gaps, global routing overflowed by 11,036
+tracks; with these it does not overflow (runs/r28_compact_floorplan.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Dimension
+     - Value
+   * - lane under row A, west of rows A and B, gaps between their banks
+     - 15 um, 45 um, 90 and 60 um
+   * - lower channel, between rows A and B
+     - 200 um
+   * - upper channel, between row B and row C
+     - 100 um
+   * - store channel, between row C and the store
+     - 60 um
+   * - row C to the keep-out, gap between its banks
+     - 30 um, 40 um
+   * - column east of rows A and B
+     - 319 um
+
+Regions and reach
+~~~~~~~~~~~~~~~~~
+
+- The clk_dsp pin is on the south edge at x = 1104 um, under the middle of
+  the store and row C, whose clock pins and read flops are the farthest
+  clk_dsp sinks: the store's clk0 is 1880 um (Manhattan) from the pin, as
+  far as release 1.0's farthest read flops (1.92 mm). Soft blockages step
+  down from the line at that distance, so that no logic lies farther.
+- The front end holds the northwest, west of row C and above row B, with
+  the west pins halfway up beside it. The placer would otherwise pull the
+  sample domain's register file and resampler coefficients 1.9 mm south
+  toward the ring node, beyond the clk_smp reach; a placement region holds
+  the front end's units and their unnamed logic there during global
+  placement, and repair and legalization then treat it as any other area.
+- The register file, the writer, timing recovery and the FIFO's read side
+  stand in the lower channel, and the back end in the east column and the
+  channel's east end, next to the east pins, low on the east edge.
+- The ring pins are at the west end of the south edge; the ring node stands
+  between the two register files, around the west gap of row B.
+- The upper channel holds logic only in a 30 um band under row C, and the
+  areas beyond the reach line hold grid, fill and decap only.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in release 1.0, with twelve roots as in the 90 MHz
+grade. The clk_dsp pin sits under the middle bank of the lower row, so every
+trunk turns through a gap before it reaches the channels. In capture the
+ring registers hang below the clk_dsp tree: the ring clock mux stands beside
+the clk_dsp controller, its test input takes the controller's mux output,
+and the ring tree is balanced as the core trees are, so that the ring
+registers fall within the clk_dsp registers' spread. The ECO stage puts a
+buffer in front of the one register that a clock gate copy drives alone and
+that came 25 ps before all others. On sign-off's parasitics at ss clk_dsp
+reaches its registers in 3.154 to 3.733 ns (skew 0.580 ns) in func and
+capture, and clk_smp in 2.594 to 3.043 ns (0.449 ns). The clk_dsp insertion
+delay is over the 3.5 ns of `Clock budget`_ and stands open in
+signoff/pending with the attempts of runs/r28_compact_floorplan.rst: the
+store and row C lie as far from the pin as release 1.0's farthest read
+flops, but every path to them turns around the banks of the lower row.
+
+Pins
+~~~~
+
+West: samples, clk_smp and smp_rst_n, halfway up the front end. East:
+AXI4-Stream and the burst schedule, low on the east edge, below the
+keep-out. South: clk_dsp and dsp_rst_n at x = 1104 um, scan midway between
+the two clock controllers, ring at the west end. The pin table of the
+derivative is in :doc:`integration`, section Compact slot.
+
+Grid
+~~~~
+
+Every macro of the derivative stands unturned, so its met4 ring segments run
+north to south, and every met5 strap that crosses a macro reaches its ring;
+the straps keep release 1.0's widths and pitch, and no strap phase binds the
+floorplan.

@@ -12,9 +12,30 @@ hardened once in sky130hd at 80 MHz and placed eight times.
 The routed block, 2984.48 x 2388.16 um, with the two burst-buffer banks, the estimator's store east of them and
 the keep-out for the process monitor in the northeast corner. [runs/clk_dsp_tree.png](runs/clk_dsp_tree.png) shows
 the clk_dsp tree over the same floorplan. The 90 MHz grade's layout is [runs/grade90_layout.png](runs/grade90_layout.png), with its
-clk_dsp tree in [runs/grade90_clk_dsp_tree.png](runs/grade90_clk_dsp_tree.png).
+clk_dsp tree in [runs/grade90_clk_dsp_tree.png](runs/grade90_clk_dsp_tree.png). The compact derivative's layout,
+2584.28 x 2067.20 um with its banks in three unturned rows and the store above them, is
+[runs/compact_layout.png](runs/compact_layout.png), with its clk_dsp tree in
+[runs/compact_clk_dsp_tree.png](runs/compact_clk_dsp_tree.png).
 
 ## Status
+
+**Release 1.3, signed off with one item open: the compact derivative.** Release 1.3 lays
+out the RTL of release 1.1 again, from its synthesis to GDS, in an outline of three quarters of release 1.0's
+area for a new slot: 2584.28 x 2067.20 um (5,342,224 um2, at most 5,345,562), with release 1.0's keep-out of
+746.12 x 796.96 um at the northeast corner, at a starting utilization of 62.1% that follows from the two. Its
+floorplan was derived anew ([doc/specification.rst](doc/specification.rst), section Compact derivative): six
+banks unturned in two facing rows, two above them and the store above those, with wide gaps between the banks for
+the nets between the channels, the front end held northwest beside its pins and all logic within the clk_dsp
+reach ([runs/r28_compact_floorplan.rst](runs/r28_compact_floorplan.rst)). Its sign-off configuration,
+[signoff/milnthorpe_demod_compact.toml](signoff/milnthorpe_demod_compact.toml), ended in SIGNOFF PASS in r29
+([runs/r29_compact_signoff.rst](runs/r29_compact_signoff.rst)): setup +0.465 ns at ss, hold +0.056 ns at
+ff, with every own check passed but one: the clk_dsp insertion delay, 3.733 ns at ss against the specification's
+3.5 ns, stands open in [signoff/pending](signoff/pending) after the attempts that r28 records, and the clock
+report reads it as open. The derivative is not pin-compatible with release 1.1; its pin table and slot are in
+[doc/integration.rst](doc/integration.rst), section Compact slot, and its views in views/1.3. The clock report
+now reads each layout's sign-off parasitics ([runs/r26_clock_report_parasitics.rst](runs/r26_clock_report_parasitics.rst)),
+and the worst-path report covers every mode ([runs/r27_shift_paths.rst](runs/r27_shift_paths.rst)). The release
+run r30, `make signoff` from a clean checkout, is recorded in [runs/r30_release.rst](runs/r30_release.rst).
 
 **Release 1.2 (commit 8e33401), signed off: the 90 MHz grade.** Release 1.2 lays out the RTL of release 1.1
 again with clk_dsp at 11.111 ns, from synthesis to GDS, on the die, pins and met5 straps of release 1.1, so that
@@ -57,34 +78,37 @@ sign-off run r11 ([runs/r11_signoff.rst](runs/r11_signoff.rst)), repeated to the
 r14, r17, r21, r22 and r25. The ECO layout's figures come from its whole sign-off run r15, repeated by r17, r21,
 r22 and r25. The 90 MHz grade's figures come from its whole sign-off run r24, repeated by r25, and the reports on its layout, with clk_dsp
 at 11.111 ns; its specification is that of the other two but for the clk_dsp period (doc/specification.rst,
-section Speed grade at 90 MHz). Figures that rest on the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read flop
+section Speed grade at 90 MHz). The compact derivative's figures come from its whole sign-off run r29 and the
+reports on its layout; its specification is release 1.1's but for the outline, the keep-out and the starting
+utilization, whose rows show the derivative's own rule (doc/specification.rst, section Compact derivative). Figures that rest on the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read flop
 and SRAM pin reports read sign-off's parasitics of each layout.
 
-| Target | Specification | Release 1.0 layout | Run | Release 1.1 ECO layout | Run | Release 1.2, 90 MHz | Run |
-|---|---|---|---|---|---|---|---|
-| Setup at ss, every clock and mode | clk_dsp 12.5 ns, clk_smp 13.8889 ns, clk_ring 100 ns, scan_clk 40 ns, slack at least 0 | +1.000 ns (func and capture), +3.434 ns (shift) | r11 | +1.000 ns, +3.433 ns | r15 | +0.915 ns (func and capture, clk_dsp 11.111 ns), +2.191 ns (shift) | r24 |
-| Hold at ss, tt and ff, every mode | slack at least 0 | +0.078 ns (ff, func and capture), +0.091 ns (ff, shift) | r11 | +0.078 ns, +0.091 ns | r15 | +0.100 ns (ff, every mode) | r24 |
-| Clock uncertainty, OCV | 0.4 ns setup, 50 ps hold, 5% derate, 10% on SRAMs | in the constraints, sdc check passes | r11 | the same constraints | r15 | the same, with clk_dsp at 11.111 ns | r24 |
-| Port budgets | inputs 6.5 / 6.0 / 5.5 / 40 ns, outputs 5.0 / 60 ns, scan 40% | worst port slack +1.477 ns setup, +0.086 ns hold | r14 layout, port report | +1.479 ns, +0.086 ns | r15 layout, port report | +1.093 ns setup (m_axis_tready), +0.135 ns hold | r24 layout, port report |
-| Skew within clk_dsp and within clk_smp at ss | at most 0.6 ns | 0.415 ns (0.502 ns in capture) and 0.463 ns | r11, clock report | 0.415 ns (0.508 ns) and 0.463 ns | r15 layout, clock report | 0.578 ns (0.578 ns) and 0.553 ns | r24 layout, clock report |
-| Insertion delay, port through the OCC, at ss | at most 3.5 ns | clk_dsp 3.341 ns (3.427 ns in capture), clk_smp 3.279 ns | r11, clock report | 3.341 ns (3.433 ns), 3.279 ns | r15 layout, clock report | 3.498 ns (3.498 ns), 3.456 ns | r24 layout, clock report |
-| Registers within 1.2 ns of the mean scan_clk arrival in shift | every register | -0.307 / +0.285 ns at ss | r11, clock report | -0.308 / +0.291 ns | r15 layout, clock report | -0.300 / +0.286 ns | r24 layout, clock report |
-| Die area | at most 7,127,416 um2 | 7,127,416 um2 | r11, goals | the same | r15, goals | 7,127,416 um2, equal to 1.1's | r24, goals |
-| Starting utilization | 45% | 45.0% at the floorplan, 45.4% after placement repair | r11 layout, floorplan check | 46.2% of the final cells, without fill | r15 layout, floorplan check | 45.0% at the floorplan on 1.1's die, 45.4% after placement repair | r24 layout, floorplan check |
-| Static IR drop, 4 mW for each SRAM | at most 3% per rail | 0.104% (1.87 mV), estimate | r11 | 0.104%, estimate | r15 | 0.079% (1.42 mV), estimate | r24 |
-| Tracker rate on the sustained workload | at most 4.0 clk_dsp cycles per symbol | 4.000 | r11 bench | 4.000 | r15 bench | 4.000 | r24 bench |
-| Size | 38,000 cells planned, at most 1.5 times | 36,422 cells after synthesis | r11 | 36,467 after synthesis of the patched RTL | r15 | 38,078 after synthesis, 4.4% over 1.1 (faster arithmetic, enables as gates) | r24 |
-| Metal-only change | no cell added, moved, resized or removed | | | 0, 0, 0, 0; 66 nets with changed wires | r15, frozen and goals | new layout | |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | r11 | clean | r15 | clean | r24 |
-| Half-cycle SRAM read slack, every macro, ss | above 0 | at least +1.945 ns, estimate | r14 layout, read flop report | the same | r15 layout, read flop report | at least +1.874 ns in 5.556 ns, estimate | r24 layout, read flop report |
-| SRAM pin slew, clock pins and other inputs, ss | at most 0.25 ns and 1.5 ns | 0.178 ns and 1.075 ns | r14 layout, SRAM pin report | the same | r15 layout, SRAM pin report | 0.137 ns and 1.135 ns | r24 layout, SRAM pin report |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | r22 | 90% (27 of 30), 100% (20 of 20) | r22 | 90% (27 of 30), 100% (20 of 20) | r24 |
-| Coverage of lines and branches | 90% each | 99.6% and 99.5% | r22 | 99.6% and 99.5% | r22 | 99.6% and 99.5% | r24 |
-| Bench at other clk_dsp periods | every run at 12.5, 11.111, 10.0 and 11.5 ns | RTL, synthesized and final netlist: 12 of 12 each | r19 | 12 of 12 each | r19 | every run at 11.111 ns (as 11.112 ns) on the RTL and both netlists | r24 bench and gatesim |
-| OCC pulses per capture over 16 trigger phases | two full-width pulses, no glitch | 70 of 70 cases for both OCCs, on the RTL and cut from the final netlist | r11 netlist, [runs/occ_simulation.txt](runs/occ_simulation.txt) | 70 of 70, cut from the ECO netlist | r15 netlist | 70 of 70 at 11.111 ns, cut from the grade's netlist | r24 netlist, [runs/grade90_occ_simulation.txt](runs/grade90_occ_simulation.txt) |
-| Paths between clk_smp and clk_dsp in capture | each timed or cut with a reason | 9,252 pairs, each timed by its bound, worst slack +1.730 ns | r11, capture report | 9,252 pairs, each timed | r15 layout, capture report | 9,168 pairs, each timed by its bound, worst +1.221 ns | r24 layout, capture report |
-| Scan flush | every chain | 8 chains, 7,119 flops | r11 netlist | 8 chains, 7,120 flops (chain 5 one longer) | r15 netlist | 8 chains, 7,120 flops | r24 netlist |
-| Power on the workload | reported | 103.4 mW, estimate | r11 | 103.4 mW, estimate | r15 | 109.8 mW, estimate, 6.2% over 1.1 | r24 |
+| Target | Specification | Release 1.0 layout | Run | Release 1.1 ECO layout | Run | Release 1.2, 90 MHz | Run | Release 1.3, compact | Run |
+|---|---|---|---|---|---|---|---| --- | --- |
+| Setup at ss, every clock and mode | clk_dsp 12.5 ns, clk_smp 13.8889 ns, clk_ring 100 ns, scan_clk 40 ns, slack at least 0 | +1.000 ns (func and capture), +3.434 ns (shift) | r11 | +1.000 ns, +3.433 ns | r15 | +0.915 ns (func and capture, clk_dsp 11.111 ns), +2.191 ns (shift) | r24 | +0.465 ns (func and capture), +4.266 ns (shift) | r29 |
+| Hold at ss, tt and ff, every mode | slack at least 0 | +0.078 ns (ff, func and capture), +0.091 ns (ff, shift) | r11 | +0.078 ns, +0.091 ns | r15 | +0.100 ns (ff, every mode) | r24 | +0.101 ns (ff, func and capture), +0.056 ns (ff, shift) | r29 |
+| Clock uncertainty, OCV | 0.4 ns setup, 50 ps hold, 5% derate, 10% on SRAMs | in the constraints, sdc check passes | r11 | the same constraints | r15 | the same, with clk_dsp at 11.111 ns | r24 | the constraints of 1.1 | r29 |
+| Port budgets | inputs 6.5 / 6.0 / 5.5 / 40 ns, outputs 5.0 / 60 ns, scan 40% | worst port slack +1.477 ns setup, +0.086 ns hold | r14 layout, port report | +1.479 ns, +0.086 ns | r15 layout, port report | +1.093 ns setup (m_axis_tready), +0.135 ns hold | r24 layout, port report | +0.774 ns setup (m_axis_tready), +0.121 ns hold | r29 layout, port report |
+| Skew within clk_dsp and within clk_smp at ss | at most 0.6 ns | 0.415 ns (0.502 ns in capture) and 0.463 ns | r11, clock report | 0.415 ns (0.508 ns) and 0.463 ns | r15 layout, clock report | 0.578 ns (0.578 ns) and 0.553 ns | r24 layout, clock report | 0.580 ns (0.580 ns) and 0.449 ns, on sign-off's parasitics | r29 layout, clock report |
+| Insertion delay, port through the OCC, at ss | at most 3.5 ns | clk_dsp 3.341 ns (3.427 ns in capture), clk_smp 3.279 ns | r11, clock report | 3.341 ns (3.433 ns), 3.279 ns | r15 layout, clock report | 3.498 ns (3.498 ns), 3.456 ns | r24 layout, clock report | **3.733 ns (3.733 ns), open in signoff/pending**, 3.043 ns | r29 layout, clock report |
+| Registers within 1.2 ns of the mean scan_clk arrival in shift | every register | -0.307 / +0.285 ns at ss | r11, clock report | -0.308 / +0.291 ns | r15 layout, clock report | -0.300 / +0.286 ns | r24 layout, clock report | -0.504 / +0.578 ns | r29 layout, clock report |
+| Die area | at most 7,127,416 um2 | 7,127,416 um2 | r11, goals | the same | r15, goals | 7,127,416 um2, equal to 1.1's | r24, goals | derivative's rule, at most 5,345,562 um2 at 1.25:1: 5,342,224 um2 (2584.28 x 2067.20 um) | r29, goals; floorplan check |
+| Keep-out for the process monitor | northeast, a quarter of the width by a third of the height | 746.12 x 796.96 um from (2238.36, 1591.20) um | r11 layout, floorplan check | the same | r15 | the same, from release 1.1's abstract | r24 layout, pin compatibility | derivative's rule, release 1.0's as drawn: 746.12 x 796.96 um from (1838.16, 1270.24) um | r29 layout, floorplan check |
+| Starting utilization | 45% | 45.0% at the floorplan, 45.4% after placement repair | r11 layout, floorplan check | 46.2% of the final cells, without fill | r15 layout, floorplan check | 45.0% at the floorplan on 1.1's die, 45.4% after placement repair | r24 layout, floorplan check | derivative's rule, following from the outline: 62.1% at the floorplan, 62.7% after placement repair | r29 layout, floorplan check |
+| Static IR drop, 4 mW for each SRAM | at most 3% per rail | 0.104% (1.87 mV), estimate | r11 | 0.104%, estimate | r15 | 0.079% (1.42 mV), estimate | r24 | 0.070% (1.25 mV), estimate | r29 |
+| Tracker rate on the sustained workload | at most 4.0 clk_dsp cycles per symbol | 4.000 | r11 bench | 4.000 | r15 bench | 4.000 | r24 bench | 4.000 | r29 bench |
+| Size | 38,000 cells planned, at most 1.5 times | 36,422 cells after synthesis | r11 | 36,467 after synthesis of the patched RTL | r15 | 38,078 after synthesis, 4.4% over 1.1 (faster arithmetic, enables as gates) | r24 | 36,467 after synthesis of the patched RTL | r29 |
+| Metal-only change | no cell added, moved, resized or removed | | | 0, 0, 0, 0; 66 nets with changed wires | r15, frozen and goals | new layout | | new layout |  |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | r11 | clean | r15 | clean | r24 | clean | r29 |
+| Half-cycle SRAM read slack, every macro, ss | above 0 | at least +1.945 ns, estimate | r14 layout, read flop report | the same | r15 layout, read flop report | at least +1.874 ns in 5.556 ns, estimate | r24 layout, read flop report | at least +2.381 ns, estimate | r29 layout, read flop report |
+| SRAM pin slew, clock pins and other inputs, ss | at most 0.25 ns and 1.5 ns | 0.178 ns and 1.075 ns | r14 layout, SRAM pin report | the same | r15 layout, SRAM pin report | 0.137 ns and 1.135 ns | r24 layout, SRAM pin report | 0.153 ns and 1.022 ns | r29 layout, SRAM pin report |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | r22 | 90% (27 of 30), 100% (20 of 20) | r22 | 90% (27 of 30), 100% (20 of 20) | r24 | 90% (27 of 30), 100% (20 of 20) | r29 |
+| Coverage of lines and branches | 90% each | 99.6% and 99.5% | r22 | 99.6% and 99.5% | r22 | 99.6% and 99.5% | r24 | 99.6% and 99.5% | r29 |
+| Bench at other clk_dsp periods | every run at 12.5, 11.111, 10.0 and 11.5 ns | RTL, synthesized and final netlist: 12 of 12 each | r19 | 12 of 12 each | r19 | every run at 11.111 ns (as 11.112 ns) on the RTL and both netlists | r24 bench and gatesim | not run; the derivative runs at 12.5 ns only |  |
+| OCC pulses per capture over 16 trigger phases | two full-width pulses, no glitch | 70 of 70 cases for both OCCs, on the RTL and cut from the final netlist | r11 netlist, [runs/occ_simulation.txt](runs/occ_simulation.txt) | 70 of 70, cut from the ECO netlist | r15 netlist | 70 of 70 at 11.111 ns, cut from the grade's netlist | r24 netlist, [runs/grade90_occ_simulation.txt](runs/grade90_occ_simulation.txt) | 70 of 70, cut from the derivative's netlist | r29 netlist, [runs/compact_occ_simulation.txt](runs/compact_occ_simulation.txt) |
+| Paths between clk_smp and clk_dsp in capture | each timed or cut with a reason | 9,252 pairs, each timed by its bound, worst slack +1.730 ns | r11, capture report | 9,252 pairs, each timed | r15 layout, capture report | 9,168 pairs, each timed by its bound, worst +1.221 ns | r24 layout, capture report | 8,834 pairs, each timed by its bound, worst +1.599 ns | r29 layout, capture report |
+| Scan flush | every chain | 8 chains, 7,119 flops | r11 netlist | 8 chains, 7,120 flops (chain 5 one longer) | r15 netlist | 8 chains, 7,120 flops | r24 netlist | 8 chains, 7,120 flops | r29 netlist |
+| Power on the workload | reported | 103.4 mW, estimate | r11 | 103.4 mW, estimate | r15 | 109.8 mW, estimate, 6.2% over 1.1 | r24 | 104.0 mW, estimate | r29 |
 
 ## Closed and open
 
@@ -104,7 +128,9 @@ and the accepted arrival range stated as the design behaves at its edge (review 
 grade, with its own constraints folder, synthesis settings, layout settings and sign-off configuration, each
 configuration held to its own clk_dsp period by `make check-grade`, the abstract held to release 1.1's by
 `make check-pin-compat`, the scan_out chain-end bound reviewed for it, and the grade's review cases G4 and G5
-closed with runs r23 and r24.
+closed with runs r23 and r24; release 1.3, the compact derivative, with its own floorplan figures, settings,
+floorplan check and sign-off configuration, the clock report on each layout's sign-off parasitics (r26) and the
+worst-path report in every mode (r27), and the review cases C1 to C5.
 
 Open:
 
@@ -119,11 +145,21 @@ Open:
   release 1.1 without a record of each.
 - Sign-off's mutant draw holds no mutant of the ECO's new lines; seven fault patches of the new bit stand in for
   them, and each fails its run (`make eco-bench-broken`).
-- The bench was run at clk_dsp periods from 10.0 to 12.5 ns only, and the unit testbenches at 12.5 ns only. The
+- The bench was run at clk_dsp periods from 10.0 to 12.5 ns only, the compact derivative's at 12.5 ns only, and
+  the unit testbenches at 12.5 ns only. The
   bench rounds the half period to 1 ps, so for the 90 MHz grade it applies 11.112 ns for 11.111 ns; the grade's
   timing is signed off at 11.111 ns.
-- The 90 MHz grade's clk_dsp insertion delay is 3.498 ns at ss against the 3.5 ns limit, on the flow's extraction,
-  which reads about 7% more wire capacitance than sign-off's; it is the figure nearest to its limit.
+- The compact derivative's clk_dsp insertion delay is 3.733 ns at ss on sign-off's parasitics, in func and capture,
+  against the specification's 3.5 ns. It stands in [signoff/pending](signoff/pending) with its cause: the store
+  and the top row lie as far from the clk_dsp pin as release 1.0's farthest read flops (1.88 mm), but every trunk
+  turns around the banks of the lower row to reach them. Fifteen tree attempts and eight floorplans are recorded
+  in [runs/r28_compact_floorplan.rst](runs/r28_compact_floorplan.rst); its skew, 0.580 ns, meets the 0.6 ns.
+- On the derivative the placer puts some SRAM read flops far from their dout0 pins (up to 1452 um behind three
+  buffers for the store); the half-cycle read slack, the target, stays at least +2.381 ns.
+- The derivative's grid has one met5 strap pair off the pitch at its south edge, which the grid generator adds to
+  feed the lane under the lower row; the pin table lists it apart.
+- The 90 MHz grade's clk_dsp insertion delay is 3.496 ns at ss against the 3.5 ns limit, on sign-off's
+  parasitics (3.498 ns on the flow's extraction, r26); it is the passing figure nearest to its limit.
 - The SRAM figures are estimates from typical-only views, and their input edges lie far outside the views'
   tables. The SRAM pin slew limits are checked by the project's SRAM pin report, not by sign-off, because the
   timers take a slew limit on clocks, ports and the design only.
@@ -144,10 +180,17 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same checks on the ECO's
 patched copy with the faults of the new bit and of its drop meetings, the grade check, the unit testbenches, the
 OCC and four-state reset simulations, the four-state run of the bench, the faults that each of these and the
-bench must catch, the mutant proof, synthesis, the flow through placement, equivalence of the placed netlist with
-the RTL, the early sign-off check on the placed design and the floorplan check, and ends with a line
-`N passed, N failed`. It took 23 minutes on 15 cores beside a release run (18 steps) before the 90 MHz grade
-was added, and 24 minutes with the grade's steps (25 steps) on 8e33401, beside the release run r25.
+bench must catch, the mutant proof, and, for release 1.0, the 90 MHz grade and the compact derivative each,
+synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off check
+on the placed design and the floorplan check with its failing copies. It ends with a line `N passed, N failed`.
+After preparing the views and the ECO's patched copy it runs eight groups side by side: the four bench and
+mutant groups, which hold the longest steps, the three layout groups and the short simulations, the last four at
+a lower priority. It took 24 minutes in sequence on 8e33401 (25 steps), and 378 s (6.3 minutes) with the groups side by side
+(31 steps) on a clone of cde2013; its time on release 1.3 is in [runs/r30_release.rst](runs/r30_release.rst).
+
+Of the compact derivative, CI runs the synthesis of the patched RTL, its placement, equivalence of its placed
+netlist with the patched RTL, the early sign-off check of its placed design, and the floorplan check against its
+own figures with its six failing copies. CI does not route it; `make signoff` does.
 
 Of the 90 MHz grade, CI runs: the grade check of all three configurations and its failing copies, sign-off's
 design and bench checks at 11.111 ns, the grade's synthesis and placement, equivalence of its placed netlist
@@ -174,7 +217,11 @@ as the release run does.
 | `make grade90-gds grade90-views` | the grade's layout to GDS and views; `make grade90-handoff` copies the views into views/1.2 |
 | `make grade90-own-checks`, `make grade90-reports` | the own checks (pin compatibility among them) and timing reports of the grade's layout |
 | `make check-pin-compat`, `make test-check-pin-compat` | an abstract against release 1.1's, and the failing copies |
-| `make signoff` | all three layouts to GDS and views, the three sign-off runs and the project's own scripts on each |
+| `make compact-place`, `make compact-equivalence` | the compact derivative's placement and the proof of its placed netlist |
+| `make compact-gds compact-views` | the derivative's layout to GDS and views; `make compact-handoff` copies the views into views/1.3 |
+| `make compact-own-checks`, `make compact-signoff-checks`, `make compact-reports` | the derivative's own checks, its clock report after its sign-off, and its timing reports |
+| `make compact-check-floorplan`, `make compact-test-check-floorplan` | the derivative's floorplan against its own figures, and the failing copies |
+| `make signoff` | all four layouts to GDS and views, the four sign-off runs and the project's own scripts on each |
 | `make clock-report`, `make capture-crossings` | clock and capture reports on the final layout |
 | `make check-grade` | each sign-off configuration's design file, mode SDCs, limits and goals against its own grade file |
 | `make grade-bench` | sign-off's bench and gate simulation of both layouts at other clk_dsp periods, after `make signoff` |
@@ -204,8 +251,11 @@ outgrow 48 GB.
 ## Tools
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off, configured in
-[signoff/milnthorpe_demod.toml](signoff/milnthorpe_demod.toml), [signoff/milnthorpe_demod_eco.toml](signoff/milnthorpe_demod_eco.toml)
-and [signoff/milnthorpe_demod_90.toml](signoff/milnthorpe_demod_90.toml); only SIGNOFF PASS there is signed off. The tools
+[signoff/milnthorpe_demod.toml](signoff/milnthorpe_demod.toml), [signoff/milnthorpe_demod_eco.toml](signoff/milnthorpe_demod_eco.toml),
+[signoff/milnthorpe_demod_90.toml](signoff/milnthorpe_demod_90.toml) and
+[signoff/milnthorpe_demod_compact.toml](signoff/milnthorpe_demod_compact.toml); only SIGNOFF PASS there is signed off.
+What a layout misses stands in [signoff/pending](signoff/pending), a row each with its figure and cause; the
+project's own clock report reads a row there as open rather than failed. The tools
 for synthesis, place and route, four-state simulation and equivalence, with their versions and the step each
 one runs, are listed in [tools/README.rst](tools/README.rst). Open tools do the rest: Verilator for the testbench,
 OpenROAD for pictures and reports, KLayout for the GDS merge, and what the sign-off command runs. The process kit
@@ -222,9 +272,10 @@ is sky130A with sky130_fd_sc_hd and its SRAM macros, from `$PDK_ROOT`.
 | constraints/ | SDC for func, shift and capture, the clk_dsp period of 1.0 and 1.1 in grade.tcl, and the 90 MHz grade's mode files, period and synthesis constraints in grade90/ |
 | flow/ | the layout flow: the block's stage files and settings, and the library in flow/lib |
 | scripts/ | floorplan, clock, capture, grade, report, picture and GDS scripts |
-| views/ | the hand-off views of each layout, views/1.2 for the 90 MHz grade, views/1.1 for release 1.1 and views/1.0 for 1.0 and 1.0.1, with the SHA-256 sums of the views, netlist, SPEFs and GDS |
+| views/ | the hand-off views of each layout, views/1.3 for the compact derivative, views/1.2 for the 90 MHz grade, views/1.1 for release 1.1 and views/1.0 for 1.0 and 1.0.1, with the SHA-256 sums of the views, netlist, SPEFs and GDS |
 | eco/ | the release 1.1 ECO: RTL and bench patches, the layout script and its make includes |
 | grade90/ | the 90 MHz grade's design file and make include; its layout settings are flow/grade90.tcl |
-| signoff/ | the sign-off configurations of the release layout, the ECO and the 90 MHz grade, their common settings, and the locked limits |
+| compact/ | the compact derivative's make include; its layout settings are flow/compact.tcl and its macro placement flow/macros_rows.tcl |
+| signoff/ | the sign-off configurations of the release layout, the ECO, the 90 MHz grade and the compact derivative, their common settings, the locked limits, and the pending list |
 | runs/ | the run table, run records, report excerpts and the pictures |
 | tools/ | everything that names the tools |
