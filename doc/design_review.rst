@@ -341,7 +341,8 @@ netlists (runs r04, r06, r11, r21 and r22).
        check and its floorplan check with the check's negative test, and runs
        its independent groups side by side.
      - CI on the release commit, with the derivative's equivalence proof
-       among its steps (r30)
+       among its steps: 31 of 31 in 507 s (8.5 minutes), against 1423 s for
+       25 steps in sequence on release 1.2 (r30, pass)
    * - C4
      - The clock report read the flow's extraction, about 7% above
        sign-off's wire capacitance, while the port, read flop and SRAM pin

@@ -41,7 +41,7 @@ runs that the table names. The run records are in runs/.
        clk_dsp 11.111 ns on 1.1's die, pins and straps; 1.0 and 1.1 rebuild
        to their committed sums
    * - 1.3
-     - RELEASE_COMMIT
+     - 8c11552
      - r26, r27, r28, r29, release run r30
      - the compact derivative of release 1.1, laid out again in three
        quarters of the area for a new slot, with the clk_dsp insertion delay
@@ -137,8 +137,13 @@ report, which reads the clk_dsp insertion delay as open:
      - 0.104%
 
 The clk_dsp insertion delay stays over the specification's 3.5 ns after the
-attempts of r28 and stands in signoff/pending. The release run r30 is
-recorded in runs/r30_release.rst.
+attempts of r28 and stands in signoff/pending.
+
+The release run r30, ``make signoff`` from a clean checkout of 8c11552,
+ended in SIGNOFF PASS for 1.0, 1.1, the grade and the derivative, with every
+own check passed but the pending item, and rebuilt the four GDS files with
+their committed sums in 93 minutes (runs/r30_release.rst). CI took 507 s for
+31 steps on the same commit, against 24 minutes for 25 steps on 8e33401.
 
 The views are in views/1.3, with the netlist, the SPEFs and the GDS as make
 targets (``make compact-gds compact-views``) and their sums in

@@ -228,6 +228,16 @@ before timing repair.
      - 0
      - 497,157
      - :doc:`r29_compact_signoff`
+   * - r30
+     - TAPS 8, the ECO's patched copy, the 90 MHz grade and the compact derivative
+     - release run from a clean checkout of 8c11552 (release 1.3), all four layouts SIGNOFF PASS, 93 minutes
+     - +1.000 / +0.915 / +0.465
+     - 0
+     - +0.078 / +0.100 / +0.056
+     - 0
+     - 0
+     - 504,702 / 507,418 / 497,157
+     - :doc:`r30_release`
 
 Verification runs:
 

@@ -19,7 +19,7 @@ clk_dsp tree in [runs/grade90_clk_dsp_tree.png](runs/grade90_clk_dsp_tree.png). 
 
 ## Status
 
-**Release 1.3, signed off with one item open: the compact derivative.** Release 1.3 lays
+**Release 1.3 (commit 8c11552), signed off with one item open: the compact derivative.** Release 1.3 lays
 out the RTL of release 1.1 again, from its synthesis to GDS, in an outline of three quarters of release 1.0's
 area for a new slot: 2584.28 x 2067.20 um (5,342,224 um2, at most 5,345,562), with release 1.0's keep-out of
 746.12 x 796.96 um at the northeast corner, at a starting utilization of 62.1% that follows from the two. Its
@@ -35,7 +35,9 @@ report reads it as open. The derivative is not pin-compatible with release 1.1; 
 [doc/integration.rst](doc/integration.rst), section Compact slot, and its views in views/1.3. The clock report
 now reads each layout's sign-off parasitics ([runs/r26_clock_report_parasitics.rst](runs/r26_clock_report_parasitics.rst)),
 and the worst-path report covers every mode ([runs/r27_shift_paths.rst](runs/r27_shift_paths.rst)). The release
-run r30, `make signoff` from a clean checkout, is recorded in [runs/r30_release.rst](runs/r30_release.rst).
+run r30, `make signoff` from a clean checkout of 8c11552 with an empty build folder, ended in SIGNOFF PASS for 1.0,
+1.1, the grade and the derivative with every own check passed but the pending item, and rebuilt all four GDS
+files with their committed sums ([runs/r30_release.rst](runs/r30_release.rst)).
 
 **Release 1.2 (commit 8e33401), signed off: the 90 MHz grade.** Release 1.2 lays out the RTL of release 1.1
 again with clk_dsp at 11.111 ns, from synthesis to GDS, on the die, pins and met5 straps of release 1.1, so that
@@ -75,10 +77,10 @@ are in [doc/release_notes.rst](doc/release_notes.rst): 1.0 (5c1fd4a), 1.0.1 (f89
 
 The release 1.0 layout (also that of 1.0.1) is the one built from commit ea28d19; its figures come from the whole
 sign-off run r11 ([runs/r11_signoff.rst](runs/r11_signoff.rst)), repeated to the last digit by the release runs r12,
-r14, r17, r21, r22 and r25. The ECO layout's figures come from its whole sign-off run r15, repeated by r17, r21,
-r22 and r25. The 90 MHz grade's figures come from its whole sign-off run r24, repeated by r25, and the reports on its layout, with clk_dsp
+r14, r17, r21, r22, r25 and r30. The ECO layout's figures come from its whole sign-off run r15, repeated by r17, r21,
+r22, r25 and r30. The 90 MHz grade's figures come from its whole sign-off run r24, repeated by r25 and r30, and the reports on its layout, with clk_dsp
 at 11.111 ns; its specification is that of the other two but for the clk_dsp period (doc/specification.rst,
-section Speed grade at 90 MHz). The compact derivative's figures come from its whole sign-off run r29 and the
+section Speed grade at 90 MHz). The compact derivative's figures come from its whole sign-off run r29, repeated by r30, and the
 reports on its layout; its specification is release 1.1's but for the outline, the keep-out and the starting
 utilization, whose rows show the derivative's own rule (doc/specification.rst, section Compact derivative). Figures that rest on the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read flop
 and SRAM pin reports read sign-off's parasitics of each layout.
@@ -185,14 +187,14 @@ synthesis, the flow through placement, equivalence of the placed netlist with th
 on the placed design and the floorplan check with its failing copies. It ends with a line `N passed, N failed`.
 After preparing the views and the ECO's patched copy it runs eight groups side by side: the four bench and
 mutant groups, which hold the longest steps, the three layout groups and the short simulations, the last four at
-a lower priority. It took 24 minutes in sequence on 8e33401 (25 steps), and 378 s (6.3 minutes) with the groups side by side
-(31 steps) on a clone of cde2013; its time on release 1.3 is in [runs/r30_release.rst](runs/r30_release.rst).
+a lower priority. It took 24 minutes in sequence on 8e33401 (25 steps), and 507 s (8.5 minutes) with the groups side by side
+and the derivative's steps (31 steps) on 8c11552, beside the release run r30; the two mutant runs bound it.
 
 Of the compact derivative, CI runs the synthesis of the patched RTL, its placement, equivalence of its placed
 netlist with the patched RTL, the early sign-off check of its placed design, and the floorplan check against its
 own figures with its six failing copies. CI does not route it; `make signoff` does.
 
-Of the 90 MHz grade, CI runs: the grade check of all three configurations and its failing copies, sign-off's
+Of the 90 MHz grade, CI runs: the grade check of all four configurations and its failing copies, sign-off's
 design and bench checks at 11.111 ns, the grade's synthesis and placement, equivalence of its placed netlist
 with the patched RTL, the early sign-off check of its placed design, the floorplan check, and the comparison of
 the committed views/1.2 abstract with release 1.1's and its failing copies. CI does not route the grade, and runs
@@ -236,17 +238,17 @@ files set `grade_file` to it and source the shared ones. The OCC, scan and four-
 `make bench` read the grade file that GRADE_FILE names and print the period they ran, and `check-grade-runs`
 holds each build's simulation logs to it. When you change the grade, also change
 the clk_dsp `period_ns` and `target_ns` in the design file of every configuration that uses it. `make check-grade`
-holds each sign-off configuration to its own grade file (constraints/grade.tcl for releases 1.0 and 1.1,
-constraints/grade90/grade.tcl for the 90 MHz grade): the design file and the clk_dsp that each mode SDC creates
+holds each sign-off configuration to its own grade file (constraints/grade.tcl for releases 1.0, 1.1 and
+1.3, constraints/grade90/grade.tcl for the 90 MHz grade): the design file and the clk_dsp that each mode SDC creates
 must match it, and the clk_dsp period of the specification's limits is a ceiling that the grade must not exceed.
 Give `GRADE_SIM_LOGS=CONFIG=PATH` to hold simulation logs to the same period. The unit testbenches in tests/units keep clk_dsp at 12.5 ns and do not read the grade. The top-level
 bench is the one that is run at other periods (`make grade-bench`).
 
 `build/` holds every output and is never committed. Make it a link to a folder with room (about 20 GB for a whole
 run) before the first build. The layout flow pins its thread count (THREADS = 4), so that a rebuild gives the same
-layout and the same GDS. From a clean checkout, `make signoff` took 79 minutes for the three layouts in r25, most of it the DRC decks; it signs off the release layout
-and its ECO side by side, then the 90 MHz grade while the own checks run, since three sign-off runs at once can
-outgrow 48 GB.
+layout and the same GDS. From a clean checkout, `make signoff` took 93 minutes for the four layouts in r30, most of it the DRC decks; it signs off the release layout
+and its ECO side by side, then the 90 MHz grade and the compact derivative side by side while the own checks run,
+since three sign-off runs at once can outgrow 48 GB (r30 peaked at 36.0 GB).
 
 ## Tools
 
