@@ -6,33 +6,41 @@ set_thread_count $threads
 set clock [expr {[info exists ::env(BREAKDOWN_CLOCK)] ? $::env(BREAKDOWN_CLOCK) : "clk_dsp"}]
 set mode [expr {[info exists ::env(BREAKDOWN_MODE)] ? $::env(BREAKDOWN_MODE) : "func"}]
 set layout [expr {[info exists ::env(BREAKDOWN_DEF)] ? $::env(BREAKDOWN_DEF) : "$flow_dir/$final_stage.def"}]
+# Parasitics: a SPEF file, "placement" for the placement estimate, or
+# "global_route" for the estimate from the global routes of a database,
+# which BREAKDOWN_DEF then names
 set spef [expr {[info exists ::env(BREAKDOWN_SPEF)] ? $::env(BREAKDOWN_SPEF) : "$flow_dir/${final_stage}_slow.spef"}]
 set report_file [expr {[info exists ::env(BREAKDOWN_REPORT)] ? $::env(BREAKDOWN_REPORT) : "build/reports/clock_path_breakdown.txt"}]
-foreach file [list $layout [file join $constraints_dir $mode.sdc] {*}[expr {$spef eq "placement" ? "" : $spef}]] {
+set estimate [expr {$spef in {placement global_route}}]
+foreach file [list $layout [file join $constraints_dir $mode.sdc] {*}[expr {$estimate ? "" : $spef}]] {
   if {![file readable $file]} {
     error "missing $file"
   }
 }
 
 # Load the layout at the slow corner
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $sram_masters {
-  read_lef $sram_views/$master.lef
-}
 read_liberty $slow_lib
 foreach master $sram_masters {
   read_liberty $sram_views/$master.lib
 }
-read_def $layout
+if {$spef eq "global_route"} {
+  read_db $layout
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef $sram_views/$master.lef
+  }
+  read_def $layout
+}
 set ::clock_tree_built 1
 read_sdc [file join $constraints_dir $mode.sdc]
 set_propagated_clock [all_clocks]
 
-# Estimate the wires from the placement where no SPEF is given
-if {$spef eq "placement"} {
+# Estimate the wires where no SPEF is given
+if {$estimate} {
   source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
+  estimate_parasitics [dict get {placement -placement global_route -global_routing} $spef]
 } else {
   read_spef $spef
 }
@@ -64,6 +72,37 @@ proc layer_lengths {net} {
   return [join [lmap {layer length} [lsort -stride 2 -index 0 $lengths] {format "%s %.0f" $layer $length}] ", "]
 }
 
+proc find_inst_by_pattern {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no instance matches $pattern"
+}
+
+# Origin of an instance, in um
+proc location {inst} {
+  global dbu
+  lassign [$inst getLocation] x y
+  return [format "%.0f,%.0f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Load on a net at the slow corner, pins and wire, in pF
+proc net_load {net} {
+  set found [get_nets -quiet [$net getName]]
+  if {$found eq ""} {
+    error "no timing net [$net getName]"
+  }
+  sta::redirect_string_begin
+  report_net -digits 4 $found
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: *([0-9.]+)} $text -> total] && ![regexp {Total capacitance: *[0-9.]+-([0-9.]+)} $text -> total]} {
+    error "no capacitance for [$net getName] in: $text"
+  }
+  return $total
+}
+
 # Arrival at a pin on the clock's rising edge at the sink, which is a
 # falling one between the two inverters of a trunk
 proc arrival {pin {edge rise}} {
@@ -72,6 +111,7 @@ proc arrival {pin {edge rise}} {
 
 # Walk from a sink back to the clock port, one driver at a time
 proc clock_stages {sink_iterm} {
+  global dbu
   set stages {}
   set iterm $sink_iterm
   set edge rise
@@ -81,7 +121,10 @@ proc clock_stages {sink_iterm} {
     set sink_pin [sta::db_to_sta_pin $iterm]
     if {$driver eq "NULL"} {
       set port [lindex [$net getBTerms] 0]
-      lappend stages [list "port [$port getName]" 0.0 [arrival $sink_pin $edge] [$net getName] [layer_lengths $net] 0]
+      set box [lindex [$port getBPins] 0]
+      set box [$box getBBox]
+      set at [format "%.0f,%.0f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      lappend stages [list "port [$port getName]" 0.0 [arrival $sink_pin $edge] [$net getName] [layer_lengths $net] 0 [net_load $net] $at]
       break
     }
     set inst [$driver getInst]
@@ -113,7 +156,7 @@ proc clock_stages {sink_iterm} {
     set wire_delay [expr {[arrival $sink_pin $edge] - [arrival $driver_pin $edge]}]
     set fanout [llength [lsearch -all -not [lmap term [$net getITerms] {$term isOutputSignal}] 1]]
     lappend stages [list "[$inst getName] ([string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]])" \
-      $cell_delay $wire_delay [$net getName] [layer_lengths $net] $fanout]
+      $cell_delay $wire_delay [$net getName] [layer_lengths $net] $fanout [net_load $net] [location $inst]]
     set iterm $input
     set edge $input_edge
   }
@@ -148,16 +191,80 @@ if {$natural eq ""} {
 # Write the stages of each
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
-puts $report "$clock in $mode at ss_100C_1v60, [llength $sinks] sinks, parasitics from [file tail $spef]"
+puts $report "$clock in $mode at ss_100C_1v60, [llength $sinks] sinks, parasitics [expr {$estimate ? "estimated from the $spef" : "from [file tail $spef]"}] of [file tail $layout]"
 foreach {label sink} [list earliest [lindex $sinks 0] "slowest unbalanced" $natural latest [lindex $sinks end]] {
   puts $report ""
   puts $report [format "%s sink %s, insertion %.3f ns" $label [lindex $sink 0] [lindex $sink 1]]
-  puts $report [format "  %-52s %6s %6s %8s %4s  %s" stage cell wire arrival fo "wire by layer (um)"]
+  puts $report [format "  %-52s %10s %6s %6s %8s %4s %6s  %s" stage "at (um)" cell wire arrival fo "pF" "wire by layer (um)"]
   set total 0.0
   foreach stage [clock_stages [sta::sta_to_db_pin [get_pins [lindex $sink 0]]]] {
-    lassign $stage name cell_delay wire_delay net lengths fanout
+    lassign $stage name cell_delay wire_delay net lengths fanout load at
     set total [expr {$total + $cell_delay + $wire_delay}]
-    puts $report [format "  %-52s %6.3f %6.3f %8.3f %4s  %s" $name $cell_delay $wire_delay $total $fanout $lengths]
+    puts $report [format "  %-52s %10s %6.3f %6.3f %8.3f %4s %6.3f  %s" $name $at $cell_delay $wire_delay $total $fanout $load $lengths]
+  }
+}
+
+# Each load of the controller's mux output with the sinks below it: the
+# top of each branch, the load that its first two levels drive, and the
+# earliest and latest sink arrival in the branch
+set mux [find_inst_by_pattern "^u_occ_[string range $clock 4 end]\[./\]u_clock_mux"]
+set mux_net [[$mux findITerm X] getNet]
+set branches [dict create]
+foreach sink $sinks {
+  set iterm [sta::sta_to_db_pin [get_pins [lindex $sink 0]]]
+  set top ""
+  while 1 {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {$inst eq $mux} {
+      set top [$iterm getInst]
+      break
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  if {$top eq ""} {
+    continue
+  }
+  dict lappend branches [$top getName] [lindex $sink 1]
+}
+puts $report ""
+puts $report [format "loads of %s: %d pins, %.3f pF" [$mux getName] [expr {[llength [$mux_net getITerms]] - 1}] [net_load $mux_net]]
+puts $report [format "  %-36s %10s %7s %7s %4s %7s %6s %6s" branch "at (um)" "pF" "next pF" sinks "" earliest latest]
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set load "-"
+  set next "-"
+  set output [$inst findITerm X]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    set load [format %.3f [net_load [$output getNet]]]
+    set next 0.0
+    foreach child [[$output getNet] getITerms] {
+      set child_output [[$child getInst] findITerm X]
+      if {![$child isOutputSignal] && $child_output ne "NULL" && [$child_output getNet] ne "NULL"} {
+        set next [expr {max($next, [net_load [$child_output getNet]])}]
+      }
+    }
+    set next [format %.3f $next]
+  }
+  if {[dict exists $branches $name]} {
+    set arrivals [dict get $branches $name]
+    puts $report [format "  %-36s %10s %7s %7s %4d %7s %6.3f %6.3f" $name [location $inst] $load $next [llength $arrivals] "" \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  } else {
+    puts $report [format "  %-36s %10s %7s %7s %4s" "$name/[[$iterm getMTerm] getName]" [location $inst] $load $next "-"]
   }
 }
 close $report
