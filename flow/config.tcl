@@ -188,6 +188,13 @@ set cts_bottom_span 400.0
 set cts_delay_step 0.25
 set cts_balance_margin {clk_dsp 0.1 clk_smp 0.0}
 set cts_ring_wire_cost 0.0005
+# Top groups of fewer leaf drivers than this join the nearest group (0: none)
+set cts_top_min_drivers 0
+# Clocks whose root and top tree nets get a non-default rule, and its
+# spacing and width, in microns or *N times the layer's own
+set cts_ndr_clocks {}
+set cts_ndr_spacing *2
+set cts_ndr_width *1
 
 # Clock limits
 set insertion_limit 3.5

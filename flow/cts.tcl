@@ -111,7 +111,7 @@ proc build_subtree {nodes fanouts name} {
 # far is split again, so that the channels inside the SRAM stack get trunks
 # of their own.
 proc build_tree {clock root_net root_count fanouts} {
-  global clock_gate_masters cts_leaf_sinks cts_leaf_span cts_tree_buffer cts_top_span tree_cells
+  global clock_gate_masters cts_leaf_sinks cts_leaf_span cts_tree_buffer cts_top_span tree_cells cts_top_min_drivers top_nets
   set registers {}
   set drivers {}
   foreach iterm [$root_net getITerms] {
@@ -137,14 +137,77 @@ proc build_tree {clock root_net root_count fanouts} {
   }
   set index 0
   set parts [concat {*}[lmap part [partition $drivers $root_count] {split_sinks $part 1e9 $cts_top_span}]]
+  if {$cts_top_min_drivers > 0} {
+    set parts [merge_small_groups $parts $cts_top_min_drivers $cts_top_span]
+  }
   foreach part $parts {
+    puts [format "cts: %s top group %d, %d leaf drivers, span %.0f um, centre (%.0f, %.0f)" $clock $index [llength $part] \
+      [group_span $part] {*}[group_centre $part]]
     set input [build_subtree $part $fanouts ${clock}_tree_$index]
     set root [insert_buffer -buffer_cell $cts_tree_buffer -load_pins [sta::db_to_sta_pin $input] \
       -location $root_location -buffer_name ${clock}_root_$index -net_name ${clock}_root_$index]
     lappend tree_cells [sta::sta_to_db_inst $root]
+    lappend top_nets($clock) [[[sta::sta_to_db_inst $root] findITerm X] getNet] [[[$input getInst] findITerm X] getNet]
     incr index
   }
   puts "cts: $clock tree over [llength $drivers] leaf drivers, [llength $registers] of its registers ungated"
+}
+
+# Merge each top group of fewer than min_count leaf drivers into the group
+# whose centre lies nearest to its own, smallest first, where the merged
+# group stays within max_span um of half perimeter. Each top group gets a
+# root buffer on the controller's mux, so small groups load the mux for few
+# registers.
+proc group_centre {part} {
+  set xs [lmap node $part {lindex $node 1}]
+  set ys [lmap node $part {lindex $node 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc group_span {part} {
+  set xs [lmap node $part {lindex $node 1}]
+  set ys [lmap node $part {lindex $node 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc merge_small_groups {parts min_count max_span} {
+  set kept {}
+  while {$parts ne ""} {
+    set parts [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $parts]
+    set small [lindex $parts 0]
+    set parts [lrange $parts 1 end]
+    if {[llength $small] >= $min_count} {
+      lappend kept $small
+      continue
+    }
+    lassign [group_centre $small] x y
+    set best ""
+    foreach others [list $parts $kept] list_name {parts kept} {
+      for {set index 0} {$index < [llength $others]} {incr index} {
+        set other [lindex $others $index]
+        if {[group_span [concat $other $small]] > $max_span} {
+          continue
+        }
+        lassign [group_centre $other] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set target [list $list_name $index]
+        }
+      }
+    }
+    if {$best eq ""} {
+      lappend kept $small
+      continue
+    }
+    lassign $target list_name index
+    if {$list_name eq "parts"} {
+      lset parts $index [concat [lindex $parts $index] $small]
+    } else {
+      lset kept $index [concat [lindex $kept $index] $small]
+    }
+  }
+  return $kept
 }
 
 # Mean rising arrival over the pins that have one
@@ -471,6 +534,20 @@ foreach clock {clk_dsp clk_smp clk_ring} {
 }
 report_checks -path_delay max -group_path_count 3 -digits 3 > $flow_dir/4_cts_timing.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $flow_dir/4_cts_timing.rpt
+
+# Give the top two levels of the named clocks' trees a non-default rule,
+# whose wider spacing takes coupling capacitance off the longest clock nets
+if {$cts_ndr_clocks ne ""} {
+  create_ndr -name clock_top -spacing $cts_ndr_spacing -width $cts_ndr_width
+  set count 0
+  foreach clock $cts_ndr_clocks {
+    foreach net $top_nets($clock) {
+      assign_ndr -ndr clock_top -net [$net getName]
+      incr count
+    }
+  }
+  puts "cts: non-default rule clock_top (spacing $cts_ndr_spacing, width $cts_ndr_width) on $count nets of $cts_ndr_clocks"
+}
 
 write_db $flow_dir/4_cts.odb
 write_def $flow_dir/4_cts.def
