@@ -267,5 +267,30 @@ foreach iterm [$mux_net getITerms] {
     puts $report [format "  %-36s %10s %7s %7s %4s" "$name/[[$iterm getMTerm] getName]" [location $inst] $load $next "-"]
   }
 }
+
+# Nets routed under a non-default rule, with their routed length and load
+set ruled {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend ruled $net
+  }
+}
+puts $report ""
+if {$ruled eq ""} {
+  puts $report "nets with a non-default rule: none"
+} else {
+  set length 0.0
+  set load 0.0
+  foreach net $ruled {
+    foreach {layer um} [string map {, ""} [layer_lengths $net]] {
+      if {[string is double -strict $um]} {
+        set length [expr {$length + $um}]
+      }
+    }
+    set load [expr {$load + [net_load $net]}]
+  }
+  puts $report [format "nets with a non-default rule: %d (%s), %.0f um routed, %.3f pF with their pins" [llength $ruled] \
+    [lsort -unique [lmap net $ruled {[$net getNonDefaultRule] getName}]] $length $load]
+}
 close $report
 puts "breakdown: wrote $report_file"
