@@ -238,6 +238,26 @@ before timing repair.
      - 0
      - 504,702 / 507,418 / 497,157
      - :doc:`r30_release`
+   * - r31
+     - the ECO's patched netlist in the compact outline: the latest clk_dsp path of 1.3 broken down on sign-off's parasitics, and three tree attempts
+     - tree stage for 21 settings, global route and route for five, sign-off extraction, clock and slack checks for five
+     - +0.717 (func), +0.704 (capture) for the one kept
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 495,713 (release 1.4)
+     - :doc:`r31_compact_b_clock`
+   * - r32
+     - the ECO's patched netlist, 36,467 cells
+     - whole sign-off of release 1.4's compact derivative with --record, SIGNOFF PASS, and its own checks; clk_dsp 3.415 ns
+     - +0.704
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 495,713
+     - :doc:`r32_compact_b_signoff`
 
 Verification runs:
 

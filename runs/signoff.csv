@@ -41,6 +41,20 @@ milnthorpe_demod_compact,setup_slack_ns,0.464696
 milnthorpe_demod_compact,synth_cells,36467
 milnthorpe_demod_compact,timed_endpoints,72467
 milnthorpe_demod_compact,wire_length_um,2.5767e+06
+milnthorpe_demod_compact_b,bench_tracker_cycles_per_symbol,4
+milnthorpe_demod_compact_b,cell_area_um2,495713
+milnthorpe_demod_compact_b,core_area_um2,5.24459e+06
+milnthorpe_demod_compact_b,die_area_um2,5.34222e+06
+milnthorpe_demod_compact_b,excepted_endpoints,30532
+milnthorpe_demod_compact_b,exceptions,27
+milnthorpe_demod_compact_b,hold_slack_ns,0.088522
+milnthorpe_demod_compact_b,max_delays_ns,66.3889
+milnthorpe_demod_compact_b,period_ns,12.5
+milnthorpe_demod_compact_b,power_mw,102.658
+milnthorpe_demod_compact_b,setup_slack_ns,0.703815
+milnthorpe_demod_compact_b,synth_cells,36467
+milnthorpe_demod_compact_b,timed_endpoints,72465
+milnthorpe_demod_compact_b,wire_length_um,2.571e+06
 milnthorpe_demod_eco,bench_tracker_cycles_per_symbol,4
 milnthorpe_demod_eco,cell_area_um2,504702
 milnthorpe_demod_eco,core_area_um2,7.01458e+06
