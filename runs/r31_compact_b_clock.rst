@@ -1,5 +1,5 @@
 The clk_dsp tree of release 1.4: breakdown and attempts
-======================================================
+=======================================================
 
 Release 1.3's compact derivative missed the specification's clk_dsp
 insertion delay: 3.733 ns at ss on sign-off's parasitics, in func and
