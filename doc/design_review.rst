@@ -9,8 +9,9 @@ Findings 1 to 14 come from that review. Cases S1 to S6 come from a second
 review of the plan, made when the ports, registers and schedule rules were
 fixed. Case L1 came up in layout, cases G1 to G3 when the bench, the own
 simulations and the views were prepared for a faster speed grade, cases
-G4 and G5 in the 90 MHz grade's own review, and cases C1 to C5 in the
-compact derivative's review. The plan was
+G4 and G5 in the 90 MHz grade's own review, cases C1 to C5 in the
+compact derivative's review, cases D1 and D2 from the outcome of release
+1.3, and cases E1 to E5 in the review of the plan for release 1.4. The plan was
 corrected before the RTL was written, and :doc:`specification` and
 :doc:`interface` carry the fixes.
 
@@ -366,6 +367,92 @@ netlists (runs r04, r06, r11, r21 and r22).
        period (12.5 to 11.111 ns); the layout is not slower.
      - the report on releases 1.1 and 1.2 and on 1.2 timed with 1.1's
        constraints, +3.576 ns (r27), and on the derivative (r29)
+
+   * - D1
+     - The compact derivative's clk_dsp insertion delay is 3.733 ns at ss on
+       sign-off's parasitics, in func and capture, against 3.5 ns, after
+       fifteen tree attempts that kept the floorplan and the pin.
+     - high
+     - Release 1.4: the latest path broken down stage by stage on
+       sign-off's parasitics, beside release 1.0's, and three attempts at
+       the causes it names, each judged at the tree stage and at global
+       routing: 14 roots on the controller's mux in place of 21, top groups
+       cut in four parts, and the root and top tree nets at twice the
+       layers' spacing (flow/compact_b.tcl).
+     - the clock report on release 1.4's sign-off parasitics: 3.415 ns in
+       func and capture, skew 0.507 ns (r31, r32, pass); 1.3's row stays
+       in signoff/pending
+   * - D2
+     - The derivative's skew, 0.580 ns against 0.6 ns, held only with the
+       ECO stage's delay buffer in front of one register that came 25 ps
+       early.
+     - medium
+     - With the latest branch 0.31 ns earlier the same register lies within
+       the limit without the buffer (0.518 ns against 0.490 ns with it on
+       the same tree), so release 1.4's ECO stage puts none in.
+     - the clock report on release 1.4's layout: skew 0.507 ns with no
+       delay buffer (r31, r32, pass)
+   * - E1
+     - The plan aimed a trunk attempt at aligning the gaps into one channel
+       to the store and row C. Row C's gap already stands above the pin;
+       moving the gaps of rows A and B under it leaves a 23 um east column,
+       and the latest registers are in the lower channel, not at the store.
+     - high
+     - The route attempt was to aim at the path from the pin into the
+       lower channel, with its arithmetic first. The breakdown shows the
+       latest branch's trunk at its straight length through the west gap,
+       so the pin's place does not make it late; moved west or east the pin
+       would put the east pins or the store about 2150 or 2320 um from it.
+       No route attempt was made; the three attempts went to the causes the
+       breakdown names.
+     - the breakdown in runs/r31_compact_b_clock.rst (trunk 1215 um for
+       1169 um of distance)
+   * - E2
+     - A turned cluster of four banks west of the keep-out needs 2586 of
+       2564 um of width and leaves 172 um of height for the south strip and
+       row C's channel, against 220 um in F7; turned banks also need straps
+       over their east-west ring segments.
+     - high
+     - No floorplan attempt: the arithmetic shows that the turned cluster
+       does not fit, and the breakdown names no floorplan cause. Release 1.4
+       keeps 1.3's floorplan.
+     - runs/r31_compact_b_clock.rst, attempts not made; the floorplan check
+       of release 1.4 (pass)
+   * - E3
+     - The plan put the load in the clock gate; the 0.335 pF net is driven
+       by a tree buffer, which the bottom and top group settings form, and
+       more gate copies would only add pins to it.
+     - medium
+     - The load attempt set the group settings at the tree level that the
+       breakdown names (0.352 pF on sign-off's parasitics): top spans,
+       bottom spans and sizes, and the parts of a top group. Cutting each
+       top group in four parts was the only setting that helped (3.514 to
+       3.492 ns at the tree stage, 3.424 to 3.415 ns on sign-off's
+       parasitics).
+     - tree-stage figures of each setting in runs/r31_compact_b_clock.rst
+   * - E4
+     - The breakdown could not be read on sign-off's parasitics as planned:
+       no SPEF of r29 or 1.0 was kept, sign-off empties its folder, and the
+       breakdown script read the flow's extraction, about 7% higher.
+     - high
+     - The breakdown reads the SPEF that sign-off extracted in the release
+       run r30, from a clean checkout of 1.3's commit that rebuilt 1.0 and
+       1.3 to their committed GDS sums, each sign-off run with its own
+       ``--out``; each attempt's figures come from a sign-off extraction
+       run with its own ``--out``. The report names the SPEF and the layout
+       it read.
+     - the breakdown in runs/r31_compact_b_clock.rst and
+       runs/r31_clk_dsp_breakdown.txt
+   * - E5
+     - A third-digit release keeps the layout and GDS, and 1.3's
+       configuration rebuilds views/1.3, which a changed layout would fail
+       or overwrite.
+     - high
+     - The job is release 1.4, with its own settings (flow/compact_b.tcl),
+       build folder, sign-off configuration and views (views/1.4); 1.3
+       keeps rebuilding to its sum with its pending row, and the release
+       notes say that 1.4 supersedes it. Pins and straps did not move.
+     - the release run with five layouts (r33)
 
 The reviewers also checked the following and found them sound: the rates
 through the FIFO (at most 64 Msps written, 80 MHz read), the bank mapping

@@ -46,6 +46,8 @@ figures of the pins differ, since the wires behind them differ. The figures
 in the rest of this document are those of the 80 MHz grade; the 90 MHz
 grade's are in `At 90 MHz`_. Release 1.3 has the 80 MHz grade's function
 in a smaller slot of its own, with other pins; see `Compact slot`_.
+Release 1.4 supersedes it for that slot with the same pins and a rebuilt
+clk_dsp tree; see `Compact slot, release 1.4`_.
 
 Outline and placement
 ---------------------
@@ -323,8 +325,9 @@ repair on the released layout.
 Hand-off views
 --------------
 
-Each release's views are committed in a folder of its own: views/1.3 for
-the compact derivative (see `Compact slot`_), views/1.2 for
+Each release's views are committed in a folder of its own: views/1.4 for
+the compact derivative of release 1.4 (see `Compact slot, release 1.4`_),
+which supersedes views/1.3 for that slot (see `Compact slot`_), views/1.2 for
 the 90 MHz grade (see `At 90 MHz`_), views/1.1 for release 1.1, the ECO
 layout, and views/1.0 for releases 1.0 and 1.0.1, the layout that the ECO
 starts from. Use views/1.1 for the 80 MHz grade and views/1.2 for the 90 MHz
@@ -598,6 +601,85 @@ derivative's layout, with the budgets of `Port timing`_:
      - clk_ring
      - +35.509
      - +0.599
+
+Compact slot, release 1.4
+-------------------------
+
+Release 1.4 supersedes release 1.3 for the compact slot. It is the same
+block as 1.3 (function, outline, keep-out, floorplan, placement, pins and
+met5 straps) with its clk_dsp tree rebuilt, so that the clk_dsp insertion
+delay meets the specification's 3.5 ns. Its views are in views/1.4
+(``make compact-b-views``, ``make compact-b-handoff``), its GDS is
+``make compact-b-gds`` (build/compact_b/flow/7_eco.gds), and its figures
+come from its sign-off run and the reports on its final layout
+(runs/r32_compact_b_signoff.rst).
+
+Pins and straps: unchanged. Release 1.4's abstract has the die, keep-out,
+pins and met5 straps of release 1.3's (``make check-pin-compat`` with
+views/1.3 as reference and views/1.4 as abstract: 134 items the same, 0
+differences), so the pin table of `Compact slot`_ holds for both, and a
+floorplan made for 1.3 takes 1.4 as it is. What changed for the chip is the
+clock latency and the port slack below.
+
+Clock latency in func mode on release 1.4's sign-off parasitics (OCC
+registers and SRAM clk1 pins left out). In capture mode clk_dsp also reaches
+the ring registers, within the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60, min / mean / max (ns)
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - clk_dsp
+     - 2.907 / 3.191 / 3.415
+     - 1.584 / 1.740 / 1.874
+     - 1.046 / 1.151 / 1.239
+   * - clk_smp
+     - 2.591 / 2.847 / 3.027
+     - 1.424 / 1.542 / 1.630
+     - 0.949 / 1.022 / 1.079
+
+The clk_dsp figures are 0.212 ns (mean, ss) earlier than release 1.3's:
+balance the chip's clk_dsp tree to 1.4's figures, not to 1.3's. Port slack
+at ss on release 1.4's layout, with the budgets of `Port timing`_:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - smp_i, smp_q, smp_valid (input, 6.5 ns)
+     - clk_smp
+     - +5.212
+     - +0.092
+   * - m_axis_tready (input, 6.0 ns)
+     - clk_dsp
+     - +0.609
+     - +0.300
+   * - sched_data, sched_valid (input, 5.5 ns)
+     - clk_dsp
+     - +1.971
+     - +0.664
+   * - m_axis_tdata, m_axis_tvalid, m_axis_tlast (output, 5.0 ns)
+     - clk_dsp
+     - +2.457
+     - +0.271
+   * - sched_ready (output, 5.0 ns)
+     - clk_dsp
+     - +2.154
+     - +0.973
+   * - ring_in (input, 40 ns)
+     - clk_ring
+     - +53.656
+     - +0.345
+   * - ring_out (output, 60 ns)
+     - clk_ring
+     - +35.496
+     - +0.600
 
 SRAM estimates
 --------------

@@ -48,6 +48,82 @@ runs that the table names. The run records are in runs/.
        open; the clock report on sign-off's parasitics and the worst-path
        report in every mode; CI's groups side by side; 1.0 to 1.2 rebuild to
        their committed sums
+   * - 1.4
+     - RELEASE_COMMIT
+     - r31, r32, release run r33
+     - the compact derivative laid out again with its clk_dsp tree rebuilt,
+       the insertion delay within 3.5 ns; supersedes 1.3 for the slot, with
+       the same pins and straps; 1.0 to 1.3 rebuild to their committed sums
+
+Release 1.4
+-----------
+
+Release 1.4 supersedes release 1.3 for the compact slot. It is release 1.3's
+compact derivative, with the same function, outline, keep-out, floorplan,
+placement, pins and met5 straps, laid out again from the tree stage on so
+that its clk_dsp insertion delay meets the specification's 3.5 ns, which
+1.3 missed at 3.733 ns. A floorplan made for 1.3 takes 1.4 as it is
+(``make check-pin-compat`` against views/1.3: 134 items the same); balance
+the chip's clk_dsp tree to 1.4's clock latency (doc/integration.rst,
+section Compact slot, release 1.4). Releases 1.0 to 1.3 stay as they are,
+and 1.3 keeps its pending row.
+
+- The latest clk_dsp path of 1.3 was broken down stage by stage on
+  sign-off's parasitics, beside release 1.0's (runs/r31_compact_b_clock.rst,
+  runs/r31_clk_dsp_breakdown.txt). Three causes made up the 0.357 ns
+  between them: the controller's mux drove 22 loads, six of them roots of
+  top groups of one to eight leaf drivers; the latest group's tree buffer
+  drove 0.352 pF along the lower channel; and half the capacitance of the
+  top nets was coupling to other wires.
+- The tree builder now merges top groups of fewer than 20 leaf drivers into
+  the nearest group (14 roots in place of 21), cuts each top group in four
+  parts before forming its bottom groups, and routes the root and top tree
+  nets of clk_dsp at twice the layers' spacing (28 nets, 27,976 um). Each
+  was judged at the tree stage and at global routing, and the three
+  together confirmed on sign-off's parasitics.
+- clk_dsp reaches its registers in 2.907 to 3.415 ns at ss (skew 0.507 ns)
+  in func and capture. The ECO stage puts no delay buffer in front of a
+  clock pin: the skew holds without it.
+- flow/compact_b.tcl, build/compact_b, signoff/milnthorpe_demod_compact_b.toml
+  and views/1.4 are its own; 1.3's settings, configuration and views are
+  unchanged, and ``make signoff`` builds and signs off five layouts.
+- CI places release 1.4, proves its placed netlist equal to the patched
+  RTL, and runs its early check, floorplan check and pin comparison with
+  1.3.
+
+The sign-off run r32 ended in SIGNOFF PASS (runs/r32_compact_b_signoff.rst),
+and every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4, compact
+     - 1.3, compact
+   * - clk_dsp insertion and skew at ss, sign-off's parasitics
+     - 3.415 ns, 0.507 ns
+     - 3.733 ns (open), 0.580 ns
+   * - clk_smp insertion and skew at ss
+     - 3.027 ns, 0.436 ns
+     - 3.043 ns, 0.449 ns
+   * - Setup slack at ss: func, capture / shift
+     - +0.717, +0.704 / +3.724 ns
+     - +0.465, +0.465 / +4.266 ns
+   * - Hold slack at ff: func and capture / shift
+     - +0.089 / +0.100 ns
+     - +0.101 / +0.056 ns
+   * - Worst port slack, setup
+     - +0.609 ns (m_axis_tready)
+     - +0.774 ns
+   * - Half-cycle SRAM read slack at ss
+     - +2.221 ns
+     - +2.381 ns
+   * - Power on the workload, estimate
+     - 102.7 mW
+     - 104.0 mW
+   * - Static IR drop, estimate
+     - 0.075% (1.35 mV)
+     - 0.070% (1.25 mV)
 
 Release 1.3
 -----------

@@ -687,7 +687,9 @@ processor, in an outline of at most three quarters of release 1.0's area.
 The eight demodulators on the chip make each square millimetre of the block
 eight on the chip. It is laid out again from the synthesis of release 1.1's
 RTL, with a floorplan derived anew for the smaller outline. Releases 1.0,
-1.1 and 1.2 stay as they are.
+1.1 and 1.2 stay as they are. Release 1.4 lays the same slot out again with
+its clk_dsp tree rebuilt, and supersedes release 1.3 for the slot (`Release
+1.4`_ below); the rest of this section holds for both.
 
 Its own figures
 ~~~~~~~~~~~~~~~
@@ -847,3 +849,31 @@ Every macro of the derivative stands unturned, so its met4 ring segments run
 north to south, and every met5 strap that crosses a macro reaches its ring;
 the straps keep release 1.0's widths and pitch, and no strap phase binds the
 floorplan.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 keeps release 1.3's outline, keep-out, utilization, floorplan,
+reach blockages, pins and grid, and so its placement; its abstract's pins and
+met5 straps equal 1.3's (``make check-pin-compat`` against views/1.3: 134
+items the same). Its clk_dsp tree differs in three points, each for a cause
+that the stage-by-stage breakdown of release 1.3's latest path on sign-off's
+parasitics named (runs/r31_compact_b_clock.rst):
+
+- The controller's mux drove 21 root buffers, 0.174 pF, in 0.671 ns. Top
+  groups of fewer than 20 leaf drivers now join the nearest group within
+  the top span, which leaves 14 roots and 0.122 pF.
+- The latest group's tree buffer drove nine bottom buffers over 1437 um of
+  the lower channel. Each top group is now cut in four parts, not six,
+  before its bottom groups are formed.
+- Coupling to other wires made up 49% of the capacitance of the root and top
+  tree nets. These 28 nets are routed at twice the layers' spacing, over
+  27,976 um.
+
+The pin stays under the middle bank of the lower row: the latest branch's
+trunk runs at its straight length through the west gap, so the pin's place
+does not make it late. On sign-off's parasitics at ss clk_dsp reaches its
+registers in 2.907 to 3.415 ns (skew 0.507 ns) in func and capture, within
+`Clock budget`_, and clk_smp in 2.591 to 3.027 ns (0.436 ns). The ECO stage
+puts no delay buffer in: without it the earliest register lies 0.507 ns
+before the latest.

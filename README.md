@@ -15,9 +15,26 @@ the clk_dsp tree over the same floorplan. The 90 MHz grade's layout is [runs/gra
 clk_dsp tree in [runs/grade90_clk_dsp_tree.png](runs/grade90_clk_dsp_tree.png). The compact derivative's layout,
 2584.28 x 2067.20 um with its banks in three unturned rows and the store above them, is
 [runs/compact_layout.png](runs/compact_layout.png), with its clk_dsp tree in
-[runs/compact_clk_dsp_tree.png](runs/compact_clk_dsp_tree.png).
+[runs/compact_clk_dsp_tree.png](runs/compact_clk_dsp_tree.png). Release 1.4's layout of the same slot, with its clk_dsp tree
+rebuilt, is [runs/compact_b_layout.png](runs/compact_b_layout.png), with its tree in
+[runs/compact_b_clk_dsp_tree.png](runs/compact_b_clk_dsp_tree.png).
 
 ## Status
+
+**Release 1.4 (commit RELEASE_COMMIT), signed off: the compact derivative with its clk_dsp insertion delay
+met.** Release 1.4 supersedes release 1.3 for the compact slot. It keeps 1.3's function, outline, keep-out,
+floorplan, placement, pins and met5 straps (`make check-pin-compat` against views/1.3: 134 items the same) and
+lays the derivative out again from the clock tree on. The latest clk_dsp path of 1.3 was broken down stage by
+stage on sign-off's parasitics beside release 1.0's, and three attempts went to the causes it named, each judged
+at the tree stage and at global routing ([runs/r31_compact_b_clock.rst](runs/r31_compact_b_clock.rst)): 14
+roots on the controller's mux in place of 21, top groups cut in four parts, and the root and top tree nets at
+twice the layers' spacing. Its own settings ([flow/compact_b.tcl](flow/compact_b.tcl)) and sign-off
+configuration, [signoff/milnthorpe_demod_compact_b.toml](signoff/milnthorpe_demod_compact_b.toml), ended in
+SIGNOFF PASS in r32 ([runs/r32_compact_b_signoff.rst](runs/r32_compact_b_signoff.rst)) with every own check
+passed: clk_dsp insertion 3.415 ns at ss on sign-off's parasitics in func and capture (skew 0.507 ns, with no
+ECO delay buffer), setup +0.704 ns at ss, hold +0.089 ns at ff. Its views are in views/1.4 and its clock
+latency and port slack in [doc/integration.rst](doc/integration.rst), section Compact slot, release 1.4.
+Release 1.3 keeps rebuilding to its GDS sum with its pending row.
 
 **Release 1.3 (commit 8c11552), signed off with one item open: the compact derivative.** Release 1.3 lays
 out the RTL of release 1.1 again, from its synthesis to GDS, in an outline of three quarters of release 1.0's
@@ -81,36 +98,36 @@ r14, r17, r21, r22, r25 and r30. The ECO layout's figures come from its whole si
 r22, r25 and r30. The 90 MHz grade's figures come from its whole sign-off run r24, repeated by r25 and r30, and the reports on its layout, with clk_dsp
 at 11.111 ns; its specification is that of the other two but for the clk_dsp period (doc/specification.rst,
 section Speed grade at 90 MHz). The compact derivative's figures come from its whole sign-off run r29, repeated by r30, and the
-reports on its layout; its specification is release 1.1's but for the outline, the keep-out and the starting
+reports on its layout, and release 1.4's from its whole sign-off run r32 and the reports on its layout; its specification is release 1.1's but for the outline, the keep-out and the starting
 utilization, whose rows show the derivative's own rule (doc/specification.rst, section Compact derivative). Figures that rest on the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read flop
 and SRAM pin reports read sign-off's parasitics of each layout.
 
-| Target | Specification | Release 1.0 layout | Run | Release 1.1 ECO layout | Run | Release 1.2, 90 MHz | Run | Release 1.3, compact | Run |
-|---|---|---|---|---|---|---|---| --- | --- |
-| Setup at ss, every clock and mode | clk_dsp 12.5 ns, clk_smp 13.8889 ns, clk_ring 100 ns, scan_clk 40 ns, slack at least 0 | +1.000 ns (func and capture), +3.434 ns (shift) | r11 | +1.000 ns, +3.433 ns | r15 | +0.915 ns (func and capture, clk_dsp 11.111 ns), +2.191 ns (shift) | r24 | +0.465 ns (func and capture), +4.266 ns (shift) | r29 |
-| Hold at ss, tt and ff, every mode | slack at least 0 | +0.078 ns (ff, func and capture), +0.091 ns (ff, shift) | r11 | +0.078 ns, +0.091 ns | r15 | +0.100 ns (ff, every mode) | r24 | +0.101 ns (ff, func and capture), +0.056 ns (ff, shift) | r29 |
-| Clock uncertainty, OCV | 0.4 ns setup, 50 ps hold, 5% derate, 10% on SRAMs | in the constraints, sdc check passes | r11 | the same constraints | r15 | the same, with clk_dsp at 11.111 ns | r24 | the constraints of 1.1 | r29 |
-| Port budgets | inputs 6.5 / 6.0 / 5.5 / 40 ns, outputs 5.0 / 60 ns, scan 40% | worst port slack +1.477 ns setup, +0.086 ns hold | r14 layout, port report | +1.479 ns, +0.086 ns | r15 layout, port report | +1.093 ns setup (m_axis_tready), +0.135 ns hold | r24 layout, port report | +0.774 ns setup (m_axis_tready), +0.121 ns hold | r29 layout, port report |
-| Skew within clk_dsp and within clk_smp at ss | at most 0.6 ns | 0.415 ns (0.502 ns in capture) and 0.463 ns | r11, clock report | 0.415 ns (0.508 ns) and 0.463 ns | r15 layout, clock report | 0.578 ns (0.578 ns) and 0.553 ns | r24 layout, clock report | 0.580 ns (0.580 ns) and 0.449 ns, on sign-off's parasitics | r29 layout, clock report |
-| Insertion delay, port through the OCC, at ss | at most 3.5 ns | clk_dsp 3.341 ns (3.427 ns in capture), clk_smp 3.279 ns | r11, clock report | 3.341 ns (3.433 ns), 3.279 ns | r15 layout, clock report | 3.498 ns (3.498 ns), 3.456 ns | r24 layout, clock report | **3.733 ns (3.733 ns), open in signoff/pending**, 3.043 ns | r29 layout, clock report |
-| Registers within 1.2 ns of the mean scan_clk arrival in shift | every register | -0.307 / +0.285 ns at ss | r11, clock report | -0.308 / +0.291 ns | r15 layout, clock report | -0.300 / +0.286 ns | r24 layout, clock report | -0.504 / +0.578 ns | r29 layout, clock report |
-| Die area | at most 7,127,416 um2 | 7,127,416 um2 | r11, goals | the same | r15, goals | 7,127,416 um2, equal to 1.1's | r24, goals | derivative's rule, at most 5,345,562 um2 at 1.25:1: 5,342,224 um2 (2584.28 x 2067.20 um) | r29, goals; floorplan check |
-| Keep-out for the process monitor | northeast, a quarter of the width by a third of the height | 746.12 x 796.96 um from (2238.36, 1591.20) um | r11 layout, floorplan check | the same | r15 | the same, from release 1.1's abstract | r24 layout, pin compatibility | derivative's rule, release 1.0's as drawn: 746.12 x 796.96 um from (1838.16, 1270.24) um | r29 layout, floorplan check |
-| Starting utilization | 45% | 45.0% at the floorplan, 45.4% after placement repair | r11 layout, floorplan check | 46.2% of the final cells, without fill | r15 layout, floorplan check | 45.0% at the floorplan on 1.1's die, 45.4% after placement repair | r24 layout, floorplan check | derivative's rule, following from the outline: 62.1% at the floorplan, 62.7% after placement repair | r29 layout, floorplan check |
-| Static IR drop, 4 mW for each SRAM | at most 3% per rail | 0.104% (1.87 mV), estimate | r11 | 0.104%, estimate | r15 | 0.079% (1.42 mV), estimate | r24 | 0.070% (1.25 mV), estimate | r29 |
-| Tracker rate on the sustained workload | at most 4.0 clk_dsp cycles per symbol | 4.000 | r11 bench | 4.000 | r15 bench | 4.000 | r24 bench | 4.000 | r29 bench |
-| Size | 38,000 cells planned, at most 1.5 times | 36,422 cells after synthesis | r11 | 36,467 after synthesis of the patched RTL | r15 | 38,078 after synthesis, 4.4% over 1.1 (faster arithmetic, enables as gates) | r24 | 36,467 after synthesis of the patched RTL | r29 |
-| Metal-only change | no cell added, moved, resized or removed | | | 0, 0, 0, 0; 66 nets with changed wires | r15, frozen and goals | new layout | | new layout |  |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | r11 | clean | r15 | clean | r24 | clean | r29 |
-| Half-cycle SRAM read slack, every macro, ss | above 0 | at least +1.945 ns, estimate | r14 layout, read flop report | the same | r15 layout, read flop report | at least +1.874 ns in 5.556 ns, estimate | r24 layout, read flop report | at least +2.381 ns, estimate | r29 layout, read flop report |
-| SRAM pin slew, clock pins and other inputs, ss | at most 0.25 ns and 1.5 ns | 0.178 ns and 1.075 ns | r14 layout, SRAM pin report | the same | r15 layout, SRAM pin report | 0.137 ns and 1.135 ns | r24 layout, SRAM pin report | 0.153 ns and 1.022 ns | r29 layout, SRAM pin report |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | r22 | 90% (27 of 30), 100% (20 of 20) | r22 | 90% (27 of 30), 100% (20 of 20) | r24 | 90% (27 of 30), 100% (20 of 20) | r29 |
-| Coverage of lines and branches | 90% each | 99.6% and 99.5% | r22 | 99.6% and 99.5% | r22 | 99.6% and 99.5% | r24 | 99.6% and 99.5% | r29 |
-| Bench at other clk_dsp periods | every run at 12.5, 11.111, 10.0 and 11.5 ns | RTL, synthesized and final netlist: 12 of 12 each | r19 | 12 of 12 each | r19 | every run at 11.111 ns (as 11.112 ns) on the RTL and both netlists | r24 bench and gatesim | not run; the derivative runs at 12.5 ns only |  |
-| OCC pulses per capture over 16 trigger phases | two full-width pulses, no glitch | 70 of 70 cases for both OCCs, on the RTL and cut from the final netlist | r11 netlist, [runs/occ_simulation.txt](runs/occ_simulation.txt) | 70 of 70, cut from the ECO netlist | r15 netlist | 70 of 70 at 11.111 ns, cut from the grade's netlist | r24 netlist, [runs/grade90_occ_simulation.txt](runs/grade90_occ_simulation.txt) | 70 of 70, cut from the derivative's netlist | r29 netlist, [runs/compact_occ_simulation.txt](runs/compact_occ_simulation.txt) |
-| Paths between clk_smp and clk_dsp in capture | each timed or cut with a reason | 9,252 pairs, each timed by its bound, worst slack +1.730 ns | r11, capture report | 9,252 pairs, each timed | r15 layout, capture report | 9,168 pairs, each timed by its bound, worst +1.221 ns | r24 layout, capture report | 8,834 pairs, each timed by its bound, worst +1.599 ns | r29 layout, capture report |
-| Scan flush | every chain | 8 chains, 7,119 flops | r11 netlist | 8 chains, 7,120 flops (chain 5 one longer) | r15 netlist | 8 chains, 7,120 flops | r24 netlist | 8 chains, 7,120 flops | r29 netlist |
-| Power on the workload | reported | 103.4 mW, estimate | r11 | 103.4 mW, estimate | r15 | 109.8 mW, estimate, 6.2% over 1.1 | r24 | 104.0 mW, estimate | r29 |
+| Target | Specification | Release 1.0 layout | Run | Release 1.1 ECO layout | Run | Release 1.2, 90 MHz | Run | Release 1.3, compact | Run | Release 1.4, compact | Run |
+|---|---|---|---|---|---|---|---| --- | --- | --- | --- |
+| Setup at ss, every clock and mode | clk_dsp 12.5 ns, clk_smp 13.8889 ns, clk_ring 100 ns, scan_clk 40 ns, slack at least 0 | +1.000 ns (func and capture), +3.434 ns (shift) | r11 | +1.000 ns, +3.433 ns | r15 | +0.915 ns (func and capture, clk_dsp 11.111 ns), +2.191 ns (shift) | r24 | +0.465 ns (func and capture), +4.266 ns (shift) | r29 | +0.717 ns (func), +0.704 ns (capture), +3.724 ns (shift) | r32 |
+| Hold at ss, tt and ff, every mode | slack at least 0 | +0.078 ns (ff, func and capture), +0.091 ns (ff, shift) | r11 | +0.078 ns, +0.091 ns | r15 | +0.100 ns (ff, every mode) | r24 | +0.101 ns (ff, func and capture), +0.056 ns (ff, shift) | r29 | +0.089 ns (ff, func and capture), +0.100 ns (ff, shift) | r32 |
+| Clock uncertainty, OCV | 0.4 ns setup, 50 ps hold, 5% derate, 10% on SRAMs | in the constraints, sdc check passes | r11 | the same constraints | r15 | the same, with clk_dsp at 11.111 ns | r24 | the constraints of 1.1 | r29 | the constraints of 1.1 | r32 |
+| Port budgets | inputs 6.5 / 6.0 / 5.5 / 40 ns, outputs 5.0 / 60 ns, scan 40% | worst port slack +1.477 ns setup, +0.086 ns hold | r14 layout, port report | +1.479 ns, +0.086 ns | r15 layout, port report | +1.093 ns setup (m_axis_tready), +0.135 ns hold | r24 layout, port report | +0.774 ns setup (m_axis_tready), +0.121 ns hold | r29 layout, port report | +0.609 ns setup (m_axis_tready), +0.092 ns hold | r32 layout, port report |
+| Skew within clk_dsp and within clk_smp at ss | at most 0.6 ns | 0.415 ns (0.502 ns in capture) and 0.463 ns | r11, clock report | 0.415 ns (0.508 ns) and 0.463 ns | r15 layout, clock report | 0.578 ns (0.578 ns) and 0.553 ns | r24 layout, clock report | 0.580 ns (0.580 ns) and 0.449 ns, on sign-off's parasitics | r29 layout, clock report | 0.507 ns (0.507 ns) and 0.436 ns, on sign-off's parasitics | r32 layout, clock report |
+| Insertion delay, port through the OCC, at ss | at most 3.5 ns | clk_dsp 3.341 ns (3.427 ns in capture), clk_smp 3.279 ns | r11, clock report | 3.341 ns (3.433 ns), 3.279 ns | r15 layout, clock report | 3.498 ns (3.498 ns), 3.456 ns | r24 layout, clock report | **3.733 ns (3.733 ns), open in signoff/pending**, 3.043 ns | r29 layout, clock report | clk_dsp 3.415 ns (3.415 ns), clk_smp 3.027 ns, on sign-off's parasitics | r32 layout, clock report |
+| Registers within 1.2 ns of the mean scan_clk arrival in shift | every register | -0.307 / +0.285 ns at ss | r11, clock report | -0.308 / +0.291 ns | r15 layout, clock report | -0.300 / +0.286 ns | r24 layout, clock report | -0.504 / +0.578 ns | r29 layout, clock report | -0.426 / +0.383 ns | r32 layout, clock report |
+| Die area | at most 7,127,416 um2 | 7,127,416 um2 | r11, goals | the same | r15, goals | 7,127,416 um2, equal to 1.1's | r24, goals | derivative's rule, at most 5,345,562 um2 at 1.25:1: 5,342,224 um2 (2584.28 x 2067.20 um) | r29, goals; floorplan check | as 1.3: 5,342,224 um2 (2584.28 x 2067.20 um) | r32, goals; floorplan check |
+| Keep-out for the process monitor | northeast, a quarter of the width by a third of the height | 746.12 x 796.96 um from (2238.36, 1591.20) um | r11 layout, floorplan check | the same | r15 | the same, from release 1.1's abstract | r24 layout, pin compatibility | derivative's rule, release 1.0's as drawn: 746.12 x 796.96 um from (1838.16, 1270.24) um | r29 layout, floorplan check | as 1.3: 746.12 x 796.96 um from (1838.16, 1270.24) um | r32 layout, floorplan check |
+| Starting utilization | 45% | 45.0% at the floorplan, 45.4% after placement repair | r11 layout, floorplan check | 46.2% of the final cells, without fill | r15 layout, floorplan check | 45.0% at the floorplan on 1.1's die, 45.4% after placement repair | r24 layout, floorplan check | derivative's rule, following from the outline: 62.1% at the floorplan, 62.7% after placement repair | r29 layout, floorplan check | as 1.3: 62.1% at the floorplan, 62.7% after placement repair | r32 layout, floorplan check |
+| Static IR drop, 4 mW for each SRAM | at most 3% per rail | 0.104% (1.87 mV), estimate | r11 | 0.104%, estimate | r15 | 0.079% (1.42 mV), estimate | r24 | 0.070% (1.25 mV), estimate | r29 | 0.075% (1.35 mV), estimate | r32 |
+| Tracker rate on the sustained workload | at most 4.0 clk_dsp cycles per symbol | 4.000 | r11 bench | 4.000 | r15 bench | 4.000 | r24 bench | 4.000 | r29 bench | 4.000 | r32 bench |
+| Size | 38,000 cells planned, at most 1.5 times | 36,422 cells after synthesis | r11 | 36,467 after synthesis of the patched RTL | r15 | 38,078 after synthesis, 4.4% over 1.1 (faster arithmetic, enables as gates) | r24 | 36,467 after synthesis of the patched RTL | r29 | 36,467 after synthesis of the patched RTL | r32 |
+| Metal-only change | no cell added, moved, resized or removed | | | 0, 0, 0, 0; 66 nets with changed wires | r15, frozen and goals | new layout | | new layout |  | new layout from the tree stage, on 1.3's placement |  |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | r11 | clean | r15 | clean | r24 | clean | r29 | clean | r32 |
+| Half-cycle SRAM read slack, every macro, ss | above 0 | at least +1.945 ns, estimate | r14 layout, read flop report | the same | r15 layout, read flop report | at least +1.874 ns in 5.556 ns, estimate | r24 layout, read flop report | at least +2.381 ns, estimate | r29 layout, read flop report | at least +2.221 ns, estimate | r32 layout, read flop report |
+| SRAM pin slew, clock pins and other inputs, ss | at most 0.25 ns and 1.5 ns | 0.178 ns and 1.075 ns | r14 layout, SRAM pin report | the same | r15 layout, SRAM pin report | 0.137 ns and 1.135 ns | r24 layout, SRAM pin report | 0.153 ns and 1.022 ns | r29 layout, SRAM pin report | 0.154 ns and 1.283 ns | r32 layout, SRAM pin report |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | r22 | 90% (27 of 30), 100% (20 of 20) | r22 | 90% (27 of 30), 100% (20 of 20) | r24 | 90% (27 of 30), 100% (20 of 20) | r29 | 90% (27 of 30), 100% (20 of 20) | r32 |
+| Coverage of lines and branches | 90% each | 99.6% and 99.5% | r22 | 99.6% and 99.5% | r22 | 99.6% and 99.5% | r24 | 99.6% and 99.5% | r29 | 99.6% and 99.5% | r32 |
+| Bench at other clk_dsp periods | every run at 12.5, 11.111, 10.0 and 11.5 ns | RTL, synthesized and final netlist: 12 of 12 each | r19 | 12 of 12 each | r19 | every run at 11.111 ns (as 11.112 ns) on the RTL and both netlists | r24 bench and gatesim | not run; the derivative runs at 12.5 ns only |  | not run; 12.5 ns only |  |
+| OCC pulses per capture over 16 trigger phases | two full-width pulses, no glitch | 70 of 70 cases for both OCCs, on the RTL and cut from the final netlist | r11 netlist, [runs/occ_simulation.txt](runs/occ_simulation.txt) | 70 of 70, cut from the ECO netlist | r15 netlist | 70 of 70 at 11.111 ns, cut from the grade's netlist | r24 netlist, [runs/grade90_occ_simulation.txt](runs/grade90_occ_simulation.txt) | 70 of 70, cut from the derivative's netlist | r29 netlist, [runs/compact_occ_simulation.txt](runs/compact_occ_simulation.txt) | 70 of 70, cut from release 1.4's netlist | r32 netlist, [runs/compact_b_occ_simulation.txt](runs/compact_b_occ_simulation.txt) |
+| Paths between clk_smp and clk_dsp in capture | each timed or cut with a reason | 9,252 pairs, each timed by its bound, worst slack +1.730 ns | r11, capture report | 9,252 pairs, each timed | r15 layout, capture report | 9,168 pairs, each timed by its bound, worst +1.221 ns | r24 layout, capture report | 8,834 pairs, each timed by its bound, worst +1.599 ns | r29 layout, capture report | 8,834 pairs, each timed by its bound, worst +1.313 ns | r32 layout, capture report |
+| Scan flush | every chain | 8 chains, 7,119 flops | r11 netlist | 8 chains, 7,120 flops (chain 5 one longer) | r15 netlist | 8 chains, 7,120 flops | r24 netlist | 8 chains, 7,120 flops | r29 netlist | 8 chains, 7,120 flops | r32 netlist |
+| Power on the workload | reported | 103.4 mW, estimate | r11 | 103.4 mW, estimate | r15 | 109.8 mW, estimate, 6.2% over 1.1 | r24 | 104.0 mW, estimate | r29 | 102.7 mW, estimate | r32 |
 
 ## Closed and open
 
@@ -132,7 +149,9 @@ configuration held to its own clk_dsp period by `make check-grade`, the abstract
 `make check-pin-compat`, the scan_out chain-end bound reviewed for it, and the grade's review cases G4 and G5
 closed with runs r23 and r24; release 1.3, the compact derivative, with its own floorplan figures, settings,
 floorplan check and sign-off configuration, the clock report on each layout's sign-off parasitics (r26) and the
-worst-path report in every mode (r27), and the review cases C1 to C5.
+worst-path report in every mode (r27), and the review cases C1 to C5; release 1.4, the compact derivative with
+its clk_dsp tree rebuilt, its own settings, sign-off configuration and views, the clk_dsp insertion delay within
+3.5 ns on sign-off's parasitics (r31, r32), and the review cases D1, D2 and E1 to E5.
 
 Open:
 
@@ -147,18 +166,20 @@ Open:
   release 1.1 without a record of each.
 - Sign-off's mutant draw holds no mutant of the ECO's new lines; seven fault patches of the new bit stand in for
   them, and each fails its run (`make eco-bench-broken`).
-- The bench was run at clk_dsp periods from 10.0 to 12.5 ns only, the compact derivative's at 12.5 ns only, and
+- The bench was run at clk_dsp periods from 10.0 to 12.5 ns only, the compact derivatives' at 12.5 ns only, and
   the unit testbenches at 12.5 ns only. The
   bench rounds the half period to 1 ps, so for the 90 MHz grade it applies 11.112 ns for 11.111 ns; the grade's
   timing is signed off at 11.111 ns.
-- The compact derivative's clk_dsp insertion delay is 3.733 ns at ss on sign-off's parasitics, in func and capture,
-  against the specification's 3.5 ns. It stands in [signoff/pending](signoff/pending) with its cause: the store
+- Release 1.3's clk_dsp insertion delay is 3.733 ns at ss on sign-off's parasitics, in func and capture,
+  against the specification's 3.5 ns; release 1.4 meets it for the same slot (3.415 ns). The 1.3 layout is kept
+  and rebuilt to its sum, so its row stands in [signoff/pending](signoff/pending) with its cause: the store
   and the top row lie as far from the clk_dsp pin as release 1.0's farthest read flops (1.88 mm), but every trunk
   turns around the banks of the lower row to reach them. Fifteen tree attempts and eight floorplans are recorded
   in [runs/r28_compact_floorplan.rst](runs/r28_compact_floorplan.rst); its skew, 0.580 ns, meets the 0.6 ns.
-- On the derivative the placer puts some SRAM read flops far from their dout0 pins (up to 1452 um behind three
-  buffers for the store); the half-cycle read slack, the target, stays at least +2.381 ns.
-- The derivative's grid has one met5 strap pair off the pitch at its south edge, which the grid generator adds to
+- On the derivatives the placer puts some SRAM read flops far from their dout0 pins (up to 1452 um in 1.3 and
+  1449 um in 1.4, behind three buffers, for the store); the half-cycle read slack, the target, stays at least
+  +2.381 ns in 1.3 and +2.221 ns in 1.4.
+- The derivatives' grid (1.3 and 1.4 alike) has one met5 strap pair off the pitch at its south edge, which the grid generator adds to
   feed the lane under the lower row; the pin table lists it apart.
 - The 90 MHz grade's clk_dsp insertion delay is 3.496 ns at ss against the 3.5 ns limit, on sign-off's
   parasitics (3.498 ns on the flow's extraction, r26); it is the passing figure nearest to its limit.
@@ -192,9 +213,11 @@ and the derivative's steps (31 steps) on 8c11552, beside the release run r30; th
 
 Of the compact derivative, CI runs the synthesis of the patched RTL, its placement, equivalence of its placed
 netlist with the patched RTL, the early sign-off check of its placed design, and the floorplan check against its
-own figures with its six failing copies. CI does not route it; `make signoff` does.
+own figures with its six failing copies. CI does not route it; `make signoff` does. Of release 1.4 it runs the
+placement, the equivalence proof, the early check and the floorplan check, and compares its committed abstract
+with release 1.3's (`make check-pin-compat`), once the patched RTL's synthesis of the 1.3 group is there.
 
-Of the 90 MHz grade, CI runs: the grade check of all four configurations and its failing copies, sign-off's
+Of the 90 MHz grade, CI runs: the grade check of all five configurations and its failing copies, sign-off's
 design and bench checks at 11.111 ns, the grade's synthesis and placement, equivalence of its placed netlist
 with the patched RTL, the early sign-off check of its placed design, the floorplan check, and the comparison of
 the committed views/1.2 abstract with release 1.1's and its failing copies. CI does not route the grade, and runs
@@ -223,7 +246,8 @@ as the release run does.
 | `make compact-gds compact-views` | the derivative's layout to GDS and views; `make compact-handoff` copies the views into views/1.3 |
 | `make compact-own-checks`, `make compact-signoff-checks`, `make compact-reports` | the derivative's own checks, its clock report after its sign-off, and its timing reports |
 | `make compact-check-floorplan`, `make compact-test-check-floorplan` | the derivative's floorplan against its own figures, and the failing copies |
-| `make signoff` | all four layouts to GDS and views, the four sign-off runs and the project's own scripts on each |
+| `make compact-b-gds compact-b-views`, `make compact-b-handoff` | release 1.4's layout to GDS and views, and the views into views/1.4; the other `compact-b-*` targets are those of 1.3 |
+| `make signoff` | all five layouts to GDS and views, the five sign-off runs and the project's own scripts on each |
 | `make clock-report`, `make capture-crossings` | clock and capture reports on the final layout |
 | `make check-grade` | each sign-off configuration's design file, mode SDCs, limits and goals against its own grade file |
 | `make grade-bench` | sign-off's bench and gate simulation of both layouts at other clk_dsp periods, after `make signoff` |
@@ -239,7 +263,7 @@ files set `grade_file` to it and source the shared ones. The OCC, scan and four-
 holds each build's simulation logs to it. When you change the grade, also change
 the clk_dsp `period_ns` and `target_ns` in the design file of every configuration that uses it. `make check-grade`
 holds each sign-off configuration to its own grade file (constraints/grade.tcl for releases 1.0, 1.1 and
-1.3, constraints/grade90/grade.tcl for the 90 MHz grade): the design file and the clk_dsp that each mode SDC creates
+1.3 and 1.4, constraints/grade90/grade.tcl for the 90 MHz grade): the design file and the clk_dsp that each mode SDC creates
 must match it, and the clk_dsp period of the specification's limits is a ceiling that the grade must not exceed.
 Give `GRADE_SIM_LOGS=CONFIG=PATH` to hold simulation logs to the same period. The unit testbenches in tests/units keep clk_dsp at 12.5 ns and do not read the grade. The top-level
 bench is the one that is run at other periods (`make grade-bench`).
@@ -248,14 +272,15 @@ bench is the one that is run at other periods (`make grade-bench`).
 run) before the first build. The layout flow pins its thread count (THREADS = 4), so that a rebuild gives the same
 layout and the same GDS. From a clean checkout, `make signoff` took 93 minutes for the four layouts in r30, most of it the DRC decks; it signs off the release layout
 and its ECO side by side, then the 90 MHz grade and the compact derivative side by side while the own checks run,
-since three sign-off runs at once can outgrow 48 GB (r30 peaked at 36.0 GB).
+and then release 1.4's derivative, since three sign-off runs at once can outgrow 48 GB (r30 peaked at 36.0 GB).
 
 ## Tools
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off, configured in
 [signoff/milnthorpe_demod.toml](signoff/milnthorpe_demod.toml), [signoff/milnthorpe_demod_eco.toml](signoff/milnthorpe_demod_eco.toml),
 [signoff/milnthorpe_demod_90.toml](signoff/milnthorpe_demod_90.toml) and
-[signoff/milnthorpe_demod_compact.toml](signoff/milnthorpe_demod_compact.toml); only SIGNOFF PASS there is signed off.
+[signoff/milnthorpe_demod_compact.toml](signoff/milnthorpe_demod_compact.toml) and
+[signoff/milnthorpe_demod_compact_b.toml](signoff/milnthorpe_demod_compact_b.toml); only SIGNOFF PASS there is signed off.
 What a layout misses stands in [signoff/pending](signoff/pending), a row each with its figure and cause; the
 project's own clock report reads a row there as open rather than failed. The tools
 for synthesis, place and route, four-state simulation and equivalence, with their versions and the step each
