@@ -49,7 +49,7 @@ runs that the table names. The run records are in runs/.
        report in every mode; CI's groups side by side; 1.0 to 1.2 rebuild to
        their committed sums
    * - 1.4
-     - RELEASE_COMMIT
+     - 9e9fc98
      - r31, r32, release run r33
      - the compact derivative laid out again with its clk_dsp tree rebuilt,
        the insertion delay within 3.5 ns; supersedes 1.3 for the slot, with

@@ -258,6 +258,16 @@ before timing repair.
      - 0
      - 495,713
      - :doc:`r32_compact_b_signoff`
+   * - r33
+     - TAPS 8, the ECO's patched copy, the 90 MHz grade and the compact derivatives of 1.3 and 1.4
+     - release run from a clean checkout of 9e9fc98 (release 1.4), all five layouts SIGNOFF PASS, 125 minutes
+     - +1.000 / +0.915 / +0.465 / +0.704
+     - 0
+     - +0.078 / +0.100 / +0.056 / +0.089
+     - 0
+     - 0
+     - 504,702 / 507,418 / 497,157 / 495,713
+     - :doc:`r33_release`
 
 Verification runs:
 

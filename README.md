@@ -21,7 +21,7 @@ rebuilt, is [runs/compact_b_layout.png](runs/compact_b_layout.png), with its tre
 
 ## Status
 
-**Release 1.4 (commit RELEASE_COMMIT), signed off: the compact derivative with its clk_dsp insertion delay
+**Release 1.4 (commit 9e9fc98), signed off: the compact derivative with its clk_dsp insertion delay
 met.** Release 1.4 supersedes release 1.3 for the compact slot. It keeps 1.3's function, outline, keep-out,
 floorplan, placement, pins and met5 straps (`make check-pin-compat` against views/1.3: 134 items the same) and
 lays the derivative out again from the clock tree on. The latest clk_dsp path of 1.3 was broken down stage by
@@ -34,7 +34,10 @@ SIGNOFF PASS in r32 ([runs/r32_compact_b_signoff.rst](runs/r32_compact_b_signoff
 passed: clk_dsp insertion 3.415 ns at ss on sign-off's parasitics in func and capture (skew 0.507 ns, with no
 ECO delay buffer), setup +0.704 ns at ss, hold +0.089 ns at ff. Its views are in views/1.4 and its clock
 latency and port slack in [doc/integration.rst](doc/integration.rst), section Compact slot, release 1.4.
-Release 1.3 keeps rebuilding to its GDS sum with its pending row.
+Release 1.3 keeps rebuilding to its GDS sum with its pending row. The release run r33, `make signoff` from a
+clean checkout of 9e9fc98 with an empty build folder, ended in SIGNOFF PASS for all five layouts (1.0, 1.1, the
+grade, 1.3 and 1.4) with every own check passed but 1.3's pending item, and rebuilt all five GDS files with their
+committed sums ([runs/r33_release.rst](runs/r33_release.rst)); CI passed 36 of 36 steps in 457 s beside it.
 
 **Release 1.3 (commit 8c11552), signed off with one item open: the compact derivative.** Release 1.3 lays
 out the RTL of release 1.1 again, from its synthesis to GDS, in an outline of three quarters of release 1.0's
@@ -94,11 +97,11 @@ are in [doc/release_notes.rst](doc/release_notes.rst): 1.0 (5c1fd4a), 1.0.1 (f89
 
 The release 1.0 layout (also that of 1.0.1) is the one built from commit ea28d19; its figures come from the whole
 sign-off run r11 ([runs/r11_signoff.rst](runs/r11_signoff.rst)), repeated to the last digit by the release runs r12,
-r14, r17, r21, r22, r25 and r30. The ECO layout's figures come from its whole sign-off run r15, repeated by r17, r21,
-r22, r25 and r30. The 90 MHz grade's figures come from its whole sign-off run r24, repeated by r25 and r30, and the reports on its layout, with clk_dsp
+r14, r17, r21, r22, r25, r30 and r33. The ECO layout's figures come from its whole sign-off run r15, repeated by r17, r21,
+r22, r25, r30 and r33. The 90 MHz grade's figures come from its whole sign-off run r24, repeated by r25, r30 and r33, and the reports on its layout, with clk_dsp
 at 11.111 ns; its specification is that of the other two but for the clk_dsp period (doc/specification.rst,
-section Speed grade at 90 MHz). The compact derivative's figures come from its whole sign-off run r29, repeated by r30, and the
-reports on its layout, and release 1.4's from its whole sign-off run r32 and the reports on its layout; its specification is release 1.1's but for the outline, the keep-out and the starting
+section Speed grade at 90 MHz). The compact derivative's figures come from its whole sign-off run r29, repeated by r30 and r33, and the
+reports on its layout, and release 1.4's from its whole sign-off run r32, repeated by r33, and the reports on its layout; its specification is release 1.1's but for the outline, the keep-out and the starting
 utilization, whose rows show the derivative's own rule (doc/specification.rst, section Compact derivative). Figures that rest on the SRAM views are estimates, because the kit gives those macros typical-corner views only. The port, read flop
 and SRAM pin reports read sign-off's parasitics of each layout.
 
@@ -203,13 +206,14 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same checks on the ECO's
 patched copy with the faults of the new bit and of its drop meetings, the grade check, the unit testbenches, the
 OCC and four-state reset simulations, the four-state run of the bench, the faults that each of these and the
-bench must catch, the mutant proof, and, for release 1.0, the 90 MHz grade and the compact derivative each,
-synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off check
-on the placed design and the floorplan check with its failing copies. It ends with a line `N passed, N failed`.
-After preparing the views and the ECO's patched copy it runs eight groups side by side: the four bench and
-mutant groups, which hold the longest steps, the three layout groups and the short simulations, the last four at
-a lower priority. It took 24 minutes in sequence on 8e33401 (25 steps), and 507 s (8.5 minutes) with the groups side by side
-and the derivative's steps (31 steps) on 8c11552, beside the release run r30; the two mutant runs bound it.
+bench must catch, the mutant proof, and, for release 1.0, the 90 MHz grade and the compact derivatives of 1.3
+and 1.4 each, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early
+sign-off check on the placed design and the floorplan check with its failing copies. It ends with a line
+`N passed, N failed`. After preparing the views and the ECO's patched copy it runs nine groups side by side: the
+four bench and mutant groups, which hold the longest steps, the four layout groups and the short simulations,
+the last five at a lower priority. It took 24 minutes in sequence on 8e33401 (25 steps), 507 s (8.5 minutes) with the groups side by side
+and the derivative's steps (31 steps) on 8c11552, beside the release run r30, and 457 s (7.6 minutes) for 36 steps,
+release 1.4's among them, on 9e9fc98 beside the release run r33.
 
 Of the compact derivative, CI runs the synthesis of the patched RTL, its placement, equivalence of its placed
 netlist with the patched RTL, the early sign-off check of its placed design, and the floorplan check against its
@@ -270,9 +274,9 @@ bench is the one that is run at other periods (`make grade-bench`).
 
 `build/` holds every output and is never committed. Make it a link to a folder with room (about 20 GB for a whole
 run) before the first build. The layout flow pins its thread count (THREADS = 4), so that a rebuild gives the same
-layout and the same GDS. From a clean checkout, `make signoff` took 93 minutes for the four layouts in r30, most of it the DRC decks; it signs off the release layout
+layout and the same GDS. From a clean checkout, `make signoff` took 125 minutes for the five layouts in r33 (93 for four in r30), most of it the DRC decks; it signs off the release layout
 and its ECO side by side, then the 90 MHz grade and the compact derivative side by side while the own checks run,
-and then release 1.4's derivative, since three sign-off runs at once can outgrow 48 GB (r30 peaked at 36.0 GB).
+and then release 1.4's derivative, since three sign-off runs at once can outgrow 48 GB (r33 peaked at 36.9 GB).
 
 ## Tools
 
