@@ -17,11 +17,12 @@ derivative in a clean clone of 8c11552, the release 1.3 commit, to their
 committed GDS sums (e821dd90... and 0e658f11...), and ran sign-off on each
 with its own ``--out``; its build folder kept sign-off's extraction
 (``build/signoff/NAME/parasitics``). ``scripts/clock_path_breakdown.tcl``
-read those SPEF files at ss, with the layouts' DEF files of the same build::
+read those SPEF files at ss, with the layouts' DEF files of the same build,
+run in the place-and-route tool (tools/README.rst) with::
 
-    BREAKDOWN_DEF=.../compact/flow/7_eco.def \
-    BREAKDOWN_SPEF=.../signoff/milnthorpe_demod_compact/parasitics/ss_100C_1v60.spef \
-    BREAKDOWN_MODE=func FLOW_SETTINGS=flow/compact.tcl laypnr -exit scripts/clock_path_breakdown.tcl
+    BREAKDOWN_DEF=.../compact/flow/7_eco.def
+    BREAKDOWN_SPEF=.../signoff/milnthorpe_demod_compact/parasitics/ss_100C_1v60.spef
+    BREAKDOWN_MODE=func FLOW_SETTINGS=flow/compact.tcl
 
 The flow's own extraction reads about 7% more wire capacitance than
 sign-off's (runs/r26_clock_report_parasitics.rst), so no figure below comes
