@@ -65,6 +65,8 @@ set store_lane 40.0
 set back_end_density 0.55
 set back_end_pattern {^(u_freq_estimator|u_phase_tracker|u_stream_out)[./]}
 set read_flop_band 30.0
+# A soft blockage over the gap between the rows of banks (0: none)
+set row_gap_blockage 0
 set channel_mouth 140.0
 
 # Pins
@@ -162,6 +164,10 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_delay_buffer sky130_fd_sc_hd__clkbuf_4
 set cts_port1_buffer sky130_fd_sc_hd__clkbuf_8
+# The SRAMs' port-1 clock pins: "tree" takes each off the clock tree and
+# hangs it on buffers of its own fed ahead of the port-0 pin's leaf buffer;
+# "rtl" leaves each as the RTL drives it (tied low where port 0 is gated)
+set cts_port1_clocks tree
 set clock_mux_master sky130_fd_sc_hd__mux2_8
 
 # Leaf drivers. These group sizes keep the clock pin slew under 0.15 ns at

@@ -351,10 +351,14 @@ puts "cts: $gate_count unit clock gates split into $leaf_count leaf drivers"
 
 # Take the SRAMs' port-1 clock pins off the tree. They sit at the far end of
 # each macro and port 1 is never selected, so they get their own buffer from
-# the port-0 clock once the tree stands.
+# the port-0 clock once the tree stands. With cts_port1_clocks "rtl" each
+# stays as the RTL drives it.
+if {$cts_port1_clocks ni {tree rtl}} {
+  error "cts_port1_clocks is \"$cts_port1_clocks\", not tree or rtl"
+}
 set port1_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {$cts_port1_clocks eq "tree" && [[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk1]
     $iterm disconnect
     lappend port1_clocks $iterm

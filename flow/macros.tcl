@@ -135,6 +135,18 @@ set east [odb::dbBlockage_create $block [expr {round($stack_x1 * $dbu)}] \
   [expr {[$store_box yMax] + round($lane_min * $dbu)}] [$core xMax] [$keepout yMin]]
 $east setSoft
 
+# Keep logic out of the gap between the two rows of banks where
+# row_gap_blockage is set. The gap is a routing channel: the upper row's
+# control pins and the lower row's port-1 pins face it, and the nets between
+# the columns cross it.
+if {$row_gap_blockage} {
+  set gap_y0 [expr {$stack_y0 + $bank_height}]
+  set gap [odb::dbBlockage_create $block [expr {round($stack_x0 * $dbu)}] [expr {round($gap_y0 * $dbu)}] \
+    [expr {round($stack_x1 * $dbu)}] [expr {round(($gap_y0 + $column_gap) * $dbu)}]]
+  $gap setSoft
+  puts [format "macros: no logic in the row gap from %.2f to %.2f um" $gap_y0 [expr {$gap_y0 + $column_gap}]]
+}
+
 # Keep logic out of the channels' interiors above the mouth, leaving bands
 # along the walls for the read flops
 for {set bank 0} {$bank < 2} {incr bank} {
