@@ -60,6 +60,7 @@ help:
 	@echo "make grade-bench        bench and gate simulation of both layouts at other clk_dsp periods"
 	@echo "make compact-gds        the compact derivative of release 1.3 to GDS (compact/compact.mk for its other targets)"
 	@echo "make compact-b-gds      release 1.4's compact derivative, with its clk_dsp tree rebuilt, to GDS"
+	@echo "make low-power-gds      release 1.5, with each SRAM clocked only when accessed, to GDS (low_power/low_power.mk)"
 	@echo "make help-reports       the timing reports, pictures and committed summaries"
 
 # Testbench
@@ -383,13 +384,13 @@ own-checks: $(OWN_CHECKS) $(SIGNOFF_CHECKS)
 # Keep the sign-off command off any line that calls make, because make -n
 # runs such lines. The release layout and its ECO are signed off side by
 # side, then the 90 MHz grade and the compact derivative of release 1.3 side
-# by side while the project's own checks run on all five layouts, and then
-# release 1.4's compact derivative, since three sign-off runs at once can
-# outgrow the memory. The checks that read a layout's sign-off parasitics
-# wait for its run, which empties its folder when it starts. Every check
-# runs before the target fails.
+# by side while the project's own checks run on all six layouts, and then
+# release 1.4's compact derivative and release 1.5 side by side, since three
+# sign-off runs at once can outgrow the memory. The checks that read a
+# layout's sign-off parasitics wait for its run, which empties its folder
+# when it starts. Every check runs before the target fails.
 LATE_SIGNOFFS := $(TOP)_90 $(TOP)_compact
-LAST_SIGNOFF := $(TOP)_compact_b
+LAST_SIGNOFFS := $(TOP)_compact_b $(TOP)_low_power
 
 signoff:
 	$(MAKE) gds views handoff-views
@@ -398,13 +399,14 @@ signoff:
 	$(MAKE) grade90-gds grade90-views
 	$(MAKE) compact-gds compact-views
 	$(MAKE) compact-b-gds compact-b-views
+	$(MAKE) low-power-gds low-power-views
 	mkdir -p $(REPORTS)
 	for name in $(TOP) $(TOP)_eco; do \
 	  { signoff run signoff/$$name.toml -j 6 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
 	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
 	done; wait
 	tail -n 4 $(REPORTS)/signoff_$(TOP).log $(REPORTS)/signoff_$(TOP)_eco.log
-	for name in $(LATE_SIGNOFFS) $(LAST_SIGNOFF); do rm -f $(REPORTS)/signoff_$$name.status; done
+	for name in $(LATE_SIGNOFFS) $(LAST_SIGNOFFS); do rm -f $(REPORTS)/signoff_$$name.status; done
 	for name in $(LATE_SIGNOFFS); do \
 	  { signoff run signoff/$$name.toml -j 6 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
 	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
@@ -416,26 +418,32 @@ signoff:
 	$(MAKE) -k grade90-own-checks SIGNOFF_CHECKS= || failed="$$failed grade own checks"; \
 	$(MAKE) -k compact-own-checks SIGNOFF_CHECKS= || failed="$$failed compact own checks"; \
 	$(MAKE) -k compact-b-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.4 compact own checks"; \
+	$(MAKE) -k low-power-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.5 own checks"; \
 	echo "$$failed" > $(REPORTS)/own_checks.failed
 	for name in $(LATE_SIGNOFFS); do \
 	  while [ ! -s $(REPORTS)/signoff_$$name.status ]; do sleep 20; done; \
 	  tail -n 4 $(REPORTS)/signoff_$$name.log; \
 	done
-	{ signoff run signoff/$(LAST_SIGNOFF).toml -j 6 --out build/signoff/$(LAST_SIGNOFF) > $(REPORTS)/signoff_$(LAST_SIGNOFF).log 2>&1; \
-	  echo $$? > $(REPORTS)/signoff_$(LAST_SIGNOFF).status; } &
+	for name in $(LAST_SIGNOFFS); do \
+	  { signoff run signoff/$$name.toml -j 6 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
+	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
+	done
 	failed="$$(cat $(REPORTS)/own_checks.failed)"; \
 	$(MAKE) -k grade90-signoff-checks || failed="$$failed grade checks after sign-off"; \
 	$(MAKE) -k compact-signoff-checks || failed="$$failed compact checks after sign-off"; \
 	echo "$$failed" > $(REPORTS)/own_checks.failed
-	while [ ! -s $(REPORTS)/signoff_$(LAST_SIGNOFF).status ]; do sleep 20; done
-	tail -n 4 $(REPORTS)/signoff_$(LAST_SIGNOFF).log
+	for name in $(LAST_SIGNOFFS); do \
+	  while [ ! -s $(REPORTS)/signoff_$$name.status ]; do sleep 20; done; \
+	  tail -n 4 $(REPORTS)/signoff_$$name.log; \
+	done
 	failed="$$(cat $(REPORTS)/own_checks.failed)"; \
 	$(MAKE) -k compact-b-signoff-checks || failed="$$failed 1.4 compact checks after sign-off"; \
-	for name in $(TOP) $(TOP)_eco $(LATE_SIGNOFFS) $(LAST_SIGNOFF); do \
+	$(MAKE) -k low-power-signoff-checks || failed="$$failed 1.5 checks after sign-off"; \
+	for name in $(TOP) $(TOP)_eco $(LATE_SIGNOFFS) $(LAST_SIGNOFFS); do \
 	  test "$$(cat $(REPORTS)/signoff_$$name.status)" = 0 || failed="$$failed sign-off of $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-	@echo "signoff: sign-off and every own check passed on the release layout, its ECO, the 90 MHz grade and the compact derivatives of 1.3 and 1.4"
+	@echo "signoff: sign-off and every own check passed on the release layout, its ECO, the 90 MHz grade, the compact derivatives of 1.3 and 1.4 and release 1.5"
 	@if [ -s signoff/pending ]; then echo "signoff: open in signoff/pending:"; cut -d' ' -f1 signoff/pending; fi
 
 # Bench and gate simulation of both layouts with clk_dsp at other periods,
@@ -464,6 +472,7 @@ include eco/eco.mk
 include eco/layout.mk
 include grade90/grade.mk
 include compact/compact.mk
+include low_power/low_power.mk
 include scripts/abstracts.mk
 
 .PHONY: FORCE

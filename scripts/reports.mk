@@ -13,6 +13,7 @@ WORST_PATHS_EXCERPT ?= $(LAYOUT_REPORTS)/worst_paths_excerpt.txt
 
 .PHONY: help-reports sram-pins test-sram-pins read-flops test-read-flops worst-paths worst-paths-excerpt test-worst-paths port-timing test-port-timing pin-table test-pin-table
 .PHONY: review-pictures occ-report test-occ-report capture-crossings-report test-capture-crossings-report
+.PHONY: sram-gates test-sram-gates
 .PHONY: test-reports
 
 help-reports:
@@ -20,6 +21,8 @@ help-reports:
 	@echo "make test-sram-pins     see the SRAM pin report fail on a low limit and without the limits"
 	@echo "make read-flops         read flop distance from dout0 and the half-cycle read slack per macro"
 	@echo "make test-read-flops    see the read flop report fail on a required slack above the measured"
+	@echo "make sram-gates         enable setup and hold at each SRAM clock gate, and what drives each clk0 (release 1.5)"
+	@echo "make test-sram-gates    see the gate report fail on a required slack above the measured"
 	@echo "make worst-paths        five worst setup and hold paths per clock pair, mode and corner"
 	@echo "make worst-paths-excerpt   every mode's worst paths at ss, and hold at ff, into $(WORST_PATHS_EXCERPT)"
 	@echo "make test-worst-paths   see the path report fail without a layout and without the shift constraints"
@@ -75,6 +78,22 @@ test-read-flops:
 	  echo "read: passed with a required slack of 5 ns"; exit 1; fi
 	grep "^FAIL .* setup slack .* below 5.0 ns" $(REPORT_TESTS)/read_flops/high_slack.txt | head -3
 	@echo "read: failed on a required slack of 5 ns, as it must"
+
+# The enable of each SRAM's clock gate, from the registers to its GATE pin
+sram-gates: $(FINAL).def
+	mkdir -p $(LAYOUT_REPORTS)
+	$(REPORT_ENV) SRAM_GATES_REPORT=$(LAYOUT_REPORTS)/sram_gates.txt $(PLACE_ROUTE) -exit scripts/sram_gates.tcl 2>&1 \
+	  | tee $(LAYOUT_REPORTS)/sram_gates.log | { grep --line-buffered "^gates:\|Error" || true; }
+
+# A required slack above every enable path's must fail
+test-sram-gates: $(FINAL).def
+	rm -rf $(REPORT_TESTS)/sram_gates
+	mkdir -p $(REPORT_TESTS)/sram_gates
+	if $(REPORT_ENV) SRAM_GATES_MIN_SLACK=20.0 SRAM_GATES_REPORT=$(REPORT_TESTS)/sram_gates/high_slack.txt \
+	  $(PLACE_ROUTE) -exit scripts/sram_gates.tcl > $(REPORT_TESTS)/sram_gates/high_slack.log 2>&1; then \
+	  echo "gates: passed with a required slack of 20 ns"; exit 1; fi
+	grep "^FAIL .* enable setup slack .* below 20.0 ns" $(REPORT_TESTS)/sram_gates/high_slack.txt | head -3
+	@echo "gates: failed on a required slack of 20 ns, as it must"
 
 worst-paths: $(TYPICAL_SPEF)
 	$(REPORT_ENV) WORST_PATHS_REPORT=$(LAYOUT_REPORTS)/worst_paths.txt $(PLACE_ROUTE) -exit scripts/worst_paths.tcl 2>&1 \

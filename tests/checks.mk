@@ -181,11 +181,14 @@ checks-negative: mutant-proof-broken
 # where Verilator's two states cannot
 .PHONY: bench-four-state bench-four-state-broken
 # BENCH_X_SOURCE names a patched copy of the sources, whose own runner,
-# bench, cases and RTL are then used.
+# bench, cases and RTL are then used. BENCH_X_PATCH, a further RTL patch,
+# goes onto the runner's copy of that RTL.
 BENCH_X_SOURCE ?= .
+BENCH_X_PATCH ?=
 
 bench-four-state:
-	$(CHECK_SIM) $(PYTHON) $(BENCH_X_SOURCE)/tests/four_state/run_bench.py --build $(abspath $(CHECKS_BUILD))/bench_x
+	$(CHECK_SIM) $(PYTHON) $(BENCH_X_SOURCE)/tests/four_state/run_bench.py --build $(abspath $(CHECKS_BUILD))/bench_x \
+	  $(if $(BENCH_X_PATCH),--patch $(abspath $(BENCH_X_PATCH)))
 
 # A coefficient read out of range gives X, which only the four-state run sees
 bench-four-state-broken:
@@ -193,3 +196,30 @@ bench-four-state-broken:
 	  --patch tests/cases/bench_broken/resampler_coefficient_index_bit11.patch --expect-fail "ring read smp 0x80: 00000xxx"
 
 checks-negative: bench-four-state-broken
+
+# SRAM clock gating over the bench's workload run: every macro clocked on
+# port 0 in exactly the cycles that access it, and never on port 1
+.PHONY: gating-check test-gating-check
+GATING_NETLIST ?= build/low_power/flow/7_eco.v
+GATING_TEST := $(CHECKS_BUILD)/gating_broken
+GATING_GATE := u_burst_buffer\.g_bank\[1\]\.g_phase\[0\]\.u_ram\.u_clock_gate\.u_cell
+GATING_MACRO := u_burst_buffer.g_bank[1].g_phase[0].u_ram.u_macro
+
+gating-check:
+	$(CHECK_SIM) $(PYTHON) tests/gating/run_gating.py --netlist $(GATING_NETLIST) --build $(CHECKS_BUILD)/gating
+
+# The gate's enable tied on clocks the macro in idle cycles, and tied off
+# misses its accesses. Each copy must differ from the netlist in that one line.
+test-gating-check:
+	test -f $(GATING_NETLIST)
+	rm -rf $(GATING_TEST)
+	mkdir -p $(GATING_TEST)
+	sed '/$(GATING_GATE) /,/;/s/\.GATE([^)]*)/.GATE(1'"'"'b1)/' $(GATING_NETLIST) > $(GATING_TEST)/enable_on.v
+	test "$$(diff $(GATING_NETLIST) $(GATING_TEST)/enable_on.v | grep -c '^>')" = 1
+	$(CHECK_SIM) $(PYTHON) tests/gating/run_gating.py --netlist $(GATING_TEST)/enable_on.v --build $(GATING_TEST)/enable_on \
+	  --expect-fail "FAIL $(GATING_MACRO), idle edges:"
+	sed '/$(GATING_GATE) /,/;/s/\.GATE([^)]*)/.GATE(1'"'"'b0)/' $(GATING_NETLIST) > $(GATING_TEST)/enable_off.v
+	test "$$(diff $(GATING_NETLIST) $(GATING_TEST)/enable_off.v | grep -c '^>')" = 1
+	$(CHECK_SIM) $(PYTHON) tests/gating/run_gating.py --netlist $(GATING_TEST)/enable_off.v --build $(GATING_TEST)/enable_off \
+	  --expect-fail "FAIL $(GATING_MACRO), missed accesses:"
+	@echo "gating: the gate's enable tied on and tied off were both caught, as they must be"
