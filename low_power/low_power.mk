@@ -22,6 +22,7 @@ LOW_POWER_MAKE = $(MAKE) NETLIST=$(LOW_POWER_SYNTH)/$(TOP).v FLOW=$(LOW_POWER_FL
 
 .PHONY: low-power-source low-power-synth low-power-place low-power-equivalence low-power-layout low-power-route
 .PHONY: low-power-final low-power-gds low-power-views low-power-handoff low-power-own-checks low-power-signoff-checks low-power-reports
+.PHONY: low-power-pictures
 low-power-source: $(LOW_POWER_DIR)/source.done
 low-power-synth: $(LOW_POWER_SYNTH)/$(TOP).v
 
@@ -99,3 +100,10 @@ low-power-signoff-checks: $(LOW_POWER_SYNTH)/$(TOP).v
 # among them
 low-power-reports: $(LOW_POWER_SYNTH)/$(TOP).v
 	$(LOW_POWER_MAKE) -k sram-pins read-flops port-timing worst-paths sram-gates test-sram-gates
+
+# Pictures of the final layout and its clk_dsp tree, and the OCC table cut
+# from its netlist, into runs/
+low-power-pictures: $(LOW_POWER_SYNTH)/$(TOP).v
+	$(LOW_POWER_MAKE) review-pictures occ-report PICTURE_DIR=$(LOW_POWER_DIR)/pictures OCC_REPORT=runs/low_power_occ_simulation.txt
+	cp $(LOW_POWER_DIR)/pictures/layout.png runs/low_power_layout.png
+	cp $(LOW_POWER_DIR)/pictures/clk_dsp_tree.png runs/low_power_clk_dsp_tree.png

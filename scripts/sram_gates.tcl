@@ -65,7 +65,10 @@ if {![info exists ::env(REPORT_SESSION)]} {
     }
     if {[dict exists $rows $macro func slow]} {
       lassign [dict get $rows $macro func slow] - - clock_pin arrival
-      append row [format " %9s" [expr {[string is double -strict $arrival] ? [format %.3f $arrival] : $arrival}]]
+      if {[string is double -strict $arrival]} {
+        set arrival [format %.3f $arrival]
+      }
+      append row [format " %9s" $arrival]
       if {$clock_pin ne "gate"} {
         lappend problems "$macro clk0 is driven by $clock_pin, not by its gate"
       }
