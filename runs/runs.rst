@@ -268,6 +268,26 @@ before timing repair.
      - 0
      - 504,702 / 507,418 / 497,157 / 495,713
      - :doc:`r33_release`
+   * - r35
+     - release 1.5's patched RTL, 36,348 cells: placement, tree and route attempts on 1.1's floorplan
+     - six placements to global route, 13 tree settings, five layouts routed; no swelling, the row gap kept free, clk_dsp balanced 0.3 ns under its latest branch
+     - +0.370 (flow's extraction, the one kept)
+     - 0
+     - +0.061
+     - 0 (overflow of 274 to 289% in three placements)
+     - 0
+     - 499,029
+     - :doc:`r35_low_power_layout`
+   * - r36
+     - release 1.5's patched RTL, 36,339 cells
+     - whole sign-off of release 1.5 with --record, SIGNOFF PASS, and its own checks; 65.163 mW, clk_dsp 3.466 ns
+     - +0.569
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 499,029
+     - :doc:`r36_low_power_signoff`
 
 Verification runs:
 
@@ -310,3 +330,7 @@ Verification runs:
      - worst paths of every mode on releases 1.1 and 1.2, and the cause of the shift slack of 1.2
      - shift setup fell from +3.433 to +2.191 ns at ss with the raw reset bound (12.5 to 11.111 ns), and 1.2's layout reads +3.576 ns at 12.5 ns
      - :doc:`r27_shift_paths`
+   * - r34
+     - release 1.1's power on the workload by part, from sign-off's power output, and the access share of each SRAM
+     - 103.402 mW: 36 mW of the drop analysis, 38.418 mW of SRAM clock edges; banks accessed in 4.02% or 8.04% of the cycles, the store in 1.01%
+     - :doc:`r34_power_breakdown`

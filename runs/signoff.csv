@@ -69,3 +69,17 @@ milnthorpe_demod_eco,setup_slack_ns,0.999726
 milnthorpe_demod_eco,synth_cells,36467
 milnthorpe_demod_eco,timed_endpoints,72749
 milnthorpe_demod_eco,wire_length_um,2.75318e+06
+milnthorpe_demod_low_power,bench_tracker_cycles_per_symbol,4
+milnthorpe_demod_low_power,cell_area_um2,499029
+milnthorpe_demod_low_power,core_area_um2,7.01458e+06
+milnthorpe_demod_low_power,die_area_um2,7.12742e+06
+milnthorpe_demod_low_power,excepted_endpoints,30892
+milnthorpe_demod_low_power,exceptions,27
+milnthorpe_demod_low_power,hold_slack_ns,0.039911
+milnthorpe_demod_low_power,max_delays_ns,66.3889
+milnthorpe_demod_low_power,period_ns,12.5
+milnthorpe_demod_low_power,power_mw,65.1626
+milnthorpe_demod_low_power,setup_slack_ns,0.569351
+milnthorpe_demod_low_power,synth_cells,36339
+milnthorpe_demod_low_power,timed_endpoints,72736
+milnthorpe_demod_low_power,wire_length_um,2.65241e+06
