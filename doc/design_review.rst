@@ -11,7 +11,9 @@ fixed. Case L1 came up in layout, cases G1 to G3 when the bench, the own
 simulations and the views were prepared for a faster speed grade, cases
 G4 and G5 in the 90 MHz grade's own review, cases C1 to C5 in the
 compact derivative's review, cases D1 and D2 from the outcome of release
-1.3, and cases E1 to E5 in the review of the plan for release 1.4. The plan was
+1.3, cases E1 to E5 in the review of the plan for release 1.4, cases F1 to
+F3 in the review of release 1.4, and cases P1 to P4 in the review of the plan
+for release 1.5. The plan was
 corrected before the RTL was written, and :doc:`specification` and
 :doc:`interface` carry the fixes.
 
@@ -453,6 +455,72 @@ netlists (runs r04, r06, r11, r21 and r22).
        keeps rebuilding to its sum with its pending row, and the release
        notes say that 1.4 supersedes it. Pins and straps did not move.
      - the release run with five layouts (r33)
+   * - F1
+     - Release 1.3's pending row and the README gave as the cause of its
+       clk_dsp insertion that the store and row C lie 1.88 mm from the pin
+       and that every trunk turns around the lower row's banks. The
+       breakdown of r31 puts the latest register in the lower channel, 0.6
+       mm west and 0.5 mm north of the pin, on a trunk at its straight
+       length.
+     - medium
+     - Both now give the breakdown's causes, with its run: the OCC mux's 22
+       loads, the latest tree buffer's 0.352 pF and the coupling of the top
+       nets.
+     - signoff/pending, README
+   * - F2
+     - The README was 312 lines and 34.6 kB, with every release's history
+       and every superseded layout's column.
+     - low
+     - The README keeps what the design is, one picture, the current release
+       of each slot, one table for those layouts, what is open and how to
+       build and test; histories stay in the release notes.
+     - README (about a third of the former length)
+   * - F3
+     - The power figures did not say that sign-off adds the drop analysis's
+       4 mW to each SRAM (36 mW of 1.1's 103.4 mW), which no design change
+       moves.
+     - medium
+     - Said wherever power is given, beside the part that the design sets.
+     - README, release notes, integration notes, runs r34 and r36
+   * - P1
+     - The clock tree stage, not the RTL, decides what drives clk1: it
+       takes every clk1 pin off the tree and hangs it on buffers fed ahead
+       of the clk0 pin's leaf buffer, found by its A pin. With a clock gate
+       driving clk0 the stage stops; repaired the obvious way, clk1 returns
+       to the ungated tree with its 19.21 mW.
+     - high
+     - clk1 is tied low in the RTL, and 1.5's settings leave it as the RTL
+       drives it (cts_port1_clocks rtl; the default keeps the other
+       layouts as they are). The early check raised no item (constrained
+       26 of 26, sdc 32 of 32), and the specification's sentence on
+       check_setup is corrected.
+     - gating check: no clk1 edge on the synthesized, placed and final
+       netlists (r35, r36); sign-off's power: the SRAMs 0.90 mW of clock
+       edges (r36)
+   * - P2
+     - Every layout's stages hash the shared flow and constraint scripts,
+       and the new gates match the flow's clock-gate masters, so an edit to
+       a shared script could move the layouts of 1.0 to 1.4.
+     - medium
+     - Each change to a shared script stands behind a setting that only
+       1.5's settings set (cts_port1_clocks, row_gap_blockage), with
+       today's behaviour as the default.
+     - release run r37, which rebuilt 1.0 to 1.4 to their committed GDS sums
+   * - P3
+     - The gating check was to run on the final netlist in CI, which does
+       not route 1.5.
+     - medium
+     - CI runs it on the placed netlist, which holds the wrappers' gates from
+       synthesis; ``make signoff`` runs it on the final netlist.
+     - CI log and release run r37
+   * - P4
+     - The plan charged 13.8 pJ a transition to every macro; the store's
+       256x32 view charges 9.59 pJ, and 13.8 pJ on all 18 pins would not
+       give the recorded 74.57 mW.
+     - low
+     - The breakdown uses 2.209 mW for each bank clock pin and 1.534 mW for
+       each store clock pin: 36 + 38.42 + 0.15 = 74.57 mW.
+     - power breakdown in runs/r34_power_breakdown.rst
 
 The reviewers also checked the following and found them sound: the rates
 through the FIFO (at most 64 Msps written, 80 MHz read), the bank mapping

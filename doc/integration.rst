@@ -38,6 +38,12 @@ ring and test access, so either can be placed where the other stands.
      - 11.111 ns
      - views/1.2
      - laid out again from synthesis at 11.111 ns (build/grade90/flow/7_eco)
+   * - 80 MHz, low power
+     - 1.5
+     - 12.5 ns
+     - views/1.5
+     - laid out again from synthesis with each SRAM clocked only when
+       accessed (build/low_power/flow/7_eco)
 
 ``make check-pin-compat`` compares the 90 MHz grade's abstract with release
 1.1's: die, keep-out on every layer, every pin's direction, USE, layer and
@@ -47,7 +53,8 @@ in the rest of this document are those of the 80 MHz grade; the 90 MHz
 grade's are in `At 90 MHz`_. Release 1.3 has the 80 MHz grade's function
 in a smaller slot of its own, with other pins; see `Compact slot`_.
 Release 1.4 supersedes it for that slot with the same pins and a rebuilt
-clk_dsp tree; see `Compact slot, release 1.4`_.
+clk_dsp tree; see `Compact slot, release 1.4`_. Release 1.5 has release 1.1's function, grade,
+die, pins and straps at 37% less power; see `Low-power release 1.5`_.
 
 Outline and placement
 ---------------------
@@ -106,11 +113,13 @@ strap grid. No other met5 may cross the block.
      - 0.104% (1.87 mV), against the specification's 3% per rail
      - r11
    * - power on the testbench's sustained workload, typical corner
-     - 103.4 mW, of which 74.6 mW in the SRAMs
-     - r11
+     - 103.4 mW, of which 74.6 mW in the SRAMs; 36 mW of it is the drop
+       analysis's 4 mW for each SRAM, and the design sets 67.4 mW
+     - r11, r34
 
 Both figures are estimates, because the SRAM macros have typical views only
-and take a fixed power in the drop analysis. The chip's own drop up to the
+and take a fixed power in the drop analysis. Release 1.5 draws less
+(`Low-power release 1.5`_). The chip's own drop up to the
 block pins adds to the block's, so the chip grid must hold its share of the
 total within its own budget.
 
@@ -331,7 +340,8 @@ which supersedes views/1.3 for that slot (see `Compact slot`_), views/1.2 for
 the 90 MHz grade (see `At 90 MHz`_), views/1.1 for release 1.1, the ECO
 layout, and views/1.0 for releases 1.0 and 1.0.1, the layout that the ECO
 starts from. Use views/1.1 for the 80 MHz grade and views/1.2 for the 90 MHz
-one. The LEF, Liberty and SDC
+one, or views/1.5 for release 1.5 in the 80 MHz grade's place (see
+`Low-power release 1.5`_). The LEF, Liberty and SDC
 views are rebuilt by ``make eco-views`` (``make eco-handoff`` copies them
 into views/1.1), and those of the release 1.0 layout by ``make
 handoff-views`` (``make handoff``). The GDS, the netlist and the SPEFs are
@@ -680,6 +690,112 @@ at ss on release 1.4's layout, with the budgets of `Port timing`_:
      - clk_ring
      - +35.496
      - +0.600
+
+Low-power release 1.5
+---------------------
+
+Release 1.5 fits release 1.1's slot: the same function, clk_dsp at 12.5 ns,
+the same die, keep-out, pins and met5 straps (``make check-pin-compat`` with
+views/1.1 as reference and views/1.5 as abstract: 134 items the same, 0
+differences), so the pin table above and a floorplan made for 1.1 hold for
+it. Nothing at the ports changes (:doc:`interface`). Inside, each SRAM is
+clocked only in the cycles that access it. Its views are in views/1.5
+(``make low-power-views``, ``make low-power-handoff``), its GDS is ``make
+low-power-gds`` (build/low_power/flow/7_eco.gds), and its figures come from
+its sign-off run r36 and the reports on its final layout
+(runs/r36_low_power_signoff.rst).
+
+Power on the sustained workload at the typical corner, an estimate; sign-off
+adds 4 mW to each of the nine SRAMs for the drop analysis, 36 mW a block,
+which the design does not set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - One instance
+     - Of which the design sets
+     - Eight instances
+   * - 1.1 (r34)
+     - 103.4 mW
+     - 67.4 mW
+     - 827.2 mW
+   * - 1.5 (r36)
+     - 65.2 mW
+     - 29.2 mW
+     - 521.3 mW
+   * - 1.2, 90 MHz (r24)
+     - 109.8 mW
+     - 73.8 mW
+     - 878.4 mW
+
+The block's share of the chip's drop is smaller by the same measure; the
+drop figure is in runs/r36_low_power_signoff.rst.
+
+Clock latency in func mode on release 1.5's sign-off parasitics (OCC
+registers left out; clk1 is tied low). In capture mode clk_dsp also reaches
+the ring registers, within the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60, min / mean / max (ns)
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - clk_dsp
+     - 2.920 / 3.226 / 3.466
+     - 1.603 / 1.767 / 1.898
+     - 1.055 / 1.160 / 1.241
+   * - clk_smp
+     - 2.780 / 3.018 / 3.201
+     - 1.501 / 1.640 / 1.731
+     - 0.988 / 1.084 / 1.156
+
+Port slack at ss (setup) and ff (hold) on release 1.5's layout, with the
+budgets of `Port timing`_:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - smp_i, smp_q, smp_valid (input, 6.5 ns)
+     - clk_smp
+     - +4.645
+     - +0.081
+   * - m_axis_tready (input, 6.0 ns)
+     - clk_dsp
+     - +1.038
+     - +0.212
+   * - sched_data, sched_valid (input, 5.5 ns)
+     - clk_dsp
+     - +2.117
+     - +0.655
+   * - m_axis_tdata, m_axis_tvalid, m_axis_tlast (output, 5.0 ns)
+     - clk_dsp
+     - +2.385
+     - +0.321
+   * - sched_ready (output, 5.0 ns)
+     - clk_dsp
+     - +2.680
+     - +0.921
+   * - ring_in (input, 40 ns)
+     - clk_ring
+     - +53.825
+     - +0.151
+   * - ring_out (output, 60 ns)
+     - clk_ring
+     - +36.748
+     - +0.517
+
+In shift mode sign-off reads the least hold slack at ff as +0.040 ns. The
+project's worst-path report reads scan_in[4] into the ring node's chain at
++0.002 ns there, where sign-off reads +0.290 ns for the same path: hold the
+chip's scan inputs to the budgets of `Test`_ with no less margin than for
+release 1.1.
 
 SRAM estimates
 --------------

@@ -8,6 +8,12 @@ described in :doc:`front_end` and :doc:`demodulator`, and the Python reference
 model in ``model/`` is bit-exact with the RTL. Everything else that the ports
 show is specified here.
 
+Release 1.5 clocks each SRAM only in the cycles that access it
+(:doc:`specification`, section Low-power release 1.5). Nothing at the ports
+changes: the ports, their timing, the register ring, the registers,
+latencies, throughput and test modes are release 1.1's, as this document
+gives them.
+
 The block has three functional clock domains. The sample domain (clk_smp)
 takes ADC samples, mixes one carrier to baseband, resamples it to four samples
 per symbol and counts the resampled samples. The core domain (clk_dsp) takes

@@ -54,6 +54,118 @@ runs that the table names. The run records are in runs/.
      - the compact derivative laid out again with its clk_dsp tree rebuilt,
        the insertion delay within 3.5 ns; supersedes 1.3 for the slot, with
        the same pins and straps; 1.0 to 1.3 rebuild to their committed sums
+   * - 1.5
+     - (this release)
+     - r34, r35, r36
+     - release 1.1's function on its die, pins and straps with each SRAM
+       clocked only when accessed: 65.2 mW on the workload against 103.4
+       mW; 1.0 to 1.4 rebuild to their committed sums
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.1 at less power, for the same slot: the same
+function (STATUS.dropped included), clk_dsp at 80 MHz, the same die,
+keep-out, pins and met5 straps (``make check-pin-compat`` against views/1.1:
+134 items the same), and nothing changed at the ports. It draws 65.2 mW on
+the sustained workload against release 1.1's 103.4 mW, 37% less. A
+floorplan made for 1.1 takes 1.5 as it is. Releases 1.0 to 1.4 stay as they
+are and rebuild to their committed GDS sums.
+
+- Where 1.1's power went (runs/r34_power_breakdown.rst, from sign-off's own
+  power output): 36 mW is the drop analysis's 4 mW for each of the nine
+  SRAMs, which no design change moves; 38.42 mW the SRAMs' clock edges, 16
+  bank pins at 2.209 mW and 2 store pins at 1.534 mW, because both ports of
+  every macro were clocked in every cycle and the views charge an edge
+  whether the macro is selected or not; 15.75 mW the clock tree; 7.07 mW
+  the registers; 6.01 mW other logic.
+- What changed: each SRAM wrapper clocks port 0 through a clock gate
+  enabled by the access, with the test enable held low, and ties port 1's
+  clock low (low_power/sram_clock_gating_rtl.patch, applied to a copy of
+  1.1's patched RTL). On the workload the banks are accessed in 4.02% or
+  8.04% of the cycles and the store in 1.01%, so the SRAMs' clock edges
+  fall from 38.42 to 0.90 mW. ``make gating-check`` counts each macro's
+  clock edges on the workload: all 10,496 in access cycles, none on clk1
+  (1.1: 229,140 on each port).
+- The layout is 1.1's floorplan from 1.5's own synthesis, with three
+  settings of its own (flow/low_power.tcl, runs/r35_low_power_layout.rst):
+  no room made for wires in placement, logic kept out of the gap between
+  the rows of banks, and balanced clk_dsp branches aimed 0.3 ns under the
+  latest. Two settings are new in the shared scripts, off by default.
+- CI synthesizes and places 1.5, proves its placed netlist equal to its RTL,
+  runs its early check, floorplan check and pin comparison with 1.1, and the
+  gating check on its placed netlist. ``make signoff`` builds and signs off
+  six layouts.
+
+The sign-off run r36 ended in SIGNOFF PASS (runs/r36_low_power_signoff.rst),
+and every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5
+     - 1.1
+     - 1.2, 90 MHz
+   * - Power on the workload, estimate
+     - 65.2 mW
+     - 103.4 mW
+     - 109.8 mW
+   * - of which the drop analysis's 4 mW a SRAM
+     - 36 mW
+     - 36 mW
+     - 36 mW
+   * - of which the SRAMs' clock edges
+     - 0.90 mW
+     - 38.42 mW
+     - 43.22 mW
+   * - Energy of the workload
+     - 20.76 uJ
+     - 32.95 uJ
+     - 34.67 uJ
+   * - Eight instances
+     - 521.3 mW
+     - 827.2 mW
+     - 878.4 mW
+   * - clk_dsp insertion and skew at ss, sign-off's parasitics
+     - 3.466 ns, 0.546 ns
+     - 3.376 ns (r26), 0.415 ns
+     - 3.496 ns, 0.578 ns
+   * - Setup slack at ss: func, capture / shift
+     - +0.569, +0.569 / +3.469 ns
+     - +1.000, +1.000 / +3.433 ns
+     - +0.915 / +2.191 ns
+   * - Hold slack at ff
+     - +0.072 / +0.040 ns
+     - +0.078 / +0.091 ns
+     - +0.100 ns
+   * - Static IR drop, estimate
+     - 0.083% (1.49 mV)
+     - 0.104%
+     - 0.079%
+
+Power is an estimate: the SRAMs have typical views only, and their views
+charge a deselected edge as much as an access, so a macro's power follows
+its clock edges and not its accesses.
+
+Open in release 1.5:
+
+- Mutants 7 and 29 of sign-off's draw survive, as in 1.1's
+  (runs/r08_mutant_runs.rst). Mutant 20 holds the store's select at 1, so
+  the store is clocked and read in every cycle; the estimator uses the read
+  word only two cycles after its own fetch, so no output changes and the
+  locked bench cannot see it. It changes only the power: the gating check
+  fails on such a netlist, as ``make test-gating-check`` shows for a bank
+  (runs/r36_low_power_signoff.rst).
+- The workload never reads phases 0, 1 and 3 of the banks, so the bench
+  passes with one of them never clocked; the gating check catches it.
+- The project's worst-path report reads one shift port hold (scan_in[4]
+  into the ring node) at +0.002 ns at ff where sign-off reads +0.290 ns; its
+  port hold figures in shift stand below sign-off's, for a cause not
+  established.
+- Read flops stand up to 1096 um from dout0 (bank 0 phase 0, median 850
+  um); the half-cycle read slack, the target, is at least +3.273 ns.
+- The bench runs at 12.5 ns only on 1.5.
 
 Release 1.4
 -----------
@@ -118,9 +230,9 @@ and every own check passed:
    * - Half-cycle SRAM read slack at ss
      - +2.221 ns
      - +2.381 ns
-   * - Power on the workload, estimate
-     - 102.7 mW
-     - 104.0 mW
+   * - Power on the workload, estimate, with 36 mW of the drop analysis
+     - 102.7 mW (66.7 mW the design's)
+     - 104.0 mW (68.0 mW)
    * - Static IR drop, estimate
      - 0.075% (1.35 mV)
      - 0.070% (1.25 mV)
@@ -205,9 +317,9 @@ report, which reads the clk_dsp insertion delay as open:
    * - Cells after synthesis
      - 36,467
      - 36,467
-   * - Power on the workload, estimate
-     - 104.0 mW
-     - 103.4 mW
+   * - Power on the workload, estimate, with 36 mW of the drop analysis
+     - 104.0 mW (68.0 mW the design's)
+     - 103.4 mW (67.4 mW)
    * - Static IR drop, estimate
      - 0.070% (1.25 mV)
      - 0.104%
@@ -287,9 +399,9 @@ The grade's sign-off run r24 ended in SIGNOFF PASS (runs/r24_grade90_signoff.rst
    * - Cells after synthesis
      - 38,078
      - 36,467
-   * - Power on the workload, estimate
-     - 109.8 mW
-     - 103.4 mW
+   * - Power on the workload, estimate, with 36 mW of the drop analysis
+     - 109.8 mW (73.8 mW the design's)
+     - 103.4 mW (67.4 mW)
    * - Static IR drop, estimate
      - 0.079%
      - 0.104%
@@ -535,7 +647,8 @@ Targets
      - 9,252 pairs, each timed, worst +1.730 ns
    * - power on the workload
      - reported
-     - 103.4 mW, estimate
+     - 103.4 mW, estimate; 36 mW of it is the drop analysis's 4 mW for each
+       SRAM, which no design change moves, and the design sets 67.4 mW
 
 What is open
 ~~~~~~~~~~~~

@@ -129,9 +129,12 @@ Memories
 
 Macro p of bank b holds sample phase p of a burst at the symbol's address, as
 the word {I[15:0], Q[15:0]}. Only port 0 is used. Port 1 is deselected (csb1
-high, addr1 at 0), and clk1 is tied to the port-0 clock so that every macro
-clock pin is clocked and check_setup stays clean. While scan_en is high, the
-wrapper holds csb0 high.
+high, addr1 at 0). In releases 1.0 to 1.4 clk1 is tied to the port-0 clock;
+in release 1.5 it is tied low, and port 0 is clocked only in the cycles that
+access the macro (`SRAM clock gating`_). check_setup stays clean either way:
+a clk1 held low leaves no register unclocked and no path unconstrained (the
+early check of release 1.5, run r35). While scan_en is high, the wrapper
+holds csb0 high.
 
 Read data leaves a macro after the falling edge of its clock, so each macro
 has half a cycle to reach its read register. Each macro therefore has its own
@@ -877,3 +880,83 @@ registers in 2.907 to 3.415 ns (skew 0.507 ns) in func and capture, within
 `Clock budget`_, and clk_smp in 2.591 to 3.027 ns (0.436 ns). The ECO stage
 puts no delay buffer in: without it the earliest register lies 0.507 ns
 before the latest.
+
+Low-power release 1.5
+---------------------
+
+Release 1.5 is release 1.1 for the same slot at 30% less power on the
+sustained workload: the same function (STATUS.dropped included), the same
+80 MHz, the same die, keep-out, pins and met5 straps, and at most 72 mW,
+against release 1.1's 103.4 mW. Each SRAM takes its internal energy on every
+edge at either clock pin, selected or not, and in release 1.1 both ports of
+all nine macros were clocked in every cycle. It is laid out again from its
+own synthesis; releases 1.0 to 1.4 stay as they are. What this section does
+not change stays as above.
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+- Each wrapper (sram_512x32, sram_256x32) clocks port 0 through a clock gate
+  of its own, the project's clock_gate (sky130_fd_sc_hd__sdlclkp_4), enabled
+  by the access: ``select & ~scan_en``, which also drives csb0 low. The
+  macro takes a clk0 edge in exactly the cycles that access it, and no other.
+- The gate's test enable is tied low. In shift the wrapper holds the macro
+  deselected, so it takes no edge; in capture it takes an edge only for an
+  access that the captured state selects, as in function. The SRAMs are in
+  no scan chain.
+- Port 1 is never read: clk1 is tied low, csb1 high and addr1 at 0. The
+  tree stage leaves clk1 as the RTL drives it (setting cts_port1_clocks), so
+  no clk1 pin returns to the ungated tree.
+- The enable is a full-cycle path from the clk_dsp registers to the gate's
+  GATE pin, timed against the gate's CLK. The read registers stay on the
+  free-running clock beside each macro; the gate is the macro's leaf driver,
+  balanced like any leaf, so the half-cycle read path keeps its target.
+- The RTL change is a patch (low_power/sram_clock_gating_rtl.patch), applied
+  by make to a copy of release 1.1's patched RTL; the RTL of release 1.0 and
+  the ECO patch of 1.1 are unchanged.
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of `Sign-off targets`_ holds as for release 1.1, on the
+outline and pins of 1.1's abstract (``make check-pin-compat`` against
+views/1.1), with spare clusters as in 1.0. Two more:
+
+- power on the sustained workload at most 72.0 mW, with 4 mW a SRAM in the
+  drop analysis, a goal of 1.5's sign-off configuration;
+- each SRAM clocked on clk0 in exactly the cycles of the workload that
+  access it, and never on clk1, checked by ``make gating-check`` on the
+  final netlist (on the placed netlist in CI).
+
+Placement and trees of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is release 1.1's, with two differences in its settings
+(flow/low_power.tcl; runs/r35_low_power_layout.rst):
+
+- Global placement makes no room for wires, and a soft blockage keeps logic
+  out of the 60.5 um gap between the two rows of banks, a routing channel
+  that the upper row's control pins face. With room made for wires the
+  placer spread the logic and the clk_dsp tree estimate rose to 3.88 ns;
+  without it and without the blockage, global routing overflowed in the gap.
+- Balanced clk_dsp branches are aimed 0.3 ns under the latest branch, not
+  0.1 ns: a balanced branch keeps its estimated delay through routing while
+  the trunk branches come out faster, and at 0.1 ns a balanced branch was the
+  latest.
+
+On sign-off's parasitics at ss (run r36) clk_dsp reaches its registers in
+2.920 to 3.466 ns in func and capture (skew 0.546 ns) and clk_smp in 2.780 to
+3.201 ns (0.420 ns). Each macro's clk0 comes from its gate at 3.007 to 3.368
+ns, and the gate enables keep at least 5.334 ns of setup slack at ss and
+0.516 ns of hold slack at ff (``make sram-gates``).
+
+Power of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+On the workload (25,460 clk_dsp cycles between the falling edges that the
+gating check counts from), the eight banks are accessed in 4.02% (phases 0,
+1 and 3) or 8.04% (phase 2) of the cycles, and the store in 1.01%. The SRAMs'
+clock edges fall from 38.42 to 0.90 mW. Sign-off's figure includes the drop
+analysis's 36 mW, 4 mW for each of the nine macros, which no design change
+moves; the design sets the rest. Power is an estimate: the SRAMs have typical
+views only, and their views charge a deselected edge as much as an access.
