@@ -140,7 +140,7 @@ parasitics of this run (``make low-power-own-checks SIGNOFF_CHECKS=``,
        times, 2,048 twice, 256), no idle edge, no clk1 edge
        (runs/r36_gating_1.5.txt); both faulty netlists caught
    * - SRAM gate enables (``sram-gates``)
-     - pass: setup slack at least +5.334 ns at ss, hold at least +0.516 ns
+     - pass (runs/r36_sram_gates.txt): setup slack at least +5.334 ns at ss, hold at least +0.516 ns
        at ff, in func and capture; each clk0 driven by its gate, at 3.007 to
        3.368 ns; fails on a required slack of 20 ns
    * - half-cycle read paths (``read-flops``)
