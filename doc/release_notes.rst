@@ -55,8 +55,8 @@ runs that the table names. The run records are in runs/.
        the insertion delay within 3.5 ns; supersedes 1.3 for the slot, with
        the same pins and straps; 1.0 to 1.3 rebuild to their committed sums
    * - 1.5
-     - (this release)
-     - r34, r35, r36
+     - 95e483d
+     - r34, r35, r36, release run r37
      - release 1.1's function on its die, pins and straps with each SRAM
        clocked only when accessed: 65.2 mW on the workload against 103.4
        mW; 1.0 to 1.4 rebuild to their committed sums
@@ -147,6 +147,10 @@ and every own check passed:
 Power is an estimate: the SRAMs have typical views only, and their views
 charge a deselected edge as much as an access, so a macro's power follows
 its clock edges and not its accesses.
+
+The release run r37, ``make signoff`` from a clean checkout of 95e483d,
+signed off all six layouts and reproduced every committed GDS and view sum,
+and CI passed 43 of 43 steps in 624 s beside it (runs/r37_release.rst).
 
 Open in release 1.5:
 

@@ -288,6 +288,16 @@ before timing repair.
      - 0
      - 499,029
      - :doc:`r36_low_power_signoff`
+   * - r37
+     - TAPS 8, the ECO's patched copy, the 90 MHz grade, the compact derivatives of 1.3 and 1.4, and release 1.5
+     - release run from a clean checkout of 95e483d (release 1.5), all six layouts SIGNOFF PASS, 166 minutes
+     - +1.000 / +0.915 / +0.465 / +0.704 / +0.569
+     - 0
+     - +0.078 / +0.100 / +0.056 / +0.089 / +0.040
+     - 0
+     - 0
+     - 504,702 / 507,418 / 497,157 / 495,713 / 499,029
+     - :doc:`r37_release`
 
 Verification runs:
 

@@ -19,14 +19,15 @@ Each slot has one current release. Every release's history and figures are in
 
 | Slot | Current release | Commit | Sign-off | Views |
 |---|---|---|---|---|
-| Full slot, clk_dsp 80 MHz | 1.5, each SRAM clocked only when accessed, 65.2 mW | in the release notes | r36, SIGNOFF PASS | views/1.5 |
+| Full slot, clk_dsp 80 MHz | 1.5, each SRAM clocked only when accessed, 65.2 mW | 95e483d | r36, SIGNOFF PASS | views/1.5 |
 | Full slot, clk_dsp 90 MHz | 1.2, the 90 MHz grade | 8e33401 | r24, SIGNOFF PASS | views/1.2 |
 | Compact slot, clk_dsp 80 MHz | 1.4, the compact derivative | 9e9fc98 | r32, SIGNOFF PASS | views/1.4 |
 
 Releases 1.5, 1.1 and 1.2 share the full slot's die, pins and met5 straps (`make check-pin-compat`: 134 of 134
 items the same), so any of them can stand in it. Release 1.1 (642fb1e, r15, 103.4 mW) stays as it is and
 rebuilds to its GDS sum; 1.5 has its function and draws 37% less. Release 1.3 keeps rebuilding with its one
-pending item; 1.4 supersedes it.
+pending item; 1.4 supersedes it. The release run r37, `make signoff` from a clean checkout of 95e483d, built all
+six layouts to SIGNOFF PASS and reproduced every committed GDS and view sum ([runs/r37_release.rst](runs/r37_release.rst)).
 
 ## Targets and results
 
@@ -100,11 +101,11 @@ It runs sign-off's lock, design, bench, coverage and mutant checks on the RTL an
 the own simulations and the faults each must catch, and for 1.0, 1.2, 1.3, 1.4 and 1.5 synthesis, placement,
 equivalence of the placed netlist, the early sign-off check and the floorplan check, the pin comparison of the
 committed abstracts, and 1.5's gating check on its placed netlist. It ends with `N passed, N failed`
-(457 s for 36 steps on 9e9fc98, release 1.4, beside its release run). CI does not route.
+(43 steps in 624 s on 95e483d, against 36 in 457 s on 9e9fc98, each beside a release run). CI does not route.
 
 `make signoff` builds all six layouts to GDS and views, signs each off with its own configuration in
-signoff/, two at a time, and runs the project's own checks on each (125 minutes for five layouts in r33).
-Make build/ a link to a folder with about 25 GB free first. The layout flow
+signoff/, two at a time, and runs the project's own checks on each (166 minutes for six layouts in r37, at a
+peak of 32 GB). Make build/ a link to a folder with about 25 GB free first. The layout flow
 pins its thread count (THREADS = 4), so a rebuild gives the same GDS.
 
 | Command | What it does |
