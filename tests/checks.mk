@@ -199,20 +199,32 @@ bench-four-state-broken:
 checks-negative: bench-four-state-broken
 
 # SRAM clock gating over the bench's workload run: every macro clocked on
-# port 0 in exactly the cycles that access it, and never on port 1
-.PHONY: gating-check test-gating-check
+# port 0 in exactly the cycles that access it, never on port 1, and accessed
+# as often as tests/gating/expected_accesses.json gives
+.PHONY: gating-check gating-check-rtl test-gating-check
 GATING_NETLIST ?= build/low_power/flow/7_eco.v
+GATING_RTL ?= build/low_power/source/rtl
+GATING_DESIGN ?= low_power/design.json
 GATING_TEST := $(CHECKS_BUILD)/gating_broken
 GATING_GATE := u_burst_buffer\.g_bank\[1\]\.g_phase\[0\]\.u_ram\.u_clock_gate\.u_cell
 GATING_MACRO := u_burst_buffer.g_bank[1].g_phase[0].u_ram.u_macro
+GATING_STORE := u_freq_estimator.u_store.u_macro
+GATING_STORE_FAULT := tests/cases/gating_store_select_stuck.patch
 
 gating-check:
-	$(CHECK_SIM) $(PYTHON) tests/gating/run_gating.py --netlist $(GATING_NETLIST) --build $(CHECKS_BUILD)/gating
+	$(CHECK_SIM) $(PYTHON) tests/gating/run_gating.py --netlist $(GATING_NETLIST) --design $(GATING_DESIGN) --build $(CHECKS_BUILD)/gating
+
+gating-check-rtl:
+	$(CHECK_SIM) $(PYTHON) tests/gating/run_gating.py --rtl $(GATING_RTL) --build $(CHECKS_BUILD)/gating_rtl
 
 # The gate's enable tied on clocks the macro in idle cycles, and tied off
 # misses its accesses. Each copy must differ from the netlist in that one line.
+# The store's select held at 1 in its wrapper selects and clocks it in every
+# cycle, which only the expected accesses catch. That fault goes into a copy
+# of the RTL, and the copy must differ from it in one line.
 test-gating-check:
 	test -f $(GATING_NETLIST)
+	test -f $(GATING_RTL)/sram_256x32.sv
 	rm -rf $(GATING_TEST)
 	mkdir -p $(GATING_TEST)
 	sed '/$(GATING_GATE) /,/;/s/\.GATE([^)]*)/.GATE(1'"'"'b1)/' $(GATING_NETLIST) > $(GATING_TEST)/enable_on.v
@@ -223,4 +235,11 @@ test-gating-check:
 	test "$$(diff $(GATING_NETLIST) $(GATING_TEST)/enable_off.v | grep -c '^>')" = 1
 	$(CHECK_SIM) $(PYTHON) tests/gating/run_gating.py --netlist $(GATING_TEST)/enable_off.v --build $(GATING_TEST)/enable_off \
 	  --expect-fail "FAIL $(GATING_MACRO), missed accesses:"
-	@echo "gating: the gate's enable tied on and tied off were both caught, as they must be"
+	mkdir -p $(GATING_TEST)/store_select_stuck/source
+	cp -r $(GATING_RTL) $(GATING_TEST)/store_select_stuck/source/rtl
+	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(GATING_TEST)/store_select_stuck/source \
+	  -i $(CURDIR)/$(GATING_STORE_FAULT)
+	test "$$(diff -r $(GATING_RTL) $(GATING_TEST)/store_select_stuck/source/rtl | grep -c '^>')" = 1
+	$(CHECK_SIM) $(PYTHON) tests/gating/run_gating.py --rtl $(GATING_TEST)/store_select_stuck/source/rtl \
+	  --build $(GATING_TEST)/store_select_stuck --expect-fail "FAIL $(GATING_STORE), accesses:"
+	@echo "gating: the gate's enable tied on and tied off and the store's select held at 1 were all caught, as they must be"

@@ -17,6 +17,7 @@ sys.path.insert(0, str(ROOT / "tests"))
 from grade import GradeError, dsp_period_ns, grade_file, shown
 
 MONITOR = ROOT / "tests/gating/sram_monitor.vh"
+EXPECTED = ROOT / "tests/gating/expected_accesses.json"
 COUNT = re.compile(r"^gating_count cycles (\d+) accesses (\d+) clk0 (\d+) clk1 (\d+) idle (\d+) "
                    r"missed (\d+) unknown (\d+) macro (\S+)$")
 PERIOD = re.compile(r"clk_dsp period ([\d.]+) ns")
@@ -34,6 +35,31 @@ def kit_models():
         if not model.is_file():
             sys.exit(f"gating: FAIL missing cell model {model}")
     return models
+
+
+def expected_accesses(path):
+    """Accesses of each macro on the workload run, from the committed table."""
+    if not path.is_file():
+        sys.exit(f"gating: FAIL no table of expected accesses at {path}")
+    try:
+        accesses = json.loads(path.read_text())["accesses"]
+    except (ValueError, KeyError, TypeError) as error:
+        sys.exit(f"gating: FAIL cannot read the expected accesses in {path}: {error}")
+    if not isinstance(accesses, dict) or not accesses:
+        sys.exit(f"gating: FAIL {path} holds no expected accesses")
+    for macro, count in accesses.items():
+        if type(count) is not int or count <= 0:
+            sys.exit(f"gating: FAIL {path} expects '{count}' accesses of {macro}, not a positive count")
+    return accesses
+
+
+def rtl_files(design, folder):
+    """The design file's RTL list, each file taken from the folder instead."""
+    files = [folder / Path(name).name for name in design["files"]]
+    missing = [str(path) for path in files if not path.is_file()]
+    if missing:
+        sys.exit(f"gating: FAIL {folder} lacks {', '.join(missing)}, so the check cannot run")
+    return files
 
 
 def counting_models(build, models, masters):
@@ -81,10 +107,15 @@ def table(rows):
 
 def main():
     parser = argparse.ArgumentParser(description="Count the clock edges of every SRAM macro over the workload run.")
-    parser.add_argument("--netlist", type=Path, required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--netlist", type=Path)
+    source.add_argument("--rtl", type=Path, metavar="FOLDER",
+                        help="folder that holds every RTL file the design file lists, such as a patched copy")
     parser.add_argument("--design", type=Path, default=ROOT / "low_power/design.json",
                         help="design file that names the bench, its workload run and the SRAM masters")
-    parser.add_argument("--macros", type=int, default=9, help="number of SRAM macros the netlist must hold")
+    parser.add_argument("--macros", type=int, default=9, help="number of SRAM macros the design must hold")
+    parser.add_argument("--expected", type=Path, default=EXPECTED,
+                        help="table of each macro's accesses on the workload run")
     parser.add_argument("--build", type=Path, default=ROOT / "build/checks/gating")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the run")
     parser.add_argument("--expect-fail", metavar="TEXT",
@@ -94,8 +125,12 @@ def main():
     simulator = shlex.split(os.environ.get("SIM", ""))
     if not simulator:
         sys.exit("gating: FAIL SIM is not set, so the simulation cannot run")
-    if not arguments.netlist.is_file():
+    if arguments.netlist and not arguments.netlist.is_file():
         sys.exit(f"gating: FAIL no netlist at {arguments.netlist}, so the check cannot run")
+    if arguments.rtl and not arguments.rtl.is_dir():
+        sys.exit(f"gating: FAIL no RTL folder at {arguments.rtl}, so the check cannot run")
+    expected = expected_accesses(arguments.expected)
+    print(f"gating: expected accesses of {len(expected)} macros from {shown(arguments.expected)}", flush=True)
     try:
         period = dsp_period_ns()
     except GradeError as error:
@@ -112,16 +147,25 @@ def main():
     build = arguments.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
 
-    # SRAM instances of the netlist
-    netlist = arguments.netlist.resolve()
-    instances = INSTANCE.findall(netlist.read_text())
+    # SRAM instances of the netlist, or the masters the RTL names
+    if arguments.netlist:
+        name = arguments.netlist
+        design_files = [arguments.netlist.resolve()]
+    else:
+        name = arguments.rtl
+        design_files = rtl_files(design, arguments.rtl.resolve())
+    instances = [instance for path in design_files for instance in INSTANCE.findall(path.read_text())]
     foreign = sorted({master for master, _ in instances} - set(masters))
     if foreign:
-        sys.exit(f"gating: FAIL the netlist instantiates {', '.join(foreign)}, which the design file does not list")
-    print(f"gating: {arguments.netlist} holds {len(instances)} SRAM instances", flush=True)
+        sys.exit(f"gating: FAIL {name} instantiates {', '.join(foreign)}, which the design file does not list")
+    if arguments.netlist:
+        print(f"gating: {name} holds {len(instances)} SRAM instances", flush=True)
+    else:
+        print(f"gating: {len(design_files)} RTL files from {name}, {len(instances)} SRAM instantiations", flush=True)
 
     # File list with the counting models
-    lines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY=", str(netlist)]
+    lines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY="] + [f"+incdir+{ROOT / path}" for path in design.get("inc", [])]
+    lines += [str(path) for path in design_files]
     lines += [str(path) for path in counting_models(build, bench[0].parent / "models", masters)]
     lines += [str(path) for path in bench]
     lines += [f"-v {model}" for model in kit_models()]
@@ -182,8 +226,22 @@ def main():
             failures.append(f"{macro}, no access in {cycles} cycles")
         if not cycles:
             failures.append(f"{macro}, no clk_dsp cycle")
-    if len(counts) != len(instances) or len(instances) != arguments.macros:
+    if arguments.netlist and (len(counts) != len(instances) or len(instances) != arguments.macros):
         failures.append(f"{len(counts)} macros counted, the netlist holds {len(instances)}, {arguments.macros} expected")
+    if arguments.rtl and len(counts) != arguments.macros:
+        failures.append(f"{len(counts)} macros counted, {arguments.macros} expected")
+
+    # Hold the accesses to the workload's table. A fault in the wrapper's
+    # access term moves csb0 and the gate's enable together, which the edge
+    # counts alone cannot see.
+    table_name = shown(arguments.expected)
+    for macro in sorted(counts):
+        if macro not in expected:
+            failures.append(f"{macro}, no expected accesses in {table_name}")
+        elif counts[macro][1] != expected[macro]:
+            failures.append(f"{macro}, accesses: {counts[macro][1]}, expected {expected[macro]}")
+    for macro in sorted(set(expected) - set(counts)):
+        failures.append(f"{macro}, expected in {table_name} but not counted")
 
     # Report
     report = table(rows) + [f"FAIL {failure}" for failure in failures]
@@ -195,9 +253,9 @@ def main():
 
     if arguments.expect_fail:
         if any(arguments.expect_fail in f"FAIL {failure}" for failure in failures):
-            print(f"gating: the faulty netlist {netlist.name} was caught with '{arguments.expect_fail}'")
+            print(f"gating: the faulty design {name} was caught with '{arguments.expect_fail}'")
             return 0
-        print(f"gating: the faulty netlist {netlist.name} was NOT caught with '{arguments.expect_fail}'")
+        print(f"gating: the faulty design {name} was NOT caught with '{arguments.expect_fail}'")
         return 1
     return 1 if failures else 0
 
