@@ -64,10 +64,16 @@ proc load_final {mode corner} {
   }
   read_def $def_file
 
-  # Count the port budgets from the mean arrival of the built tree
+  # Read the parasitics before the constraints, as sign-off does. The port
+  # budgets count from the register nearest the mean arrival of the built
+  # tree, which without wire delays is another register.
+  read_spef $spef_file
   set ::clock_tree_built 1
   read_sdc $sdc_dir/$mode.sdc
   set_propagated_clock [all_clocks]
+
+  # Read them again, as sign-off does, so that no net keeps a reduced model
+  # from before the port loads
   read_spef $spef_file
 }
 
