@@ -102,6 +102,10 @@ set antenna_margin 30
 set hold_margin 0.1
 set keepout_met1_pullback 0.28
 set npc_notch_masters {sky130_fd_sc_hd__and2_0}
+# 1: the notch of such a cell placed mirrored in x (S, FN) lies on its east
+# side, so legalization keeps a free site on both sides and the spacer goes
+# on the notch's side; 0: west of every such cell
+set npc_notch_mirrored 0
 
 # Fill
 set decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
@@ -196,6 +200,12 @@ set cts_balance_margin {clk_dsp 0.1 clk_smp 0.0}
 set cts_ring_wire_cost 0.0005
 # Top groups of fewer leaf drivers than this join the nearest group (0: none)
 set cts_top_min_drivers 0
+# The same for the ring tree, whose top groups drive its leaves directly
+# (empty: cts_top_min_drivers)
+set cts_ring_min_drivers ""
+# Top groups whose centre lies further than the first figure from the root
+# buffers are split to at most the second, in um (empty: none)
+set cts_far_split {}
 # Clocks whose root and top tree nets get a non-default rule, and its
 # spacing and width, in microns or *N times the layer's own
 set cts_ndr_clocks {}

@@ -112,6 +112,7 @@ proc build_subtree {nodes fanouts name} {
 # of their own.
 proc build_tree {clock root_net root_count fanouts} {
   global clock_gate_masters cts_leaf_sinks cts_leaf_span cts_tree_buffer cts_top_span tree_cells cts_top_min_drivers top_nets
+  global cts_far_split cts_ring_min_drivers
   set registers {}
   set drivers {}
   foreach iterm [$root_net getITerms] {
@@ -137,8 +138,15 @@ proc build_tree {clock root_net root_count fanouts} {
   }
   set index 0
   set parts [concat {*}[lmap part [partition $drivers $root_count] {split_sinks $part 1e9 $cts_top_span}]]
-  if {$cts_top_min_drivers > 0} {
-    set parts [merge_small_groups $parts $cts_top_min_drivers $cts_top_span]
+  set min_drivers $cts_top_min_drivers
+  if {$clock eq "clk_ring" && $cts_ring_min_drivers ne ""} {
+    set min_drivers $cts_ring_min_drivers
+  }
+  if {$min_drivers > 0} {
+    set parts [merge_small_groups $parts $min_drivers $cts_top_span]
+  }
+  if {$cts_far_split ne ""} {
+    set parts [split_far_groups $parts $root_location {*}$cts_far_split]
   }
   foreach part $parts {
     puts [format "cts: %s top group %d, %d leaf drivers, span %.0f um, centre (%.0f, %.0f)" $clock $index [llength $part] \
@@ -205,6 +213,23 @@ proc merge_small_groups {parts min_count max_span} {
       lset parts $index [concat [lindex $parts $index] $small]
     } else {
       lset kept $index [concat [lindex $kept $index] $small]
+    }
+  }
+  return $kept
+}
+
+# Split again each top group whose centre lies more than distance um from
+# the root buffers, to at most span um. Its tree buffer sits at the centre,
+# so a wide group far out drives long nets at the end of a long trunk.
+proc split_far_groups {parts root_location distance span} {
+  lassign $root_location root_x root_y
+  set kept {}
+  foreach part $parts {
+    lassign [group_centre $part] x y
+    if {abs($x - $root_x) + abs($y - $root_y) > $distance} {
+      lappend kept {*}[split_sinks $part 1e9 $span]
+    } else {
+      lappend kept $part
     }
   }
   return $kept

@@ -154,7 +154,7 @@ foreach inst [$block getInsts] {
 # sites, and route again each net whose pins or cells changed, with the nets
 # that had no wires. Return the names of the rerouted nets.
 proc repair_round {unrouted} {
-  global signal_layers clock_layers layer_adjustments npc_notch_masters eco_setup_margin eco_hold_margin
+  global signal_layers clock_layers layer_adjustments npc_notch_masters npc_notch_mirrored eco_setup_margin eco_hold_margin
   global diode_master antenna_margin eco_antenna_rounds flow_dir
   set block [ord::get_db_block]
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -162,7 +162,7 @@ proc repair_round {unrouted} {
     set_global_routing_layer_adjustment $layer $share
   }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  set_placement_padding -masters $npc_notch_masters -left 1
+  set_placement_padding -masters $npc_notch_masters -left 1 -right $npc_notch_mirrored
   set cells_before [cell_states]
   set pins_before [net_pins]
   global_route -start_incremental
@@ -173,8 +173,19 @@ proc repair_round {unrouted} {
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set net [sta::db_net_to_sta [$iterm getNet]]
     unset_dont_touch $net
+
+    # A clock tree buffer is held as the tree stage left it, and the buffer
+    # cannot go in front of it until that hold is lifted
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    if {$held} {
+      unset_dont_touch [sta::db_inst_to_sta $load]
+    }
     set delay [insert_buffer -buffer_cell $master -load_pins $pin -location $location \
       -buffer_name eco_clock_delay -net_name eco_clock_delay]
+    if {$held} {
+      set_dont_touch [sta::db_inst_to_sta $load]
+    }
     set_dont_touch $net
     set_dont_touch $delay
     set_dont_touch [sta::db_net_to_sta [[[sta::sta_to_db_inst $delay] findITerm X] getNet]]
@@ -201,7 +212,7 @@ proc repair_round {unrouted} {
 
   # Drop the padding, which the fill is free to use, as the final stage does
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-  set_placement_padding -masters $npc_notch_masters -left 0
+  set_placement_padding -masters $npc_notch_masters -left 0 -right 0
 
   set changed [dict create]
   dict for {name state} [cell_states] {

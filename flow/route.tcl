@@ -9,11 +9,11 @@ foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# Keep a free site beside conb_1, and west of the cells with an npc notch on
-# that side, because their npc shapes break npc.2 against some neighbours
-# (o21ai_0, buf_1, decap_12)
+# Keep a free site beside conb_1, and on the notch's side of the cells with
+# an npc notch, because their npc shapes break npc.2 against some
+# neighbours (o21ai_0, buf_1, decap_12)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_placement_padding -masters $npc_notch_masters -left 1
+set_placement_padding -masters $npc_notch_masters -left 1 -right $npc_notch_mirrored
 
 # Buffer the ports
 buffer_ports

@@ -77,30 +77,33 @@ proc find_macros {pattern} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Put a filler cell in the free site west of each cell with an npc notch, so
-# that no decap abuts the notch and breaks npc.2. A cell at the west end of
-# its row has no neighbour there and needs none. Return the count.
+# Put a filler cell in the free site beside the notch of each cell with an
+# npc notch, so that no decap abuts the notch and breaks npc.2: west of the
+# cell, or with npc_notch_mirrored east of a cell mirrored in x. A cell at
+# that end of its row has no neighbour there and needs none. Return the count.
 proc place_npc_spacers {} {
-  global fill_masters npc_notch_masters
+  global fill_masters npc_notch_masters npc_notch_mirrored
   set block [ord::get_db_block]
   set spacer [[ord::get_db] findMaster [lindex $fill_masters end]]
   set spacers 0
-  set row_starts {}
+  set row_ends {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    dict lappend row_starts [$box yMin] [$box xMin]
+    dict lappend row_ends [$box yMin] [$box xMin] [$box xMax]
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $npc_notch_masters} {
       continue
     }
     lassign [$inst getLocation] x y
-    if {[dict exists $row_starts $y] && $x in [dict get $row_starts $y]} {
+    set east [expr {$npc_notch_mirrored && [$inst getOrient] in {R180 MY}}]
+    set edge [expr {$east ? $x + [[$inst getMaster] getWidth] : $x}]
+    if {[dict exists $row_ends $y] && $edge in [dict get $row_ends $y]} {
       continue
     }
     set filler [odb::dbInst_create $block $spacer NPC_SPACER_$spacers]
     $filler setOrient [$inst getOrient]
-    $filler setLocation [expr {$x - [$spacer getWidth]}] $y
+    $filler setLocation [expr {$east ? $edge : $x - [$spacer getWidth]}] $y
     $filler setPlacementStatus PLACED
     incr spacers
   }
