@@ -16,8 +16,8 @@ eco-synth: $(ECO_SYNTH)/$(TOP).v
 # changes, or when a patch is added or removed.
 $(ECO_DIR)/source.hash: FORCE $(ECO_FILES) $(ECO_PATCHES)
 	@mkdir -p $(ECO_DIR)
-	@sha256sum $(ECO_FILES) $(ECO_PATCHES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-source: sources or patches changed"; fi
+	@sha256sum $(ECO_FILES) $(ECO_PATCHES) | sha256sum > $@.$$PPID.new
+	@if cmp -s $@.$$PPID.new $@; then rm $@.$$PPID.new; else mv $@.$$PPID.new $@; echo "eco-source: sources or patches changed"; fi
 
 # Apply the patches without fuzz, so that a patch written against other
 # sources fails here instead of landing on the wrong lines.
@@ -36,8 +36,8 @@ $(ECO_DIR)/source.done: $(ECO_DIR)/source.hash
 
 # Synthesis reruns only when the patched RTL, the constraints or the script change
 $(ECO_DIR)/synth.hash: FORCE $(ECO_DIR)/source.done $(CONSTRAINT_FILES) tools/synth.tcl
-	@sha256sum $(ECO_SOURCE)/rtl/*.sv $(CONSTRAINT_FILES) tools/synth.tcl | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-synth: RTL or settings changed"; fi
+	@sha256sum $(ECO_SOURCE)/rtl/*.sv $(CONSTRAINT_FILES) tools/synth.tcl | sha256sum > $@.$$PPID.new
+	@if cmp -s $@.$$PPID.new $@; then rm $@.$$PPID.new; else mv $@.$$PPID.new $@; echo "eco-synth: RTL or settings changed"; fi
 
 $(ECO_SYNTH)/$(TOP).v: $(ECO_DIR)/synth.hash
 	rm -rf $(ECO_SYNTH)

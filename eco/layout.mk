@@ -53,8 +53,8 @@ test-eco-layout: $(RELEASE_FINAL).def
 # The ECO reruns when its script or the release layout changes
 $(ECO_FLOW)/layout.hash: FORCE $(RELEASE_FINAL).def $(FLOW_COMMON) flow/corners.tcl eco/status_dropped.tcl
 	@mkdir -p $(ECO_FLOW)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: layout inputs changed"; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$PPID.new
+	@if cmp -s $@.$$PPID.new $@; then rm $@.$$PPID.new; else mv $@.$$PPID.new $@; echo "eco: layout inputs changed"; fi
 
 # The release layout's parasitics go beside the ECO, which times its input on them
 $(ECO_FINAL).def: $(ECO_FLOW)/layout.hash

@@ -30,8 +30,8 @@ grade90-synth: $(GRADE90_SYNTH)/$(TOP).v
 $(GRADE90_DIR)/synth.hash: FORCE $(ECO_DIR)/source.done $(CONSTRAINT_FILES) $(wildcard $(GRADE90_CONSTRAINTS)/*) tools/synth.tcl
 	@mkdir -p $(GRADE90_DIR)
 	@{ sha256sum $(ECO_SOURCE)/rtl/*.sv $(sort $(wildcard constraints/*.sdc constraints/*.tcl $(GRADE90_CONSTRAINTS)/*)) tools/synth.tcl; \
-	   echo "$(GRADE90_DONT_USE) $(GRADE90_SYNTH_SDC)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade90-synth: RTL or settings changed"; fi
+	   echo "$(GRADE90_DONT_USE) $(GRADE90_SYNTH_SDC)"; } | sha256sum > $@.$$PPID.new
+	@if cmp -s $@.$$PPID.new $@; then rm $@.$$PPID.new; else mv $@.$$PPID.new $@; echo "grade90-synth: RTL or settings changed"; fi
 
 $(GRADE90_SYNTH)/$(TOP).v: $(GRADE90_DIR)/synth.hash
 	rm -rf $(GRADE90_SYNTH)

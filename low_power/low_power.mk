@@ -31,8 +31,8 @@ low-power-synth: $(LOW_POWER_SYNTH)/$(TOP).v
 # content of the copy it starts from or of a patch changes.
 $(LOW_POWER_DIR)/source.hash: FORCE $(ECO_DIR)/source.done $(LOW_POWER_PATCHES)
 	@mkdir -p $(LOW_POWER_DIR)
-	@sha256sum $(ECO_SOURCE)/rtl/*.sv $(LOW_POWER_PATCHES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "low-power-source: RTL or patches changed"; fi
+	@sha256sum $(ECO_SOURCE)/rtl/*.sv $(LOW_POWER_PATCHES) | sha256sum > $@.$$PPID.new
+	@if cmp -s $@.$$PPID.new $@; then rm $@.$$PPID.new; else mv $@.$$PPID.new $@; echo "low-power-source: RTL or patches changed"; fi
 
 $(LOW_POWER_DIR)/source.done: $(LOW_POWER_DIR)/source.hash
 	test -n "$(LOW_POWER_PATCHES)" || { echo "low-power-source: no RTL patch in low_power/"; exit 1; }
@@ -49,8 +49,8 @@ $(LOW_POWER_DIR)/source.done: $(LOW_POWER_DIR)/source.hash
 # Synthesis of 1.5's RTL with release 1.1's constraints reruns only when the
 # RTL, the constraints or the script change
 $(LOW_POWER_DIR)/synth.hash: FORCE $(LOW_POWER_DIR)/source.done $(CONSTRAINT_FILES) tools/synth.tcl
-	@sha256sum $(LOW_POWER_SOURCE)/rtl/*.sv $(CONSTRAINT_FILES) tools/synth.tcl | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "low-power-synth: RTL or settings changed"; fi
+	@sha256sum $(LOW_POWER_SOURCE)/rtl/*.sv $(CONSTRAINT_FILES) tools/synth.tcl | sha256sum > $@.$$PPID.new
+	@if cmp -s $@.$$PPID.new $@; then rm $@.$$PPID.new; else mv $@.$$PPID.new $@; echo "low-power-synth: RTL or settings changed"; fi
 
 $(LOW_POWER_SYNTH)/$(TOP).v: $(LOW_POWER_DIR)/synth.hash
 	rm -rf $(LOW_POWER_SYNTH)
