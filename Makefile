@@ -61,6 +61,7 @@ help:
 	@echo "make compact-gds        the compact derivative of release 1.3 to GDS (compact/compact.mk for its other targets)"
 	@echo "make compact-b-gds      release 1.4's compact derivative, with its clk_dsp tree rebuilt, to GDS"
 	@echo "make low-power-gds      release 1.5, with each SRAM clocked only when accessed, to GDS (low_power/low_power.mk)"
+	@echo "make low-power-90-gds, make low-power-compact-gds   release 1.6's grade and compact derivative to GDS (low_power_slots/)"
 	@echo "make help-reports       the timing reports, pictures and committed summaries"
 
 # Testbench
@@ -95,8 +96,8 @@ $(SRAM_COPIES) &: scripts/sram_views.py
 define stage_inputs
 $(FLOW)/$(1).hash: FORCE $(2)
 	@mkdir -p $(FLOW)
-	@sha256sum $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: $(1) inputs changed"; fi
+	@sha256sum $(2) | sha256sum > $$@.$$$$PPID.new
+	@if cmp -s $$@.$$$$PPID.new $$@; then rm $$@.$$$$PPID.new; else mv $$@.$$$$PPID.new $$@; echo "layout: $(1) inputs changed"; fi
 endef
 
 $(eval $(call stage_inputs,floorplan,$(NETLIST) $(FLOW_COMMON) $(SRAM_COPIES) flow/floorplan.tcl $(wildcard flow/macros*.tcl) flow/pins.tcl flow/tapcells.tcl flow/pdn.tcl flow/scan.tcl))
@@ -381,32 +382,62 @@ own-checks: OCC_NETLIST = $(FINAL).v
 own-checks: SCAN_CHAIN_LIST = $(FLOW)/scan.log
 own-checks: $(OWN_CHECKS) $(SIGNOFF_CHECKS)
 
+# Every layout to GDS and views, three at a time once the netlists, patched
+# copies and SRAM views that several of them read are made. Release 1.0 and
+# its ECO share a job, since the ECO starts from 1.0's layout. Each job runs
+# its own make serially, so that no two stages of one layout run at once.
+LAYOUT_JOBS := layout-release layout-grade90 layout-compact layout-compact-b layout-low-power \
+  layout-low-power-90 layout-low-power-compact
+
+.PHONY: layouts $(LAYOUT_JOBS)
+layouts:
+	$(MAKE) synth eco-source eco-synth low-power-synth low-power-90-synth $(SRAM_COPIES)
+	$(MAKE) -j 3 $(LAYOUT_JOBS)
+
+layout-release:
+	$(MAKE) -j 1 gds views handoff-views
+	$(MAKE) -j 1 eco-layout
+	$(MAKE) -j 1 eco-gds eco-views
+
+layout-grade90:
+	$(MAKE) -j 1 grade90-gds grade90-views
+
+layout-compact:
+	$(MAKE) -j 1 compact-gds compact-views
+
+layout-compact-b:
+	$(MAKE) -j 1 compact-b-gds compact-b-views
+
+layout-low-power:
+	$(MAKE) -j 1 low-power-gds low-power-views
+
+layout-low-power-90:
+	$(MAKE) -j 1 low-power-90-gds low-power-90-views
+
+layout-low-power-compact:
+	$(MAKE) -j 1 low-power-compact-gds low-power-compact-views
+
 # Keep the sign-off command off any line that calls make, because make -n
 # runs such lines. The release layout and its ECO are signed off side by
 # side, then the 90 MHz grade and the compact derivative of release 1.3 side
-# by side while the project's own checks run on all six layouts, and then
-# release 1.4's compact derivative and release 1.5 side by side, since three
-# sign-off runs at once can outgrow the memory. The checks that read a
-# layout's sign-off parasitics wait for its run, which empties its folder
-# when it starts. Every check runs before the target fails.
+# by side while the project's own checks run on all eight layouts, then
+# release 1.4's compact derivative and release 1.5, and last release 1.6's
+# grade and compact derivative, two at a time, since three sign-off runs at
+# once can outgrow the memory. The checks that read a layout's sign-off
+# parasitics wait for its run, which empties its folder when it starts.
+# Every check runs before the target fails.
 LATE_SIGNOFFS := $(TOP)_90 $(TOP)_compact
 LAST_SIGNOFFS := $(TOP)_compact_b $(TOP)_low_power
+FINAL_SIGNOFFS := $(TOP)_90_low_power $(TOP)_compact_low_power
 
-signoff:
-	$(MAKE) gds views handoff-views
-	$(MAKE) eco-source eco-synth eco-layout
-	$(MAKE) eco-gds eco-views
-	$(MAKE) grade90-gds grade90-views
-	$(MAKE) compact-gds compact-views
-	$(MAKE) compact-b-gds compact-b-views
-	$(MAKE) low-power-gds low-power-views
+signoff: layouts
 	mkdir -p $(REPORTS)
 	for name in $(TOP) $(TOP)_eco; do \
 	  { signoff run signoff/$$name.toml -j 6 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
 	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
 	done; wait
 	tail -n 4 $(REPORTS)/signoff_$(TOP).log $(REPORTS)/signoff_$(TOP)_eco.log
-	for name in $(LATE_SIGNOFFS) $(LAST_SIGNOFFS); do rm -f $(REPORTS)/signoff_$$name.status; done
+	for name in $(LATE_SIGNOFFS) $(LAST_SIGNOFFS) $(FINAL_SIGNOFFS); do rm -f $(REPORTS)/signoff_$$name.status; done
 	for name in $(LATE_SIGNOFFS); do \
 	  { signoff run signoff/$$name.toml -j 6 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
 	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
@@ -419,6 +450,8 @@ signoff:
 	$(MAKE) -k compact-own-checks SIGNOFF_CHECKS= || failed="$$failed compact own checks"; \
 	$(MAKE) -k compact-b-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.4 compact own checks"; \
 	$(MAKE) -k low-power-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.5 own checks"; \
+	$(MAKE) -k low-power-90-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.6 grade own checks"; \
+	$(MAKE) -k low-power-compact-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.6 compact own checks"; \
 	echo "$$failed" > $(REPORTS)/own_checks.failed
 	for name in $(LATE_SIGNOFFS); do \
 	  while [ ! -s $(REPORTS)/signoff_$$name.status ]; do sleep 20; done; \
@@ -436,14 +469,26 @@ signoff:
 	  while [ ! -s $(REPORTS)/signoff_$$name.status ]; do sleep 20; done; \
 	  tail -n 4 $(REPORTS)/signoff_$$name.log; \
 	done
+	for name in $(FINAL_SIGNOFFS); do \
+	  { signoff run signoff/$$name.toml -j 6 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
+	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
+	done
 	failed="$$(cat $(REPORTS)/own_checks.failed)"; \
 	$(MAKE) -k compact-b-signoff-checks || failed="$$failed 1.4 compact checks after sign-off"; \
 	$(MAKE) -k low-power-signoff-checks || failed="$$failed 1.5 checks after sign-off"; \
-	for name in $(TOP) $(TOP)_eco $(LATE_SIGNOFFS) $(LAST_SIGNOFFS); do \
+	echo "$$failed" > $(REPORTS)/own_checks.failed
+	for name in $(FINAL_SIGNOFFS); do \
+	  while [ ! -s $(REPORTS)/signoff_$$name.status ]; do sleep 20; done; \
+	  tail -n 4 $(REPORTS)/signoff_$$name.log; \
+	done
+	failed="$$(cat $(REPORTS)/own_checks.failed)"; \
+	$(MAKE) -k low-power-90-signoff-checks || failed="$$failed 1.6 grade checks after sign-off"; \
+	$(MAKE) -k low-power-compact-signoff-checks || failed="$$failed 1.6 compact checks after sign-off"; \
+	for name in $(TOP) $(TOP)_eco $(LATE_SIGNOFFS) $(LAST_SIGNOFFS) $(FINAL_SIGNOFFS); do \
 	  test "$$(cat $(REPORTS)/signoff_$$name.status)" = 0 || failed="$$failed sign-off of $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-	@echo "signoff: sign-off and every own check passed on the release layout, its ECO, the 90 MHz grade, the compact derivatives of 1.3 and 1.4 and release 1.5"
+	@echo "signoff: sign-off and every own check passed on the release layout, its ECO, the 90 MHz grade, the compact derivatives of 1.3 and 1.4, release 1.5 and release 1.6's grade and compact derivative"
 	@if [ -s signoff/pending ]; then echo "signoff: open in signoff/pending:"; cut -d' ' -f1 signoff/pending; fi
 
 # Bench and gate simulation of both layouts with clk_dsp at other periods,
@@ -473,6 +518,7 @@ include eco/layout.mk
 include grade90/grade.mk
 include compact/compact.mk
 include low_power/low_power.mk
+include low_power_slots/low_power_slots.mk
 include scripts/abstracts.mk
 
 .PHONY: FORCE
