@@ -27,6 +27,20 @@ milnthorpe_demod_90,setup_slack_ns,0.914557
 milnthorpe_demod_90,synth_cells,38078
 milnthorpe_demod_90,timed_endpoints,70661
 milnthorpe_demod_90,wire_length_um,2.6724e+06
+milnthorpe_demod_90_low_power,bench_tracker_cycles_per_symbol,4
+milnthorpe_demod_90_low_power,cell_area_um2,510894
+milnthorpe_demod_90_low_power,core_area_um2,7.01458e+06
+milnthorpe_demod_90_low_power,die_area_um2,7.12742e+06
+milnthorpe_demod_90_low_power,excepted_endpoints,30688
+milnthorpe_demod_90_low_power,exceptions,27
+milnthorpe_demod_90_low_power,hold_slack_ns,0.096593
+milnthorpe_demod_90_low_power,max_delays_ns,77.4999
+milnthorpe_demod_90_low_power,period_ns,11.111
+milnthorpe_demod_90_low_power,power_mw,67.1696
+milnthorpe_demod_90_low_power,setup_slack_ns,0.309464
+milnthorpe_demod_90_low_power,synth_cells,38354
+milnthorpe_demod_90_low_power,timed_endpoints,70868
+milnthorpe_demod_90_low_power,wire_length_um,2.77409e+06
 milnthorpe_demod_compact,bench_tracker_cycles_per_symbol,4
 milnthorpe_demod_compact,cell_area_um2,497157
 milnthorpe_demod_compact,core_area_um2,5.24459e+06
@@ -55,6 +69,20 @@ milnthorpe_demod_compact_b,setup_slack_ns,0.703815
 milnthorpe_demod_compact_b,synth_cells,36467
 milnthorpe_demod_compact_b,timed_endpoints,72465
 milnthorpe_demod_compact_b,wire_length_um,2.571e+06
+milnthorpe_demod_compact_low_power,bench_tracker_cycles_per_symbol,4
+milnthorpe_demod_compact_low_power,cell_area_um2,497691
+milnthorpe_demod_compact_low_power,core_area_um2,5.24459e+06
+milnthorpe_demod_compact_low_power,die_area_um2,5.34222e+06
+milnthorpe_demod_compact_low_power,excepted_endpoints,30688
+milnthorpe_demod_compact_low_power,exceptions,27
+milnthorpe_demod_compact_low_power,hold_slack_ns,0.100017
+milnthorpe_demod_compact_low_power,max_delays_ns,66.3889
+milnthorpe_demod_compact_low_power,period_ns,12.5
+milnthorpe_demod_compact_low_power,power_mw,65.2249
+milnthorpe_demod_compact_low_power,setup_slack_ns,0.885594
+milnthorpe_demod_compact_low_power,synth_cells,36339
+milnthorpe_demod_compact_low_power,timed_endpoints,72480
+milnthorpe_demod_compact_low_power,wire_length_um,2.63493e+06
 milnthorpe_demod_eco,bench_tracker_cycles_per_symbol,4
 milnthorpe_demod_eco,cell_area_um2,504702
 milnthorpe_demod_eco,core_area_um2,7.01458e+06
