@@ -161,6 +161,9 @@ set eco_repair_rounds 3
 # Clock pins that the ECO puts a delay buffer in front of, each with the
 # buffer's master
 set eco_clock_delays {}
+# Metal patches that the ECO adds to a net's wiring, each {layer net x1 y1
+# x2 y2} in um
+set eco_metal_patches {}
 
 # Clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

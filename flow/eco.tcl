@@ -70,8 +70,31 @@ proc net_pins {} {
 
 # Write the layout, then check, extract and time it, and end with the
 # summary. Extraction drops the router's patches, so it comes last.
+# Add each metal patch of eco_metal_patches to its net's wiring. A patch
+# fills a hole that the router left enclosed in one net's wires under the
+# kit's minimum hole area, a rule that the router does not check.
+proc add_metal_patches {} {
+  global eco_metal_patches
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set tech [[ord::get_db] getTech]
+  foreach patch $eco_metal_patches {
+    lassign $patch layer_name net_name x1 y1 x2 y2
+    set net [$block findNet $net_name]
+    set layer [$tech findLayer $layer_name]
+    if {$net eq "NULL" || $layer eq "NULL"} {
+      error "eco: metal patch on $layer_name of $net_name: no such net or layer in the layout"
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $wire $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] DRCFILL
+    puts "eco: $layer_name patch ($x1, $y1) to ($x2, $y2) on $net_name"
+  }
+}
+
 proc finish_eco {summary extract} {
   global flow_dir fill_masters modes stage_corners view_corners input started
+  add_metal_patches
   save_stage 7_eco -verilog -remove_cells $fill_masters
 
   # Count router and antenna violations
