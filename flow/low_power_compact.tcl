@@ -116,3 +116,10 @@ set cts_port1_clocks rtl
 # both sides of each and2_0, and the spacer goes on the notch's side.
 set npc_notch_mirrored 1
 
+# A met3 patch fills a hole of 0.10 um2 that the router left enclosed in the
+# wires of one net, under the kit's minimum of 0.2 um2 (m3.7), which sign-off's
+# DRC found (runs/r40_low_power_16_signoff.rst)
+set eco_metal_patches {
+  {met3 {u_phase_tracker.imaginary_part\[5\]} 2018.40 508.48 2018.74 508.79}
+}
+
