@@ -70,19 +70,19 @@ milnthorpe_demod_compact_b,synth_cells,36467
 milnthorpe_demod_compact_b,timed_endpoints,72465
 milnthorpe_demod_compact_b,wire_length_um,2.571e+06
 milnthorpe_demod_compact_low_power,bench_tracker_cycles_per_symbol,4
-milnthorpe_demod_compact_low_power,cell_area_um2,497691
+milnthorpe_demod_compact_low_power,cell_area_um2,498095
 milnthorpe_demod_compact_low_power,core_area_um2,5.24459e+06
 milnthorpe_demod_compact_low_power,die_area_um2,5.34222e+06
 milnthorpe_demod_compact_low_power,excepted_endpoints,30688
 milnthorpe_demod_compact_low_power,exceptions,27
-milnthorpe_demod_compact_low_power,hold_slack_ns,0.100017
+milnthorpe_demod_compact_low_power,hold_slack_ns,0.109543
 milnthorpe_demod_compact_low_power,max_delays_ns,66.3889
 milnthorpe_demod_compact_low_power,period_ns,12.5
-milnthorpe_demod_compact_low_power,power_mw,65.2249
-milnthorpe_demod_compact_low_power,setup_slack_ns,0.885594
+milnthorpe_demod_compact_low_power,power_mw,65.2597
+milnthorpe_demod_compact_low_power,setup_slack_ns,0.811962
 milnthorpe_demod_compact_low_power,synth_cells,36339
 milnthorpe_demod_compact_low_power,timed_endpoints,72480
-milnthorpe_demod_compact_low_power,wire_length_um,2.63493e+06
+milnthorpe_demod_compact_low_power,wire_length_um,2.62695e+06
 milnthorpe_demod_eco,bench_tracker_cycles_per_symbol,4
 milnthorpe_demod_eco,cell_area_um2,504702
 milnthorpe_demod_eco,core_area_um2,7.01458e+06
