@@ -180,3 +180,15 @@ arrival 1.075 ns); sign-off's least hold in shift is +0.040 ns. The cause of
 the difference in the project's report was not established.
 
 Pictures: runs/low_power_layout.png and runs/low_power_clk_dsp_tree.png.
+
+Corrections
+-----------
+
+Two statements above do not hold, as later runs showed. The gating check
+as it stood could not catch mutant 20 on the store: the check counted an
+access wherever csb0 was low, and csb0 follows the mutated term, so it
+would have read no idle edge, and the figure of 25,204 came from no run. The
+check now holds accesses to the workload's counts and fails on that mutant
+(r40). Sign-off's report gives scan_in[4] into the ring node +0.040 ns at
+ff, not +0.290 ns; the project's report differed by 38 ps, because it read
+the constraints before the parasitics (r41).
