@@ -12,8 +12,9 @@ simulations and the views were prepared for a faster speed grade, cases
 G4 and G5 in the 90 MHz grade's own review, cases C1 to C5 in the
 compact derivative's review, cases D1 and D2 from the outcome of release
 1.3, cases E1 to E5 in the review of the plan for release 1.4, cases F1 to
-F3 in the review of release 1.4, and cases P1 to P4 in the review of the plan
-for release 1.5. The plan was
+F3 in the review of release 1.4, cases P1 to P4 in the review of the plan
+for release 1.5, cases H1 to H3 in the review of release 1.5, and cases Q1
+to Q5 in the review of the plan for release 1.6. The plan was
 corrected before the RTL was written, and :doc:`specification` and
 :doc:`interface` carry the fixes.
 
@@ -521,6 +522,77 @@ netlists (runs r04, r06, r11, r21 and r22).
      - The breakdown uses 2.209 mW for each bank clock pin and 1.534 mW for
        each store clock pin: 36 + 38.42 + 0.15 = 74.57 mW.
      - power breakdown in runs/r34_power_breakdown.rst
+   * - H1
+     - Mutant 20 of sign-off's draw on 1.5 (the store's select stuck at 1 in
+       the wrapper's access term) survives the bench, and the gating check
+       could not catch it: it counted an access wherever csb0 was low, and
+       csb0 comes from the same term as the gate's enable. The record's
+       figure of 25,204 idle edges for it came from no run.
+     - high
+     - The check holds each macro's accesses to the workload's own counts
+       (tests/gating/expected_accesses.json: 1,024, 2,048 or 256), which do
+       not come from that term, and runs on an RTL copy as well as a
+       netlist. The mutant, applied to a copy of 1.5's RTL, is one of the
+       failing copies of ``make test-gating-check`` in CI. The design and
+       the draw are unchanged, and the mutant still survives sign-off's
+       bench.
+     - ``make test-gating-check``: accesses 25,460 against 256 at 12.5 ns
+       and 28,380 at 11.111 ns (r40)
+   * - H2
+     - The project's worst-path report read the hold of scan_in[4] in shift
+       at ff as +0.002 ns against sign-off's figure for the same path.
+     - high
+     - The reports read the constraints before the parasitics, so the
+       shift input delays counted from a register chosen without wire
+       delays, 38 ps earlier than sign-off's. The parasitics are now read
+       first, and all 18 worst figures of 1.5 agree with sign-off's within
+       4 ps. Sign-off's figure for the path is +0.040 ns, not the +0.290
+       ns that the record gave.
+     - r41; the reports of r40 on both 1.6 layouts
+   * - H3
+     - The README and release notes gave 1.2's and 1.4's power without
+       saying that 1.6 supersedes them.
+     - low
+     - The README's slot table names 1.6 for both slots and keeps one table
+       of targets for 1.5 and the two 1.6 layouts; the release notes say
+       which release each slot takes.
+     - README, release notes 1.6
+   * - Q1
+     - The gating check cannot catch mutant 20 as it counts accesses.
+     - high
+     - As H1.
+     - r40
+   * - Q2
+     - A copy of 1.5's configuration would sign the grade off at 80 MHz: the
+       locked limits allow clk_dsp up to 12.5 ns.
+     - high
+     - The grade's configuration (signoff/milnthorpe_demod_90_low_power.toml)
+       has the goal period_clk_dsp_ns at most 11.111 and modes that read
+       constraints/grade90, and ``make check-grade`` holds it to the grade's
+       file.
+     - check-grade, 8 configurations; r40
+   * - Q3
+     - 1.3 and 1.4 share pins only because both placed 1.1's netlist; 1.5's
+       netlist is another, and a new netlist moved 105 pins in r23.
+     - medium
+     - The compact derivative of 1.6 takes its pins from views/1.4's
+       abstract (pin_reference).
+     - check-pin-compat against views/1.4: 134 items the same (r39, r40)
+   * - Q4
+     - The read-flop and gate-enable reports need a routed SPEF and cannot
+       run at placement or the tree stage.
+     - low
+     - Both run on each routed layout with sign-off's parasitics. Before
+       routing the layouts were judged on their clock figures at the tree
+       stage and after routing, where the misses lay.
+     - r39, r40
+   * - Q5
+     - A file added to low_power/ changes 1.5's synthesis and its GDS sum,
+       since low_power.mk applies every patch there.
+     - medium
+     - 1.6 adds no RTL patch; its files are in low_power_slots/, and
+       low_power/ is unchanged.
+     - release run r43, which rebuilt 1.5 to its committed GDS sum
 
 The reviewers also checked the following and found them sound: the rates
 through the FIFO (at most 64 Msps written, 80 MHz read), the bank mapping

@@ -765,37 +765,215 @@ budgets of `Port timing`_:
    * - smp_i, smp_q, smp_valid (input, 6.5 ns)
      - clk_smp
      - +4.645
-     - +0.081
+     - +0.073
    * - m_axis_tready (input, 6.0 ns)
      - clk_dsp
-     - +1.038
-     - +0.212
+     - +1.223
+     - +0.144
    * - sched_data, sched_valid (input, 5.5 ns)
      - clk_dsp
-     - +2.117
-     - +0.655
+     - +2.302
+     - +0.587
    * - m_axis_tdata, m_axis_tvalid, m_axis_tlast (output, 5.0 ns)
      - clk_dsp
-     - +2.385
-     - +0.321
+     - +2.084
+     - +0.397
    * - sched_ready (output, 5.0 ns)
      - clk_dsp
-     - +2.680
-     - +0.921
+     - +2.512
+     - +1.022
    * - ring_in (input, 40 ns)
      - clk_ring
-     - +53.825
-     - +0.151
+     - +53.877
+     - +0.136
    * - ring_out (output, 60 ns)
      - clk_ring
-     - +36.748
-     - +0.517
+     - +36.780
+     - +0.504
 
-In shift mode sign-off reads the least hold slack at ff as +0.040 ns. The
-project's worst-path report reads scan_in[4] into the ring node's chain at
-+0.002 ns there, where sign-off reads +0.290 ns for the same path: hold the
-chip's scan inputs to the budgets of `Test`_ with no less margin than for
-release 1.1.
+The figures come from the port report with sign-off's parasitics read ahead
+of the constraints (run r41). Its input figures equal sign-off's within 3
+ps; its output figures stand about 0.195 ns below sign-off's, which reads
+m_axis_tdata at +2.279 ns, so they are on the safe side. In shift mode the
+least hold slack at ff is +0.040 ns, on scan_in[4] into the ring node's
+chain, in sign-off's report and the project's alike.
+
+Low-power release 1.6
+---------------------
+
+Release 1.6 brings release 1.5's SRAM clock gating to the other two slots.
+Nothing at the ports changes (:doc:`interface`). Each layout has the die,
+keep-out, pins and met5 straps of the release whose slot it takes, so the pin
+tables above and a floorplan made for that release hold for it; what changes
+for the chip is the power, the clock latency and the port slack below. The
+figures come from the layouts' sign-off runs and the reports on their final
+layouts (runs/r40_low_power_16_signoff.rst).
+
+Power on the sustained workload at the typical corner, an estimate; sign-off
+adds 4 mW to each of the nine SRAMs for the drop analysis, 36 mW a block,
+which the design does not set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - One instance
+     - Of which the design sets
+     - Eight instances
+   * - 1.6 grade, 90 MHz (r40)
+     - 67.2 mW
+     - 31.2 mW
+     - 537.4 mW
+   * - 1.2, 90 MHz (r24)
+     - 109.8 mW
+     - 73.8 mW
+     - 878.3 mW
+   * - 1.6 compact (r40)
+     - 65.3 mW
+     - 29.3 mW
+     - 522.1 mW
+   * - 1.4, compact (r32)
+     - 102.7 mW
+     - 66.7 mW
+     - 821.3 mW
+
+At 90 MHz, release 1.2's slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade of release 1.6 takes release 1.2's place: clk_dsp at 11.111 ns,
+release 1.1's die, keep-out, pins and met5 straps (``make check-pin-compat``
+with views/1.1 as reference and views/1.6/grade90 as abstract: 134 items the
+same, 0 differences). Its views are in views/1.6/grade90 (``make
+low-power-90-views``, ``make low-power-90-handoff``), its GDS is ``make
+low-power-90-gds`` (build/low_power_90/flow/7_eco.gds).
+
+Clock latency in func mode on its sign-off parasitics (OCC registers left
+out; clk1 is tied low). In capture mode clk_dsp also reaches the ring
+registers, within the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60, min / mean / max (ns)
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - clk_dsp
+     - 3.036 / 3.244 / 3.478
+     - 1.657 / 1.775 / 1.929
+     - 1.090 / 1.165 / 1.264
+   * - clk_smp
+     - 2.676 / 3.022 / 3.203
+     - 1.476 / 1.641 / 1.744
+     - 0.985 / 1.089 / 1.154
+
+Port slack at ss (setup) and ff (hold), with the budgets of `Port timing`_
+and the grade's own clock; the output figures stand on the safe side of
+sign-off's by about 0.2 ns (runs/r41_report_loading.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - smp_i, smp_q, smp_valid (input, 6.5 ns)
+     - clk_smp
+     - +5.079
+     - +0.133
+   * - m_axis_tready (input, 6.0 ns)
+     - clk_dsp
+     - +0.808
+     - +0.333
+   * - sched_data, sched_valid (input, 5.5 ns)
+     - clk_dsp
+     - +1.027
+     - +0.649
+   * - m_axis_tdata, m_axis_tvalid, m_axis_tlast (output, 5.0 ns)
+     - clk_dsp
+     - +1.251
+     - +0.342
+   * - sched_ready (output, 5.0 ns)
+     - clk_dsp
+     - +1.967
+     - +0.809
+   * - ring_in (input, 40 ns)
+     - clk_ring
+     - +53.675
+     - +0.381
+   * - ring_out (output, 60 ns)
+     - clk_ring
+     - +36.636
+     - +0.583
+
+
+Release 1.4's slot, compact
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative of release 1.6 takes release 1.4's place: clk_dsp at
+12.5 ns, release 1.4's die, keep-out, pins and met5 straps, the off-pitch
+south strap pair included (``make check-pin-compat`` with views/1.4 as
+reference and views/1.6/compact as abstract: 134 items the same, 0
+differences). Its views are in views/1.6/compact (``make
+low-power-compact-views``, ``make low-power-compact-handoff``), its GDS is
+``make low-power-compact-gds`` (build/low_power_compact/flow/7_eco.gds).
+
+Clock latency in func mode on its sign-off parasitics, as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60, min / mean / max (ns)
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - clk_dsp
+     - 2.994 / 3.259 / 3.481
+     - 1.655 / 1.778 / 1.893
+     - 1.096 / 1.175 / 1.250
+   * - clk_smp
+     - 2.811 / 3.034 / 3.196
+     - 1.528 / 1.642 / 1.718
+     - 1.009 / 1.086 / 1.131
+
+Port slack at ss (setup) and ff (hold), as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - smp_i, smp_q, smp_valid (input, 6.5 ns)
+     - clk_smp
+     - +4.781
+     - +0.156
+   * - m_axis_tready (input, 6.0 ns)
+     - clk_dsp
+     - +1.109
+     - +0.324
+   * - sched_data, sched_valid (input, 5.5 ns)
+     - clk_dsp
+     - +1.602
+     - +0.516
+   * - m_axis_tdata, m_axis_tvalid, m_axis_tlast (output, 5.0 ns)
+     - clk_dsp
+     - +2.722
+     - +0.361
+   * - sched_ready (output, 5.0 ns)
+     - clk_dsp
+     - +2.766
+     - +0.820
+   * - ring_in (input, 40 ns)
+     - clk_ring
+     - +53.369
+     - +0.435
+   * - ring_out (output, 60 ns)
+     - clk_ring
+     - +35.660
+     - +0.258
 
 SRAM estimates
 --------------

@@ -60,6 +60,135 @@ runs that the table names. The run records are in runs/.
      - release 1.1's function on its die, pins and straps with each SRAM
        clocked only when accessed: 65.2 mW on the workload against 103.4
        mW; 1.0 to 1.4 rebuild to their committed sums
+   * - 1.6
+     - 02421e8
+     - r38, r39, r40, r41, release run r43
+     - 1.5's function in the slots of 1.2 and 1.4, each on that release's
+       die, pins and straps: the 90 MHz grade at 67.2 mW against 109.8 mW,
+       the compact derivative at 65.3 mW against 102.7 mW; 1.0 to 1.5
+       rebuild to their committed sums
+
+Release 1.6
+-----------
+
+Release 1.6 brings release 1.5's SRAM clock gating to the other two slots,
+with two layouts of 1.5's function. The 90 MHz grade supersedes release 1.2
+in its slot, and the compact derivative supersedes release 1.4 in its slot.
+Each has the pins and met5 straps of the release that it replaces (``make
+check-pin-compat``: the grade against views/1.1, the compact derivative
+against views/1.4, 134 items the same each), so a floorplan made for 1.2 or
+1.4 takes it as it is; balance the chip's clk_dsp tree to its own clock
+latency (doc/integration.rst, section Low-power release 1.6). Releases 1.0
+to 1.5 stay as they are and rebuild to their committed GDS sums, and 1.2
+and 1.4 remain available for their slots.
+
+- Where 1.2's and 1.4's power went (runs/r38_power_breakdown.rst): 36 mW of
+  the drop analysis in each, and the SRAMs' clock edges, 43.22 mW at 90 MHz
+  and 38.42 mW at 80 MHz. The accesses of the workload are the same at
+  either clock; at 11.111 ns it runs 28,380 cycles against 25,460.
+- What changed: 1.5's RTL patch as it is, the grade synthesized from it at
+  its own constraints and the compact derivative on 1.5's netlist. Each
+  layout keeps its slot's floorplan. The grade balances clk_dsp 0.3 ns under
+  its latest branch, as 1.5 does. The compact derivative splits top groups
+  far from the clk_dsp controller and leaves the ring tree's small groups
+  unmerged. In both, the ECO stage puts a delay buffer in front of the two
+  earliest clk_dsp branches (runs/r39_low_power_16_layout.rst). On the
+  compact derivative the npc spacer goes on the notch's side of mirrored
+  and2_0 cells, and a met3 patch fills a hole that the router left under
+  the minimum hole area, both after sign-off's DRC found them. Four settings
+  are new in the shared scripts, each off by default.
+- The gating check now holds each macro's accesses to the workload's own
+  counts, and catches the store's select held at 1 (mutant 20 of 1.5's
+  draw) on a copy of the RTL, which it could not before.
+- The timing reports read sign-off's parasitics before the mode
+  constraints, as sign-off does, and agree with its worst figures within 4
+  ps (runs/r41_report_loading.rst).
+- CI synthesizes the grade, places both, proves each placed netlist equal to
+  1.5's RTL, and runs the early check, floorplan check, pin comparison and
+  gating check of each. ``make signoff`` builds and signs off eight layouts.
+
+The sign-off runs of r40 ended in SIGNOFF PASS for both layouts
+(runs/r40_low_power_16_signoff.rst), and every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.6 grade, 90 MHz
+     - 1.2, 90 MHz (r24)
+     - 1.6 compact
+     - 1.4, compact (r32)
+   * - Power on the workload, estimate
+     - 67.2 mW
+     - 109.8 mW
+     - 65.3 mW
+     - 102.7 mW
+   * - of which the drop analysis's 4 mW a SRAM
+     - 36 mW
+     - 36 mW
+     - 36 mW
+     - 36 mW
+   * - of which the SRAMs' clock edges
+     - 0.91 mW
+     - 43.22 mW
+     - 0.90 mW
+     - 38.42 mW
+   * - Energy of the workload
+     - 21.21 uJ
+     - 34.67 uJ
+     - 20.80 uJ
+     - 32.71 uJ
+   * - Eight instances
+     - 537.4 mW
+     - 878.3 mW
+     - 522.1 mW
+     - 821.3 mW
+   * - clk_dsp insertion and skew at ss, sign-off's parasitics
+     - 3.478 ns, 0.442 ns
+     - 3.496 ns, 0.578 ns
+     - 3.481 ns, 0.488 ns
+     - 3.415 ns, 0.507 ns
+   * - Setup slack at ss: func, capture / shift
+     - +0.636, +0.309 / +3.165 ns
+     - +0.915 / +2.191 ns
+     - +0.888, +0.812 / +4.721 ns
+     - +0.717, +0.704 / +3.724 ns
+   * - Hold slack at ff
+     - +0.097 ns
+     - +0.100 ns
+     - +0.118, capture and shift +0.110 ns
+     - +0.089 / +0.100 ns
+   * - Half-cycle SRAM read slack at ss
+     - +1.982 ns
+     - +1.874 ns
+     - +2.550 ns
+     - +2.221 ns
+   * - Static IR drop, estimate
+     - 0.074% (1.33 mV)
+     - 0.079%
+     - 0.068% (1.23 mV)
+     - 0.075% (1.35 mV)
+
+Power is an estimate, as for 1.5: the SRAMs have typical views only, and
+their views charge a deselected edge as much as an access.
+
+The release run r43 rebuilt all eight layouts from a clean checkout of
+02421e8 to every committed GDS and view sum and signed off both 1.6
+layouts there; CI ran beside it (runs/r43_release.rst).
+
+Open in release 1.6:
+
+- Mutants 7, 20 and 29 of sign-off's draw survive on both layouts, as on
+  1.5. Mutant 20 is now caught by ``make test-gating-check`` on a copy of
+  the RTL; the locked bench still cannot see it.
+- The project's port report reads output ports about 0.195 ns below
+  sign-off's figures (m_axis_tdata[19] on 1.5: +2.084 against +2.279 ns),
+  because the place-and-route tool's timer takes a reference pin's early
+  arrival for an output delay; the inputs agree within 3 ps.
+- Read flops stand up to 1204 um from dout0 on the grade and 1420 um on
+  the compact derivative; the half-cycle read slack holds on both.
+- The grade's latest clk_dsp register comes 22 ps under the 3.5 ns limit,
+  and the compact derivative's 19 ps.
 
 Release 1.5
 -----------
@@ -166,7 +295,8 @@ Open in release 1.5:
 - The project's worst-path report reads one shift port hold (scan_in[4]
   into the ring node) at +0.002 ns at ff where sign-off reads +0.290 ns; its
   port hold figures in shift stand below sign-off's, for a cause not
-  established.
+  established. (Release 1.6 found the cause and corrected the report;
+  sign-off's figure for the path is +0.040 ns, runs/r41_report_loading.rst.)
 - Read flops stand up to 1096 um from dout0 (bank 0 phase 0, median 850
   um); the half-cycle read slack, the target, is at least +3.273 ns.
 - The bench runs at 12.5 ns only on 1.5.

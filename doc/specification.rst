@@ -649,7 +649,9 @@ Release 1.2 is a faster grade of release 1.1 for payload processors that run
 clk_dsp at 90 MHz from the chip PLL. It is laid out again from synthesis at
 its own clock, on the outline, pins and straps of release 1.1, so that both
 grades fit the same slot. Releases 1.0 and 1.1 stay as they are. What the
-grade does not change stays as above.
+grade does not change stays as above. Release 1.6 lays the grade out again
+with release 1.5's SRAM clock gating and supersedes 1.2 for the slot
+(`Low-power release 1.6`_).
 
 - clk_dsp is 11.111 ns in func and capture, and the clk_dsp OCC gives its
   capture pulses at that rate. clk_smp, clk_ring and scan_clk keep their
@@ -692,7 +694,9 @@ eight on the chip. It is laid out again from the synthesis of release 1.1's
 RTL, with a floorplan derived anew for the smaller outline. Releases 1.0,
 1.1 and 1.2 stay as they are. Release 1.4 lays the same slot out again with
 its clk_dsp tree rebuilt, and supersedes release 1.3 for the slot (`Release
-1.4`_ below); the rest of this section holds for both.
+1.4`_ below); the rest of this section holds for both. Release 1.6 lays the
+slot out again with release 1.5's SRAM clock gating and supersedes 1.4
+(`Low-power release 1.6`_).
 
 Its own figures
 ~~~~~~~~~~~~~~~
@@ -960,3 +964,90 @@ clock edges fall from 38.42 to 0.90 mW. Sign-off's figure includes the drop
 analysis's 36 mW, 4 mW for each of the nine macros, which no design change
 moves; the design sets the rest. Power is an estimate: the SRAMs have typical
 views only, and their views charge a deselected edge as much as an access.
+
+Low-power release 1.6
+---------------------
+
+Release 1.6 brings release 1.5's SRAM clock gating to the other two slots.
+It has two layouts of 1.5's function, each laid out again from synthesis
+and pin-compatible with the release whose slot it takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Slot
+     - clk_dsp
+     - Die, keep-out, pins and straps
+     - Power goal
+   * - 90 MHz grade (``make low-power-90-*``)
+     - release 1.2's
+     - 11.111 ns, constraints/grade90
+     - release 1.1's abstract (views/1.1)
+     - at most 76.8 mW, 30% below 1.2's 109.8 mW
+   * - compact derivative (``make low-power-compact-*``)
+     - release 1.4's
+     - 12.5 ns, constraints/
+     - release 1.4's abstract (views/1.4)
+     - at most 71.8 mW, 30% below 1.4's 102.7 mW
+
+The RTL is 1.5's: the same patch (low_power/), applied by make to a copy of
+release 1.1's patched RTL. The grade is synthesized from it with the
+grade's constraints and left-out cells, as release 1.2 is from 1.1's RTL;
+the compact derivative has 1.5's constraints and takes 1.5's netlist.
+Releases 1.0 to 1.5 stay as they are.
+
+Targets of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each layout is held to every target of `Sign-off targets`_ at its own clock
+and outline, with the grade's changes of `Speed grade at 90 MHz`_ and the
+compact derivative's figures of `Its own figures`_, and in addition:
+
+- power on the sustained workload at most the goal above, with 4 mW a SRAM
+  in the drop analysis, a goal of the layout's sign-off configuration;
+- each SRAM clocked on clk0 in exactly the cycles of the workload that
+  access it, never on clk1, and as often as the workload's bursts give
+  (``make gating-check`` on the final netlist at the layout's period, on
+  the placed netlist in CI);
+- for the grade, clk_dsp at most 11.111 ns, a goal of its configuration,
+  whose modes read constraints/grade90 (``make check-grade``);
+- pins and straps equal to those of the abstract of the release whose slot
+  it takes (``make check-pin-compat`` against views/1.1 or views/1.4).
+
+Trees of release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+Each layout keeps the floorplan and placement settings of its slot
+(flow/low_power_90.tcl, flow/low_power_compact.tcl;
+runs/r39_low_power_16_layout.rst). The trees differ where each layout's
+own breakdown on sign-off's parasitics named a cause:
+
+- The grade balances clk_dsp 0.3 ns under its latest branch, as 1.5 does on
+  the same floorplan: at 0.1 ns its latest register sat behind a delay
+  buffer of a balanced branch.
+- In the compact derivative, top groups whose centre lies more than 1300 um
+  from the controller are split to at most 700 um, so that the estimator's
+  group north of the banks no longer hangs on one tree buffer at its centre,
+  and the ring tree's small top groups are not merged, since its top groups
+  drive its leaf drivers directly.
+- In both, the ECO stage puts a delay buffer in front of the top tree
+  buffers of the two earliest clk_dsp branches, whose trunks come out of
+  routing faster than the tree stage estimates.
+
+On sign-off's parasitics at ss (run r40) clk_dsp reaches its registers in
+3.036 to 3.478 ns on the grade (skew 0.442 ns) and 2.994 to 3.481 ns on
+the compact derivative (0.488 ns), in func and capture.
+
+Power of release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+The accesses of the workload are set by its bursts and do not change with
+the clock: 1,024 for bank phases 0, 1 and 3, 2,048 for phase 2 and 256 for
+the store. At 11.111 ns the workload runs 28,380 clk_dsp cycles, against
+25,460 at 12.5 ns, so an SRAM clock edge costs more a second at 90 MHz and
+the grade saves more. The SRAMs' clock edges fall from 43.22 to 0.91 mW on
+the grade and from 38.42 to 0.90 mW on the compact derivative (runs r38
+and r40), which brings the grade to 67.2 mW against 109.8 mW and the compact
+derivative to 65.3 mW against 102.7 mW, each with the drop analysis's 36
+mW.

@@ -298,6 +298,36 @@ before timing repair.
      - 0
      - 504,702 / 507,418 / 497,157 / 495,713 / 499,029
      - :doc:`r37_release`
+   * - r39
+     - release 1.5's patched RTL: the 90 MHz grade's netlist (38,363 cells) and 1.5's (36,348) in the slots of 1.2 and 1.4
+     - tree settings judged at the tree stage and after routing, four grade and five compact layouts routed; ECO delay buffers on the two earliest clk_dsp branches of each, the compact's far top groups split, npc spacers on the notch's side and a met3 patch
+     - +0.402 / +0.678 (flow's extraction)
+     - 0
+     - +0.102 / +0.121
+     - 0 (peak 147% and 139% in one cell)
+     - 0
+     - 510,879 / 498,100
+     - :doc:`r39_low_power_16_layout`
+   * - r40
+     - release 1.6's two netlists, 38,354 and 36,339 cells
+     - whole sign-off of both 1.6 layouts with --record, SIGNOFF PASS, and their own checks; 67.170 and 65.260 mW
+     - +0.309 / +0.812
+     - 0
+     - +0.097 / +0.110
+     - 0
+     - 0
+     - 510,890 / 498,100
+     - :doc:`r40_low_power_16_signoff`
+   * - r43
+     - all eight layouts from a clean checkout of 02421e8
+     - release run: every layout rebuilt to its committed GDS and view sums in 28.7 minutes, both 1.6 layouts signed off
+     - +0.309 / +0.812 (1.6)
+     - 0
+     - +0.097 / +0.110 (1.6)
+     - 0
+     - 0
+     - 510,890 / 498,100 (1.6)
+     - :doc:`r43_release`
 
 Verification runs:
 
@@ -344,3 +374,11 @@ Verification runs:
      - release 1.1's power on the workload by part, from sign-off's power output, and the access share of each SRAM
      - 103.402 mW: 36 mW of the drop analysis, 38.418 mW of SRAM clock edges; banks accessed in 4.02% or 8.04% of the cycles, the store in 1.01%
      - :doc:`r34_power_breakdown`
+   * - r38
+     - power of releases 1.2 and 1.4 by part, and the workload's cycles and accesses at 11.111 ns
+     - 109.783 and 102.658 mW, of which 43.217 and 38.418 mW SRAM clock edges; 28,380 cycles at 11.111 ns, the same accesses
+     - :doc:`r38_power_breakdown`
+   * - r41
+     - the project's timing reports against sign-off's on release 1.5, path by path
+     - the constraints were read before the parasitics; after the fix every worst figure within 4 ps of sign-off's, outputs 0.195 ns pessimistic
+     - :doc:`r41_report_loading`
