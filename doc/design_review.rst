@@ -592,7 +592,8 @@ netlists (runs r04, r06, r11, r21 and r22).
      - medium
      - 1.6 adds no RTL patch; its files are in low_power_slots/, and
        low_power/ is unchanged.
-     - release run r43, which rebuilt 1.5 to its committed GDS sum
+     - release runs r43 and r44, which rebuilt 1.5 to its committed GDS sum;
+       r44 signed it off again
 
 The reviewers also checked the following and found them sound: the rates
 through the FIFO (at most 64 Msps written, 80 MHz read), the bank mapping

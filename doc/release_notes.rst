@@ -62,7 +62,7 @@ runs that the table names. The run records are in runs/.
        mW; 1.0 to 1.4 rebuild to their committed sums
    * - 1.6
      - 02421e8
-     - r38, r39, r40, r41, release run r43
+     - r38, r39, r40, r41, release runs r43 and r44
      - 1.5's function in the slots of 1.2 and 1.4, each on that release's
        die, pins and straps: the 90 MHz grade at 67.2 mW against 109.8 mW,
        the compact derivative at 65.3 mW against 102.7 mW; 1.0 to 1.5
@@ -174,7 +174,13 @@ their views charge a deselected edge as much as an access.
 
 The release run r43 rebuilt all eight layouts from a clean checkout of
 02421e8 to every committed GDS and view sum and signed off both 1.6
-layouts there; CI ran beside it (runs/r43_release.rst).
+layouts there; CI ran beside it (runs/r43_release.rst). The release run
+r44, ``make signoff`` from a clean checkout of ae05bbd (the same build
+inputs), rebuilt all eight layouts to the same sums and signed off every
+one of them, each with its own checks: SIGNOFF PASS for all eight
+configurations in 157 minutes at a peak of 34.8 GB, against 166 minutes
+and 32 GB for six layouts in r37. CI beside it passed 57 of 57 steps in
+541 s (runs/r44_release.rst).
 
 Open in release 1.6:
 

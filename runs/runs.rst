@@ -328,6 +328,16 @@ before timing repair.
      - 0
      - 510,890 / 498,100 (1.6)
      - :doc:`r43_release`
+   * - r44
+     - TAPS 8, the ECO's patched copy, the 90 MHz grade, the compact derivatives of 1.3 and 1.4, release 1.5 and both 1.6 layouts
+     - release run from a clean checkout of ae05bbd (release 1.6's build inputs of 02421e8), all eight layouts SIGNOFF PASS, 157 minutes, peak 34.8 GB
+     - +1.000 / +0.915 / +0.465 / +0.704 / +0.569 / +0.309 / +0.812
+     - 0
+     - +0.078 / +0.100 / +0.056 / +0.089 / +0.040 / +0.097 / +0.110
+     - 0
+     - 0
+     - 504,702 / 507,418 / 497,157 / 495,713 / 499,029 / 510,890 / 498,100
+     - :doc:`r44_release`
 
 Verification runs:
 

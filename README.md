@@ -20,17 +20,17 @@ Each slot has one current release. Every release's history and figures are in
 
 | Slot | Current release | Commit | Sign-off | Views |
 |---|---|---|---|---|
-| Full slot, clk_dsp 80 MHz | 1.5, each SRAM clocked only when accessed, 65.2 mW | 95e483d | r36, SIGNOFF PASS | views/1.5 |
-| Full slot, clk_dsp 90 MHz | 1.6, the 90 MHz grade with 1.5's SRAM clock gating, 67.2 mW | 02421e8 | r40, SIGNOFF PASS | views/1.6/grade90 |
-| Compact slot, clk_dsp 80 MHz | 1.6, the compact derivative with 1.5's SRAM clock gating, 65.3 mW | 02421e8 | r40, SIGNOFF PASS | views/1.6/compact |
+| Full slot, clk_dsp 80 MHz | 1.5, each SRAM clocked only when accessed, 65.2 mW | 95e483d | r36, r44: SIGNOFF PASS | views/1.5 |
+| Full slot, clk_dsp 90 MHz | 1.6, the 90 MHz grade with 1.5's SRAM clock gating, 67.2 mW | 02421e8 | r40, r44: SIGNOFF PASS | views/1.6/grade90 |
+| Compact slot, clk_dsp 80 MHz | 1.6, the compact derivative with 1.5's SRAM clock gating, 65.3 mW | 02421e8 | r40, r44: SIGNOFF PASS | views/1.6/compact |
 
 Release 1.6 supersedes 1.2 (109.8 mW) in the 90 MHz slot and 1.4 (102.7 mW) in the compact slot; both stay as
 they are and rebuild to their GDS sums, as do 1.0, 1.1, 1.3 and 1.5. Each layout has the die, pins and met5
 straps of the release it replaces (`make check-pin-compat`: the grade and 1.5 against views/1.1, the compact
 derivative against views/1.4, 134 of 134 items the same each), so a floorplan made for that release takes it as
-it is. The release run r43, from a clean checkout of 02421e8, rebuilt all eight layouts to every
-committed GDS and view sum and signed off both 1.6 layouts ([runs/r43_release.rst](runs/r43_release.rst)); it
-did not sign off 1.0 to 1.5 again, whose sums r37 signed off.
+it is. The release run r44, `make signoff` from a clean checkout of ae05bbd (02421e8's build inputs), rebuilt
+all eight layouts to every committed GDS and view sum and signed off each of them with its own checks: SIGNOFF
+PASS for all eight configurations ([runs/r44_release.rst](runs/r44_release.rst)).
 
 ## Targets and results
 
@@ -70,9 +70,9 @@ port row come from the reports of r36; the port row is r41's, with the reports c
 
 ## Closed and open
 
-Closed for release 1.6: the power goals of both layouts, every target in the table above, and the review cases
-H1 to H3 and Q1 to Q5 ([doc/design_review.rst](doc/design_review.rst)); what each earlier release closed is in
-the release notes. Open:
+Closed for release 1.6: the power goals of both layouts, every target in the table above, the review cases
+H1 to H3 and Q1 to Q5 ([doc/design_review.rst](doc/design_review.rst)), and the release run r44 with every
+layout signed off; what each earlier release closed is in the release notes. Open:
 
 - Release 1.3's clk_dsp insertion delay, 3.733 ns against 3.5 ns, stays in [signoff/pending](signoff/pending)
   with its causes from run r31's breakdown. 1.4 and now 1.6 take the slot.
@@ -113,13 +113,14 @@ It runs sign-off's lock, design, bench, coverage and mutant checks on the RTL an
 the own simulations and the faults each must catch, and for 1.0, 1.2 to 1.5 and both 1.6 layouts synthesis,
 placement, equivalence of the placed netlist, the early sign-off check and the floorplan check, the pin
 comparison of the committed abstracts, and the gating check on the placed netlists of 1.5 and 1.6 with its
-failing copies. It ends with `N passed, N failed` (57 steps in 544 s on ed4afae, r43; 56 of 57 in 1291 s on 02421e8 on a loaded machine, where the
-solver left one negative proof undecided). CI does not route.
+failing copies. It ends with `N passed, N failed` (57 of 57 in 541 s on ae05bbd beside r44's builds; 56 of 57 in
+1291 s on 02421e8 on a loaded machine in r43, where the solver left one negative proof undecided). CI does not
+route.
 
 `make signoff` builds all eight layouts to GDS and views, three at a time, signs each off with its own
-configuration in signoff/, two at a time, and runs the project's own checks on each. r43 built the eight layouts in 28.7 minutes; a whole run with every
-sign-off was not timed for eight layouts (r37 took 166 minutes for six, at a peak of 32 GB). Make
-build/ a link to a folder with about 35 GB free first. The layout flow pins its thread count (THREADS = 4), so a
+configuration in signoff/, two at a time, and runs the project's own checks on each: 157 minutes on 15 cores
+in r44, at a peak of 34.8 GB in use, the builds 15.5 minutes of it (r37: 166 minutes for six layouts, 32 GB).
+Make build/ a link to a folder with about 35 GB free first. The layout flow pins its thread count (THREADS = 4), so a
 rebuild gives the same GDS.
 
 | Command | What it does |
