@@ -53,6 +53,9 @@ after the estimator has finished.
 
    * - Interval
      - clk_dsp cycles
+   * - the read of a landing's last sample from the sample FIFO to
+       demod_start, no burst waiting
+     - 1
    * - demod_start to estimator done
      - 2L + 64
    * - done to the first symbol

@@ -302,7 +302,9 @@ in BURSTS_MARKED. The burst is the 2048 resampled samples from W on. Timing
 recovery can therefore place a first symbol that arrives from 2.5 samples
 early up to, but not including, 1.5 samples late. A first symbol exactly 1.5
 samples late lands one symbol late, so the schedule must keep arrivals inside
-that range.
+that range. These are the limits for a noiseless burst. Near either limit,
+noise can move the choice to the neighbouring symbol, so the schedule must
+keep arrivals inside the range with a margin for the noise level.
 
 Landing and dropping
 ~~~~~~~~~~~~~~~~~~~~
@@ -470,9 +472,18 @@ read. For a read refused by the domain (0x83 after launch), B3 to B6 leave as
 With all clocks at their nominal rates, an access completes well within one
 frame time, so frames can follow back to back to either domain. 0x81 and 0x84
 then occur only around a reset of the target domain (see `Resets`_), or when
-its clock is much slower or stopped, and you can provoke them that way. An access that ended late
-completes its handshake in the background, and the domain answers 0x81 until
-it has.
+its clock is slow or stopped, and you can provoke them that way. The request
+launched with B7 reaches the domain through two flip-flops and is answered at
+the third edge of the domain's clock. The node takes the answer two clk_ring
+cycles after the first clk_ring edge that follows it, and must have it within
+six cycles of the launch. Withdrawing the request and the answer takes the
+same again, and the channel must be free by the seventh cycle for the next
+frame's B7. Frames that follow back to back to a domain are therefore never
+answered 0x81 while three periods of its clock fit in one clk_ring period
+(33 ns at the nominal 100 ns), and a lone access can end late once three
+periods of its clock exceed four clk_ring periods (133 ns). An access that
+ended late completes its handshake in the background, and the domain answers
+0x81 until it has.
 
 Registers
 ---------
@@ -605,7 +616,8 @@ Sample domain (B1 bit 1 = 1)
      - STATUS
      - ro
      - 0x0
-     - [0] counting (the first sample after run has been taken)
+     - [0] counting: 1 once the first sample after run is set has been
+       taken, 0 while run is 0
    * - 0x02
      - NCO_FREQUENCY
      - rw
@@ -639,7 +651,7 @@ Sample domain (B1 bit 1 = 1)
 
 NCO_FREQUENCY, RESAMPLER_STEP and the coefficients form the sample domain's
 configuration, and writes to them are refused while smp CTRL.run is 1. Taps k
-at or above the build's TAPS parameter (6 by default) do not exist. They read
+at or above the build's TAPS parameter (8 by default) do not exist. They read
 0, and a write to them is refused.
 
 Counters

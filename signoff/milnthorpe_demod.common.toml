@@ -100,7 +100,7 @@ reason = "Gray pointers, one bit changing per write or read"
 [[crossing]]
 scheme = "qualified"
 from = ["u_sample_fifo.g_word[*].word"]
-reason = "FIFO words written a cycle before the write pointer moves, and read only behind the synchronized write pointer"
+reason = "each FIFO word is written at the clk_smp edge that moves the write pointer, and is stable when read because the read side sees the pointer only through its synchronizer and the extra stage behind it"
 
 # Register arrays
 [[retimed]]
