@@ -551,6 +551,7 @@ include compact/compact.mk
 include low_power/low_power.mk
 include low_power_slots/low_power_slots.mk
 include eco/burst_report/burst_report.mk
+include handshake/handshake.mk
 include scripts/abstracts.mk
 
 .PHONY: FORCE

@@ -561,12 +561,20 @@ Core domain (B1 bit 1 = 0)
      - 0x0
      - preamble pattern, two bits a symbol
 
-STATUS.idle is 1 while no burst is landing and neither bank is held, so it
-reads 1 after reset. STATUS.dropped is set by every burst that is counted in
-BURSTS_DROPPED and holds until you clear it, so you can see whether a burst
-was dropped since your last clearing write without comparing counter reads.
-Releases 1.0 and 1.0.1 do not have dropped, and bit 2 reads 0 there. A write
-to STATUS is accepted at any time. It clears length_error if bit 1 is 1 and
+STATUS.idle is 1 once every schedule word taken has its outcome and no burst
+is in the core domain, so it reads 1 after reset. A word counts from its
+transfer until the sample domain passes it, or until its start bit arrives in
+the core domain, where the burst is dropped, ignored or starts to land, or
+until the sample domain stops. A burst counts from its landing until its last
+beat is taken. STATUS.idle is therefore 0 while a word waits, is armed or
+travels as a start bit through the sample FIFO, while a bank is held, and
+while symbols of a burst are still in the output stream.
+
+STATUS.dropped is set by every burst that is counted in BURSTS_DROPPED and
+holds until you clear it, so you can see whether a burst was dropped since
+your last clearing write without comparing counter reads. Releases 1.0 and
+1.0.1 do not have dropped, and bit 2 reads 0 there. A write to STATUS is
+accepted at any time. It clears length_error if bit 1 is 1 and
 dropped if bit 2 is 1, and a 0 in either bit leaves that bit as it is. The
 sample domain's STATUS is read-only, and a write to it is refused.
 
@@ -679,9 +687,9 @@ After the resets, you configure the block in this order:
    sample domain active.
 
 To change the core configuration, clear dsp CTRL.run, which stops new words
-but not those already taken. Then wait until the last of those bursts has
-landed and been demodulated, so that STATUS.idle reads 1, and write the new
-values. To change the sample
+but not those already taken. Then wait until STATUS.idle reads 1, which it
+does once the burst of every word taken has been demodulated and streamed or
+has ended as passed, ignored or dropped, and write the new values. To change the sample
 configuration, clear smp CTRL.run, which also clears the count, both held
 words and any landing burst.
 
@@ -703,23 +711,30 @@ A reset alone
        both banks and the output FIFO are emptied. m_axis_tvalid and
        sched_ready go low at once, so a burst being streamed ends without
        tlast.
-     - The sample domain clears its armed word and keeps counting. The
+     - The sample domain clears its armed word and keeps counting. A word
+       transferred just before the reset can still be taken there as sent,
+       and is then cleared as an armed word or counted as passed. The
        sample FIFO is cleared and stays empty until the core domain leaves
-       reset. Frames to the core domain get 0x82.
+       reset. Frames to the core domain get 0x82. An access that the core
+       domain answered just before the reset ends with its answer, or as
+       late (0x84).
    * - smp_rst_n
      - Registers back to their reset values, run and the count cleared. The
        armed word is cleared and no sample is taken.
-     - The core domain sees the sample domain stop. sched_ready goes low,
+     - The core domain sees the sample domain stop. An access that the
+       sample domain answered just before the reset ends with its answer,
+       or as late (0x84). sched_ready goes low,
        the waiting word and its handshake are cleared, and a landing burst is
        abandoned. A word transferred before sched_ready fell is lost. Bursts
        already landed are demodulated and streamed as usual, and the core
        registers keep their values. Frames to the sample domain get 0x82.
    * - ring_rst_n
      - The delay line empties, ring_out_valid goes low and the frames inside
-       the node are lost. Both requests are withdrawn.
+       the node are lost. Both requests are withdrawn, and the address, data
+       and write bit of each access keep their values.
      - Nothing. The core and sample registers keep their values and traffic
        goes on. An access whose request had already reached a domain may
-       still complete there.
+       still complete there, and then does so whole.
 
 The frame timer must send its words again after a dsp or smp reset, and the
 host must configure the reset domain again and set its run bit.

@@ -194,6 +194,13 @@ holds it stable:
 - the FIFO's Gray pointers, and each side's out-of-reset level into the other
   side's FIFO control, so that a reset of either side clears the whole FIFO.
 
+The data that a handshake presents have no reset: the ring node's access
+fields, each register block's read data and status, the schedule word and
+burst_timer's passed flag. Each stays as given until the side that holds it
+starts its next transfer. A reset of that side withdraws only its request or
+acknowledge, so the other side, which can still take the data for a cycle
+of its own clock, takes them whole.
+
 The minimum reset lengths and what each reset does to the other domains are
 given in :doc:`interface`, sections Clocks and resets and Resets.
 
