@@ -76,20 +76,9 @@ scheme = "synchroniser"
 from = ["*request*", "*acknowledge*"]
 reason = "4-phase request and acknowledge levels, each through sync_2ff in the receiving domain"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.access_address", "u_ring_node.access_data", "u_ring_node.access_write"]
-reason = "register access held by the ring node while its request is high, and taken by the register block only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_dsp_regs.read_data", "u_dsp_regs.status", "u_smp_regs.read_data", "u_smp_regs.status"]
-reason = "read data and status held by the register block while its acknowledge is high, and taken by the ring node only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_burst_writer.waiting_word"]
-reason = "schedule word held by burst_writer while its request is high, and taken by burst_timer only after the synchronized request"
+# The data of the three handshakes are in milnthorpe_demod.handshakes.toml
+# (release 1.8) and milnthorpe_demod.handshakes_1.7.toml (releases 1.0 to
+# 1.7), because their resets differ
 
 # Sample FIFO
 [[crossing]]

@@ -1,4 +1,4 @@
-include = ["signoff/milnthorpe_demod.limits.toml", "signoff/milnthorpe_demod.common.toml"]
+include = ["signoff/milnthorpe_demod.limits.toml", "signoff/milnthorpe_demod.common.toml", "signoff/milnthorpe_demod.handshakes_1.7.toml"]
 design = "eco/burst_report/design_90.json"
 
 # Modes at the clk_dsp period of constraints/grade90/grade.tcl
