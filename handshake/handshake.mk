@@ -74,12 +74,13 @@ handshake-equivalence-90: $(HANDSHAKE_SYNTH_90)/$(TOP).v
 # The layout targets of one 1.8 layout. Arguments: $1 the target prefix, $2
 # the build folder, $3 the settings file, $4 the hand-off folder, $5 the
 # sign-off configuration's name, $6 the netlist, $7 the variables that set
-# its constraints and grade file, $8 the abstract whose pins it takes, $9
+# its constraints and grade file, $8 the abstract whose pins it takes and
+# the settings file that its own sources, each an input of every stage, $9
 # the abstract of release 1.7 in the same slot, with which its own is
 # compared, $10 its design file.
 define handshake_layout
 $(1)_FLOW := $(2)/flow
-$(1)_MAKE = $$(MAKE) NETLIST=$(6) FLOW=$(2)/flow FLOW_SETTINGS=$(3) FLOW_INPUTS=$(8) $(7) HANDOFF=$(4) \
+$(1)_MAKE = $$(MAKE) NETLIST=$(6) FLOW=$(2)/flow FLOW_SETTINGS=$(3) FLOW_INPUTS="$(8)" $(7) HANDOFF=$(4) \
   REPORTS=$(2)/reports LAYOUT_REPORTS=$(2)/reports CHECKS_BUILD=$(2)/checks \
   RESET_X_RTL=$$(HANDSHAKE_SOURCE)/rtl BENCH_X_SOURCE=$$(HANDSHAKE_SOURCE) \
   SIGNOFF_PARASITICS=build/signoff/$(5)/parasitics PENDING_NAME=$(5) \
@@ -138,8 +139,8 @@ endef
 $(eval $(call handshake_layout,handshake-full,$(HANDSHAKE_DIR)/full,$(LOW_POWER_SETTINGS),views/1.8/full,$(TOP)_handshake,$(HANDSHAKE_SYNTH)/$(TOP).v,GRADE_CONFIG=signoff/$(TOP)_handshake.toml=constraints/grade.tcl,views/1.1/milnthorpe_demod.lef,views/1.7/full/milnthorpe_demod.lef,handshake/design.json))
 
 # The 90 MHz grade in the slot of releases 1.2, 1.6 and 1.7
-$(eval $(call handshake_layout,handshake-90,$(HANDSHAKE_DIR)/grade90,$(LOW_POWER_90_SETTINGS),views/1.8/grade90,$(TOP)_90_handshake,$(HANDSHAKE_SYNTH_90)/$(TOP).v,CONSTRAINTS=$(GRADE90_CONSTRAINTS) GRADE_FILE=$(CURDIR)/$(GRADE90_CONSTRAINTS)/grade.tcl GRADE_CONFIG=signoff/$(TOP)_90_handshake.toml=$(GRADE90_CONSTRAINTS)/grade.tcl,views/1.1/milnthorpe_demod.lef,views/1.7/grade90/milnthorpe_demod.lef,handshake/design_90.json))
+$(eval $(call handshake_layout,handshake-90,$(HANDSHAKE_DIR)/grade90,flow/handshake_90.tcl,views/1.8/grade90,$(TOP)_90_handshake,$(HANDSHAKE_SYNTH_90)/$(TOP).v,CONSTRAINTS=$(GRADE90_CONSTRAINTS) GRADE_FILE=$(CURDIR)/$(GRADE90_CONSTRAINTS)/grade.tcl GRADE_CONFIG=signoff/$(TOP)_90_handshake.toml=$(GRADE90_CONSTRAINTS)/grade.tcl,views/1.1/milnthorpe_demod.lef $(LOW_POWER_90_SETTINGS),views/1.7/grade90/milnthorpe_demod.lef,handshake/design_90.json))
 
 # The compact derivative in the slot of releases 1.4, 1.6 and 1.7, on the
 # full slot's netlist
-$(eval $(call handshake_layout,handshake-compact,$(HANDSHAKE_DIR)/compact,$(LOW_POWER_COMPACT_SETTINGS),views/1.8/compact,$(TOP)_compact_handshake,$(HANDSHAKE_SYNTH)/$(TOP).v,GRADE_CONFIG=signoff/$(TOP)_compact_handshake.toml=constraints/grade.tcl,views/1.4/milnthorpe_demod.lef,views/1.7/compact/milnthorpe_demod.lef,handshake/design.json))
+$(eval $(call handshake_layout,handshake-compact,$(HANDSHAKE_DIR)/compact,flow/handshake_compact.tcl,views/1.8/compact,$(TOP)_compact_handshake,$(HANDSHAKE_SYNTH)/$(TOP).v,GRADE_CONFIG=signoff/$(TOP)_compact_handshake.toml=constraints/grade.tcl,views/1.4/milnthorpe_demod.lef $(LOW_POWER_COMPACT_SETTINGS),views/1.7/compact/milnthorpe_demod.lef,handshake/design.json))

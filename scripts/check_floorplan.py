@@ -32,6 +32,11 @@ def note(message):
 def read_settings(path):
     settings = {}
     for line in open(path):
+        # Take a sourced settings file's values, which later lines may override
+        included = re.match(r"^source\s+([\w./-]+)\s*$", line.strip())
+        if included:
+            settings.update(read_settings(included.group(1)))
+            continue
         match = re.match(r"^set\s+(\w+)\s+(\[expr \{[\d. +*/()-]+\}\]|\{[^}]*\}|\S+)\s*$", line.strip())
         if not match:
             continue
