@@ -80,13 +80,13 @@
       "+test=schedule_errors +cases=build/handshake/source/tests/cases/",
       "+test=offsets +seed=2 +then=report_meet +cases=build/handshake/source/tests/cases/",
       "+test=preamble +then=report_stalls_256 +cases=build/handshake/source/tests/cases/",
-      "+test=reset_dsp +cases=build/handshake/source/tests/cases/",
-      "+test=reset_smp +cases=build/handshake/source/tests/cases/",
+      "+test=reset_dsp +then=answer_reset_dsp +cases=build/handshake/source/tests/cases/",
+      "+test=reset_smp +then=answer_reset_smp +cases=build/handshake/source/tests/cases/",
       "+test=reset_ring +then=report_stalls_32 +cases=build/handshake/source/tests/cases/",
-      "+test=reset_all +seed=3 +cases=build/handshake/source/tests/cases/",
+      "+test=reset_all +seed=3 +then=transfer_reset +cases=build/handshake/source/tests/cases/",
       "+test=reset_all +seed=4 +verilator+rand+reset+2 +verilator+seed+4 +cases=build/handshake/source/tests/cases/",
       "+test=ring +cases=build/handshake/source/tests/cases/",
-      "+test=run_bits +cases=build/handshake/source/tests/cases/"
+      "+test=run_bits +then=idle_lock +cases=build/handshake/source/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",

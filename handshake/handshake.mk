@@ -136,7 +136,7 @@ $(1)-pictures: $(6)
 endef
 
 # The full slot of releases 1.5 and 1.7: release 1.1's die, pins and straps
-$(eval $(call handshake_layout,handshake-full,$(HANDSHAKE_DIR)/full,$(LOW_POWER_SETTINGS),views/1.8/full,$(TOP)_handshake,$(HANDSHAKE_SYNTH)/$(TOP).v,GRADE_CONFIG=signoff/$(TOP)_handshake.toml=constraints/grade.tcl,views/1.1/milnthorpe_demod.lef,views/1.7/full/milnthorpe_demod.lef,handshake/design.json))
+$(eval $(call handshake_layout,handshake-full,$(HANDSHAKE_DIR)/full,flow/handshake.tcl,views/1.8/full,$(TOP)_handshake,$(HANDSHAKE_SYNTH)/$(TOP).v,GRADE_CONFIG=signoff/$(TOP)_handshake.toml=constraints/grade.tcl,views/1.1/milnthorpe_demod.lef $(LOW_POWER_SETTINGS),views/1.7/full/milnthorpe_demod.lef,handshake/design.json))
 
 # The 90 MHz grade in the slot of releases 1.2, 1.6 and 1.7
 $(eval $(call handshake_layout,handshake-90,$(HANDSHAKE_DIR)/grade90,flow/handshake_90.tcl,views/1.8/grade90,$(TOP)_90_handshake,$(HANDSHAKE_SYNTH_90)/$(TOP).v,CONSTRAINTS=$(GRADE90_CONSTRAINTS) GRADE_FILE=$(CURDIR)/$(GRADE90_CONSTRAINTS)/grade.tcl GRADE_CONFIG=signoff/$(TOP)_90_handshake.toml=$(GRADE90_CONSTRAINTS)/grade.tcl,views/1.1/milnthorpe_demod.lef $(LOW_POWER_90_SETTINGS),views/1.7/grade90/milnthorpe_demod.lef,handshake/design_90.json))
@@ -144,3 +144,4 @@ $(eval $(call handshake_layout,handshake-90,$(HANDSHAKE_DIR)/grade90,flow/handsh
 # The compact derivative in the slot of releases 1.4, 1.6 and 1.7, on the
 # full slot's netlist
 $(eval $(call handshake_layout,handshake-compact,$(HANDSHAKE_DIR)/compact,flow/handshake_compact.tcl,views/1.8/compact,$(TOP)_compact_handshake,$(HANDSHAKE_SYNTH)/$(TOP).v,GRADE_CONFIG=signoff/$(TOP)_compact_handshake.toml=constraints/grade.tcl,views/1.4/milnthorpe_demod.lef $(LOW_POWER_COMPACT_SETTINGS),views/1.7/compact/milnthorpe_demod.lef,handshake/design.json))
+include handshake/bench.mk
