@@ -383,23 +383,23 @@ own-checks: OCC_NETLIST = $(FINAL).v
 own-checks: SCAN_CHAIN_LIST = $(FLOW)/scan.log
 own-checks: $(OWN_CHECKS) $(SIGNOFF_CHECKS)
 
-# Every layout to GDS and views, three at a time once the netlists, patched
-# copies and SRAM views that several of them read are made. Release 1.0 and
-# its ECO share a job, since the ECO starts from 1.0's layout. Each job runs
-# its own make serially, so that no two stages of one layout run at once.
+# Every layout that the build makes to GDS and views, three at a time once the
+# netlists, patched copies and SRAM views that several of them read are made.
+# Each job runs its own make serially, so that no two stages of one layout run
+# at once. The metal-only ECO of release 1.1 (eco/layout.mk) and the
+# functional ECO of release 1.7 (eco/burst_report/) stay out of it: release
+# 1.8 supersedes 1.7 in its three slots with layouts made from synthesis.
 LAYOUT_JOBS := layout-release layout-grade90 layout-compact layout-compact-b layout-low-power \
-  layout-low-power-90 layout-low-power-compact
+  layout-low-power-90 layout-low-power-compact layout-handshake-full layout-handshake-90 layout-handshake-compact
 
 .PHONY: layouts $(LAYOUT_JOBS)
 layouts:
 	$(MAKE) synth eco-source eco-synth low-power-synth low-power-90-synth $(SRAM_COPIES)
-	$(MAKE) burst-report-synth burst-report-synth-90
+	$(MAKE) handshake-synth handshake-synth-90
 	$(MAKE) -j 3 $(LAYOUT_JOBS)
 
 layout-release:
 	$(MAKE) -j 1 gds views handoff-views
-	$(MAKE) -j 1 eco-layout
-	$(MAKE) -j 1 eco-gds eco-views
 
 layout-grade90:
 	$(MAKE) -j 1 grade90-gds grade90-views
@@ -410,57 +410,62 @@ layout-compact:
 layout-compact-b:
 	$(MAKE) -j 1 compact-b-gds compact-b-views
 
-# Each release 1.7 layout follows its base in the base's job
 layout-low-power:
 	$(MAKE) -j 1 low-power-gds low-power-views
-	$(MAKE) -j 1 burst-report-full-gds burst-report-full-views
 
 layout-low-power-90:
 	$(MAKE) -j 1 low-power-90-gds low-power-90-views
-	$(MAKE) -j 1 burst-report-90-gds burst-report-90-views
 
 layout-low-power-compact:
 	$(MAKE) -j 1 low-power-compact-gds low-power-compact-views
-	$(MAKE) -j 1 burst-report-compact-gds burst-report-compact-views
+
+layout-handshake-full:
+	$(MAKE) -j 1 handshake-full-gds handshake-full-views
+
+layout-handshake-90:
+	$(MAKE) -j 1 handshake-90-gds handshake-90-views
+
+layout-handshake-compact:
+	$(MAKE) -j 1 handshake-compact-gds handshake-compact-views
 
 # Keep the sign-off command off any line that calls make, because make -n
-# runs such lines. The release layout and its ECO are signed off side by
-# side, then the 90 MHz grade and the compact derivative of release 1.3 side
-# by side while the project's own checks run on all eight layouts, then
-# release 1.4's compact derivative and release 1.5, then release 1.6's grade
-# and compact derivative, then release 1.7's full and grade layouts and last
-# its compact one, two at a time, since three sign-off runs at once can
-# outgrow the memory. The checks that read a layout's sign-off
-# parasitics wait for its run, which empties its folder when it starts.
-# Every check runs before the target fails.
+# runs such lines. Release 1.0 and release 1.8's full slot are signed off
+# side by side, then the 90 MHz grade and the compact derivative of release
+# 1.3 while the project's own checks run on every layout, then release 1.4's
+# compact derivative and release 1.5, then release 1.6's grade and compact
+# derivative, then release 1.8's grade and compact derivative, two at a time,
+# since three sign-off runs at once can outgrow the memory. The checks that
+# read a layout's sign-off parasitics wait for its run, which empties its
+# folder when it starts. Every check runs before the target fails.
+FIRST_SIGNOFFS := $(TOP) $(TOP)_handshake
 LATE_SIGNOFFS := $(TOP)_90 $(TOP)_compact
 LAST_SIGNOFFS := $(TOP)_compact_b $(TOP)_low_power
 FINAL_SIGNOFFS := $(TOP)_90_low_power $(TOP)_compact_low_power
-ECO_SIGNOFFS := $(TOP)_burst_report $(TOP)_90_burst_report
-ECO_LAST_SIGNOFF := $(TOP)_compact_burst_report
+HANDSHAKE_SIGNOFFS := $(TOP)_90_handshake $(TOP)_compact_handshake
 
 signoff: layouts
 	mkdir -p $(REPORTS)
-	for name in $(TOP) $(TOP)_eco; do \
+	for name in $(FIRST_SIGNOFFS); do \
 	  { signoff run signoff/$$name.toml -j 6 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
 	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
 	done; wait
-	tail -n 4 $(REPORTS)/signoff_$(TOP).log $(REPORTS)/signoff_$(TOP)_eco.log
-	for name in $(LATE_SIGNOFFS) $(LAST_SIGNOFFS) $(FINAL_SIGNOFFS) $(ECO_SIGNOFFS) $(ECO_LAST_SIGNOFF); do rm -f $(REPORTS)/signoff_$$name.status; done
+	for name in $(FIRST_SIGNOFFS); do tail -n 4 $(REPORTS)/signoff_$$name.log; done
+	for name in $(LATE_SIGNOFFS) $(LAST_SIGNOFFS) $(FINAL_SIGNOFFS) $(HANDSHAKE_SIGNOFFS); do rm -f $(REPORTS)/signoff_$$name.status; done
 	for name in $(LATE_SIGNOFFS); do \
 	  { signoff run signoff/$$name.toml -j 6 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
 	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
 	done
 	failed=""; \
 	$(MAKE) -k own-checks || failed="$$failed own checks"; \
-	$(MAKE) -k eco-own-checks || failed="$$failed ECO own checks"; \
-	$(MAKE) test-eco-layout || failed="$$failed ECO negative test"; \
+	$(MAKE) -k handshake-full-own-checks || failed="$$failed 1.8 full own checks"; \
 	$(MAKE) -k grade90-own-checks SIGNOFF_CHECKS= || failed="$$failed grade own checks"; \
 	$(MAKE) -k compact-own-checks SIGNOFF_CHECKS= || failed="$$failed compact own checks"; \
 	$(MAKE) -k compact-b-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.4 compact own checks"; \
 	$(MAKE) -k low-power-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.5 own checks"; \
 	$(MAKE) -k low-power-90-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.6 grade own checks"; \
 	$(MAKE) -k low-power-compact-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.6 compact own checks"; \
+	$(MAKE) -k handshake-90-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.8 grade own checks"; \
+	$(MAKE) -k handshake-compact-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.8 compact own checks"; \
 	echo "$$failed" > $(REPORTS)/own_checks.failed
 	for name in $(LATE_SIGNOFFS); do \
 	  while [ ! -s $(REPORTS)/signoff_$$name.status ]; do sleep 20; done; \
@@ -490,41 +495,31 @@ signoff: layouts
 	  while [ ! -s $(REPORTS)/signoff_$$name.status ]; do sleep 20; done; \
 	  tail -n 4 $(REPORTS)/signoff_$$name.log; \
 	done
-	for name in $(ECO_SIGNOFFS); do \
+	for name in $(HANDSHAKE_SIGNOFFS); do \
 	  { signoff run signoff/$$name.toml -j 6 --out build/signoff/$$name > $(REPORTS)/signoff_$$name.log 2>&1; \
 	    echo $$? > $(REPORTS)/signoff_$$name.status; } & \
 	done
 	failed="$$(cat $(REPORTS)/own_checks.failed)"; \
 	$(MAKE) -k low-power-90-signoff-checks || failed="$$failed 1.6 grade checks after sign-off"; \
 	$(MAKE) -k low-power-compact-signoff-checks || failed="$$failed 1.6 compact checks after sign-off"; \
-	$(MAKE) -k burst-report-full-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.7 full own checks"; \
-	$(MAKE) -k burst-report-90-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.7 grade own checks"; \
-	$(MAKE) -k burst-report-compact-own-checks SIGNOFF_CHECKS= || failed="$$failed 1.7 compact own checks"; \
 	echo "$$failed" > $(REPORTS)/own_checks.failed
-	for name in $(ECO_SIGNOFFS); do \
+	for name in $(HANDSHAKE_SIGNOFFS); do \
 	  while [ ! -s $(REPORTS)/signoff_$$name.status ]; do sleep 20; done; \
 	  tail -n 4 $(REPORTS)/signoff_$$name.log; \
 	done
-	{ signoff run signoff/$(ECO_LAST_SIGNOFF).toml -j 6 --out build/signoff/$(ECO_LAST_SIGNOFF) > $(REPORTS)/signoff_$(ECO_LAST_SIGNOFF).log 2>&1; \
-	  echo $$? > $(REPORTS)/signoff_$(ECO_LAST_SIGNOFF).status; } &
 	failed="$$(cat $(REPORTS)/own_checks.failed)"; \
-	$(MAKE) -k burst-report-full-signoff-checks || failed="$$failed 1.7 full checks after sign-off"; \
-	$(MAKE) -k burst-report-90-signoff-checks || failed="$$failed 1.7 grade checks after sign-off"; \
-	echo "$$failed" > $(REPORTS)/own_checks.failed
-	while [ ! -s $(REPORTS)/signoff_$(ECO_LAST_SIGNOFF).status ]; do sleep 20; done
-	tail -n 4 $(REPORTS)/signoff_$(ECO_LAST_SIGNOFF).log
-	failed="$$(cat $(REPORTS)/own_checks.failed)"; \
-	$(MAKE) -k burst-report-compact-signoff-checks || failed="$$failed 1.7 compact checks after sign-off"; \
-	for name in $(TOP) $(TOP)_eco $(LATE_SIGNOFFS) $(LAST_SIGNOFFS) $(FINAL_SIGNOFFS) $(ECO_SIGNOFFS) $(ECO_LAST_SIGNOFF); do \
+	$(MAKE) -k handshake-90-signoff-checks || failed="$$failed 1.8 grade checks after sign-off"; \
+	$(MAKE) -k handshake-compact-signoff-checks || failed="$$failed 1.8 compact checks after sign-off"; \
+	for name in $(FIRST_SIGNOFFS) $(LATE_SIGNOFFS) $(LAST_SIGNOFFS) $(FINAL_SIGNOFFS) $(HANDSHAKE_SIGNOFFS); do \
 	  test "$$(cat $(REPORTS)/signoff_$$name.status)" = 0 || failed="$$failed sign-off of $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-	@echo "signoff: sign-off and every own check passed on the release layout, its ECO, the 90 MHz grade, the compact derivatives of 1.3 and 1.4, release 1.5, release 1.6's grade and compact derivative and release 1.7's three layouts"
+	@echo "signoff: sign-off and every own check passed on the release layout, the 90 MHz grade, the compact derivatives of 1.3 and 1.4, release 1.5, release 1.6's grade and compact derivative and release 1.8's three layouts"
 	@if [ -s signoff/pending ]; then echo "signoff: open in signoff/pending:"; cut -d' ' -f1 signoff/pending; fi
 
 # Bench and gate simulation of both layouts with clk_dsp at other periods,
-# each in a sign-off run of its own. Run it after make signoff, which builds
-# the netlists and the ECO's patched bench.
+# each in a sign-off run of its own. Run it after make signoff and make
+# eco-gds, which build the netlists, the ECO's layout and its patched bench.
 GRADE := build/grade
 GRADE_PERIODS ?= 12.5 11.111 10.0 11.5
 GRADE_PARALLEL ?= 4
