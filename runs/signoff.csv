@@ -41,6 +41,20 @@ milnthorpe_demod_90_burst_report,setup_slack_ns,0.290527
 milnthorpe_demod_90_burst_report,synth_cells,38099
 milnthorpe_demod_90_burst_report,timed_endpoints,71796
 milnthorpe_demod_90_burst_report,wire_length_um,2.87312e+06
+milnthorpe_demod_90_handshake,bench_tracker_cycles_per_symbol,4
+milnthorpe_demod_90_handshake,cell_area_um2,507134
+milnthorpe_demod_90_handshake,core_area_um2,7.01458e+06
+milnthorpe_demod_90_handshake,die_area_um2,7.12742e+06
+milnthorpe_demod_90_handshake,excepted_endpoints,30278
+milnthorpe_demod_90_handshake,exceptions,27
+milnthorpe_demod_90_handshake,hold_slack_ns,0.101931
+milnthorpe_demod_90_handshake,max_delays_ns,77.4999
+milnthorpe_demod_90_handshake,period_ns,11.111
+milnthorpe_demod_90_handshake,power_mw,66.1986
+milnthorpe_demod_90_handshake,setup_slack_ns,0.306827
+milnthorpe_demod_90_handshake,synth_cells,38009
+milnthorpe_demod_90_handshake,timed_endpoints,71199
+milnthorpe_demod_90_handshake,wire_length_um,2.73688e+06
 milnthorpe_demod_90_low_power,bench_tracker_cycles_per_symbol,4
 milnthorpe_demod_90_low_power,cell_area_um2,510894
 milnthorpe_demod_90_low_power,core_area_um2,7.01458e+06
@@ -139,6 +153,20 @@ milnthorpe_demod_eco,setup_slack_ns,0.999726
 milnthorpe_demod_eco,synth_cells,36467
 milnthorpe_demod_eco,timed_endpoints,72749
 milnthorpe_demod_eco,wire_length_um,2.75318e+06
+milnthorpe_demod_handshake,bench_tracker_cycles_per_symbol,4
+milnthorpe_demod_handshake,cell_area_um2,500087
+milnthorpe_demod_handshake,core_area_um2,7.01458e+06
+milnthorpe_demod_handshake,die_area_um2,7.12742e+06
+milnthorpe_demod_handshake,excepted_endpoints,30468
+milnthorpe_demod_handshake,exceptions,27
+milnthorpe_demod_handshake,hold_slack_ns,0.033818
+milnthorpe_demod_handshake,max_delays_ns,66.3889
+milnthorpe_demod_handshake,period_ns,12.5
+milnthorpe_demod_handshake,power_mw,64.2797
+milnthorpe_demod_handshake,setup_slack_ns,0.718546
+milnthorpe_demod_handshake,synth_cells,36489
+milnthorpe_demod_handshake,timed_endpoints,73392
+milnthorpe_demod_handshake,wire_length_um,2.63748e+06
 milnthorpe_demod_low_power,bench_tracker_cycles_per_symbol,4
 milnthorpe_demod_low_power,cell_area_um2,499029
 milnthorpe_demod_low_power,core_area_um2,7.01458e+06
