@@ -338,6 +338,16 @@ before timing repair.
      - 0
      - 504,702 / 507,418 / 497,157 / 495,713 / 499,029 / 510,890 / 498,100
      - :doc:`r44_release`
+   * - r50
+     - release 1.8's RTL at the full slot's and the grade's constraints, three slots
+     - routed, ECO stage; the compact derivative's tree tried 20 ways, 12 of them routed and 7 extracted by sign-off
+     - +0.719 / +0.307 / +0.505
+     - 0
+     - +0.034 / +0.102 / +0.099
+     - 0
+     - 0
+     - 500,087 / 507,134 / 496,002
+     - :doc:`r50_handshake_layout`
 
 Verification runs:
 
@@ -412,3 +422,11 @@ Verification runs:
      - sign-off of the three 1.7 layouts with the own checks and reports on sign-off's parasitics
      - SIGNOFF PASS on all three; clock report 19 passed and 2 open on full and grade, 21 of 21 on the compact derivative
      - :doc:`r49_burst_report_signoff`
+   * - r51
+     - release 1.8's bench with its handshake cases, the same cases on release 1.7's RTL, and the ring node's unit test
+     - 12 of 12 runs in 39.2 s; each case fails on 1.7 with its own error; the unit test passes on 1.8's ring node and fails on 1.7's with 229 errors
+     - :doc:`r51_handshake_bench`
+   * - r52
+     - sign-off of the three 1.8 layouts with the own checks and reports on sign-off's parasitics
+     - SIGNOFF PASS on all three; clock report 21 of 21 on full and grade, 19 passed and 2 open on the compact derivative (insertion 3.556 ns)
+     - :doc:`r52_handshake_signoff`
