@@ -1108,6 +1108,134 @@ the latencies above, and not to a 3.5 ns bound, is not affected. On the
 grade, m_axis_tready has 0.45 ns less setup slack than on release 1.6's
 grade, since it now also reaches the report gate's enable.
 
+Handshake mend, release 1.8
+---------------------------
+
+Release 1.8 keeps release 1.7's ports, registers and function and mends the
+clock-domain handshakes and STATUS.idle (:doc:`release_notes`). Two things
+change for the host. STATUS.idle now reads 0 while a schedule word taken
+before CTRL.run was cleared is still waiting, armed or on its way, and while
+the last burst's beats are still in the output stream, so the configuration
+order of :doc:`interface` holds as written; a host that waited for idle only
+until the banks were free now waits until the last beat is taken. A domain
+or ring reset around a ring access no longer loses or tears the access
+(:doc:`interface`, section Resets).
+
+Release 1.8 comes in all three slots, each laid out again from synthesis,
+with release 1.7's die, keep-out, pins and met5 straps (``make
+check-pin-compat`` against 1.7's abstract: 134 items the same, 0
+differences each). A floorplan made for 1.7 takes it as it is. Balance the
+chip's clk_dsp tree to the latencies below, which differ from 1.7's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Layout
+     - Views
+     - GDS
+   * - full, clk_dsp 80 MHz
+     - ``make handshake-full-*``
+     - views/1.8/full
+     - build/handshake/full/flow/7_eco.gds
+   * - full, clk_dsp 90 MHz
+     - ``make handshake-90-*``
+     - views/1.8/grade90
+     - build/handshake/grade90/flow/7_eco.gds
+   * - compact, clk_dsp 80 MHz
+     - ``make handshake-compact-*``
+     - views/1.8/compact
+     - build/handshake/compact/flow/7_eco.gds
+
+Power on the sustained workload at the typical corner, an estimate, with
+the drop analysis's 36 mW (run r52):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - One instance
+     - Eight instances
+     - Release 1.7, one instance
+   * - 1.8 full, 80 MHz
+     - 64.28 mW
+     - 514.2 mW
+     - 65.23 mW
+   * - 1.8 grade, 90 MHz
+     - 66.20 mW
+     - 529.6 mW
+     - 67.23 mW
+   * - 1.8 compact
+     - 64.13 mW
+     - 513.0 mW
+     - 65.30 mW
+
+Clock latency of clk_dsp in func mode on each layout's sign-off parasitics
+(OCC registers left out), from the clock report of run r52:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ss_100C_1v60, min / mean / max (ns)
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - 1.8 full
+     - 2.851 / 3.139 / 3.367
+     - 1.539 / 1.714 / 1.841
+     - 1.016 / 1.127 / 1.203
+   * - 1.8 grade
+     - 2.824 / 3.171 / 3.414
+     - 1.564 / 1.733 / 1.871
+     - 1.037 / 1.140 / 1.227
+   * - 1.8 compact
+     - 2.967 / 3.189 / 3.556
+     - 1.619 / 1.740 / 1.937
+     - 1.070 / 1.150 / 1.277
+
+Port slack at ss (setup) and ff (hold), from the port report on each
+layout's sign-off parasitics (run r52):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Full, setup / hold (ns)
+     - Grade
+     - Compact
+   * - smp_i, smp_q, smp_valid (input, 6.5 ns)
+     - +5.075 / +0.165
+     - +4.920 / +0.151
+     - +4.820 / +0.100
+   * - m_axis_tready (input, 6.0 ns)
+     - +0.803 / +0.064
+     - +0.897 / +0.344
+     - +0.760 / +0.259
+   * - sched_data, sched_valid (input, 5.5 ns)
+     - +1.197 / +0.573
+     - +0.308 / +0.341
+     - +1.040 / +0.576
+   * - m_axis_tdata, m_axis_tvalid, m_axis_tlast (output, 5.0 ns)
+     - +2.716 / +0.447
+     - +1.554 / +0.439
+     - +2.530 / +0.457
+   * - sched_ready (output, 5.0 ns)
+     - +2.480 / +0.951
+     - +1.684 / +1.010
+     - +1.942 / +0.930
+   * - ring_in (input, 40 ns)
+     - +54.521 / +0.155
+     - +54.660 / +0.352
+     - +53.446 / +0.301
+   * - ring_out (output, 60 ns)
+     - +36.958 / +0.664
+     - +36.565 / +0.577
+     - +36.394 / +0.582
+
+The compact derivative's latest clk_dsp register arrives 56 ps after the
+specification's 3.5 ns (signoff/pending). A chip tree balanced to the
+latencies above, and not to a 3.5 ns bound, is not affected.
+
 SRAM estimates
 --------------
 

@@ -71,7 +71,114 @@ runs that the table names. The run records are in runs/.
      - 52b14f1
      - r45, r46, r47, r48, r49
      - BURST_FREQUENCY and BURST_GAIN, by a functional ECO on 1.5 and both
-       1.6 layouts, in all three slots; the release run is not made yet
+       1.6 layouts, in all three slots; its release run was not made
+   * - 1.8
+     - 3e4aa0c
+     - r50, r51, r52
+     - the clock-domain handshakes and STATUS.idle mended, laid out again
+       from synthesis in all three slots; 1.7's and 1.1's ECOs leave the
+       build
+
+Release 1.8
+-----------
+
+Release 1.8 keeps release 1.7's function and register map and mends four
+faults that releases 1.0 to 1.7 all have. Each is in the RTL, so it sits in
+every instance of those releases:
+
+- STATUS.idle read 1 as soon as neither bank was held, while a schedule word
+  already taken could still wait, be armed in the sample domain or be on its
+  way as a start bit. A host that followed the configuration order could
+  write a new core configuration that such a word's burst was then
+  demodulated with. In 1.8, STATUS.idle and with it the configuration lock
+  cover every word taken until its outcome, and the output stream until the
+  last beat of its burst (:doc:`interface`, section Core domain).
+- A reset of the core or sample domain just after it answered a ring access
+  cleared the answer before the ring node took it: a read ended 0x80 with 0,
+  and a refused write was reported done. In 1.8 such an access ends with its
+  answer or late (0x84).
+- A core reset just after a schedule transfer let the sample domain take a
+  cleared word, which it counted in SCHEDULE_PASSED. In 1.8 the sample domain
+  takes the word as sent, and the reset then clears it.
+- A ring reset could tear a register write that a domain was taking, so that
+  a register took old and cleared bits mixed, which nothing reported. In 1.8
+  the access stays whole.
+
+The held data of all three handshakes have no reset in 1.8, so a reset of
+the side that holds them withdraws only its request or acknowledge
+(:doc:`specification`, sections Clocks and resets and Handshake mend,
+release 1.8). Nothing at the ports changes.
+
+- What changed: handshake/rtl.patch on a copy of 1.7's RTL, and
+  handshake/tb.patch with four cases that each fail on 1.7's RTL and pass on
+  1.8's, and a unit test of the ring node across ring resets
+  (runs/r51_handshake_bench.rst).
+- Each slot's layout is made again from synthesis with the settings of the
+  layout that 1.7 was built on. The full slot's ECO stage delays one early
+  clk_dsp register. The compact derivative splits the estimator's top group
+  and balances clk_dsp 0.3 ns under its latest branch, and its ECO stage
+  delays seven leaf drivers of early registers
+  (runs/r50_handshake_layout.rst). Each keeps release 1.7's die, keep-out,
+  pins and met5 straps (``make check-pin-compat``: 134 items the same against
+  1.7's abstract), so a floorplan made for 1.7 takes it as it is; balance the
+  chip's clk_dsp tree to its own clock latency (:doc:`integration`, section
+  Handshake mend, release 1.8).
+- Release 1.7's functional ECO and release 1.1's metal-only ECO leave
+  ``make signoff`` and stay in the tree; they build at commit f399b59.
+
+The sign-off runs of r52 (runs/r52_handshake_signoff.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.8 full, 80 MHz
+     - 1.8 grade, 90 MHz
+     - 1.8 compact
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Power on the workload, estimate
+     - 64.28 mW (1.7: 65.23)
+     - 66.20 mW (1.7: 67.23)
+     - 64.13 mW (1.7: 65.30)
+   * - Eight instances
+     - 514.2 mW
+     - 529.6 mW
+     - 513.0 mW
+   * - clk_dsp insertion and skew at ss
+     - 3.367 ns, 0.517 ns (1.7: 3.504)
+     - 3.414 ns, 0.590 ns (1.7: 3.510)
+     - 3.556 ns, 0.589 ns (1.7: 3.492)
+   * - Setup slack at ss: func and capture / shift
+     - +0.719 / +3.435 ns
+     - +0.307 / +2.745 ns
+     - +0.505 / +4.745 ns
+   * - Hold slack at ff, least
+     - +0.034 ns (shift)
+     - +0.102 ns
+     - +0.099 ns
+   * - Static IR drop, estimate
+     - 0.090%
+     - 0.085%
+     - 0.067%
+
+Open in release 1.8:
+
+- The clk_dsp insertion delay of the compact derivative, 3.556 ns, exceeds
+  the 3.5 ns limit that release 1.7's compact derivative met, and stands in
+  signoff/pending: two of its top groups lie 1,300 and 1,400 um from the
+  controller, and none of twenty tree settings brought them under the limit
+  (runs/r50_handshake_layout.rst). The full slot and the grade now meet the
+  limit that release 1.7 missed there.
+- ``make signoff`` has not been run from a clean checkout with 1.8's layouts
+  in it.
+- The bench does not reach the two saturation branches of the words counter,
+  has no case for a start bit that crosses the sample FIFO or for words that
+  end as passed, ignored or dropped after run is cleared, and some of its new
+  checks pass on release 1.7 as well (runs/r51_handshake_bench.rst).
+- Mutants 20 and 28 of sign-off's draw survive.
 
 Release 1.7
 -----------

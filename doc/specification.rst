@@ -1241,3 +1241,74 @@ the new wires that run beside the latest branch's root net along the south
 strip add their coupling to it (21 fF, 38 ps on the full layout). The
 compact derivative, whose top tree nets have twice the spacing, reads
 3.492 ns.
+
+Handshake mend, release 1.8
+---------------------------
+
+Release 1.8 keeps release 1.7's function and mends the three handshakes
+between the clock domains and the core's STATUS.idle. The data that a
+handshake presents (the ring node's access fields, each register block's
+read data and status, and the schedule word with burst_timer's passed flag)
+have no reset, so a reset of the side that holds them withdraws only its
+request or acknowledge (`Clocks and resets`_). burst_writer counts the
+schedule words taken until their outcome, and STATUS.idle waits for that
+count, for both banks and for the output stream (:doc:`interface`, section
+Core domain).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Change
+   * - ring_node
+     - access_write, access_address and access_data load at a launch and
+       have no reset
+   * - dsp_regs, smp_regs
+     - read_data and status load at an access and have no reset
+   * - burst_writer
+     - waiting_word has no reset; words_open counts words from their
+       transfer until burst_timer reports them passed, their start bit leaves
+       the sample FIFO or the sample side stops; idle needs it at 0, both
+       banks free and stream_busy low
+   * - burst_timer
+     - sched_passed, loaded with its acknowledge and held without a reset,
+       tells burst_writer that the word was passed
+   * - top level
+     - stream_busy is symbol_valid or m_axis_tvalid
+
+The count holds at most four words: one waiting, one armed, and start bits
+in the sample FIFO, of which a new one needs a whole handshake of four
+synchronizer passes. It is three bits wide, saturates at 7 and stops at 0,
+so a start bit of a word that the count already let go when the sample side
+stopped does not wrap it.
+
+Layouts of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 is laid out again from synthesis in the three slots of release
+1.7, with the settings of the layouts that 1.7 was built on: release 1.5's
+for the full slot and release 1.6's for the grade and the compact
+derivative, each without the clock delays and metal patch that its ECO stage
+named in that layout. The compact derivative also splits top groups further
+than 800 um from the controller to 900 um and balances clk_dsp 0.3 ns under
+its latest branch, as the other two slots do. The ECO stage of each 1.8
+layout has its own clock delays, given in its settings file
+(flow/handshake.tcl, flow/handshake_compact.tcl).
+
+Targets of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each layout keeps every target of release 1.7 in its slot at its clock and
+outline (`Targets of release 1.7`_), and its abstract's pins and straps
+equal release 1.7's (``make check-pin-compat``, 134 items). A layout made
+from synthesis moves every cell, so the [frozen] check of release 1.7 gives
+way to that comparison and to the floorplan check.
+
+One target is missed (signoff/pending). The clk_dsp insertion delay of the
+compact derivative at ss is 3.556 ns against 3.5 ns: two of its top groups,
+the west group and the northern group of the estimator's store, lie 1,300
+and 1,400 um from the controller, and neither a further split nor a larger
+balance margin brought them under the limit (run r50). The full slot reads
+3.367 ns and the grade 3.414 ns, both under the limit that release 1.7
+missed there.
