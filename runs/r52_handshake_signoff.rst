@@ -145,6 +145,17 @@ From ``make handshake-*-reports`` on sign-off's parasitics:
      - +0.308 (sched_data) / +0.151
      - +0.760 (m_axis_tready) / +0.100
 
+GDS
+---
+
+The sums of the signed-off GDS files, which the SHA256SUMS of views/1.8/
+also give. ``make handshake-{full,90,compact}-gds`` at a690323, whose build
+inputs are those of 3e4aa0c, found every stage up to date::
+
+    bf212d52  build/handshake/full/flow/7_eco.gds
+    2a2d7a64  build/handshake/grade90/flow/7_eco.gds
+    0ae14362  build/handshake/compact/flow/7_eco.gds
+
 What was not run
 ----------------
 
