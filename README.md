@@ -23,14 +23,14 @@ Each slot has one current release. Every release's history and figures are in
 |---|---|---|---|---|
 | Full slot, clk_dsp 80 MHz | 1.8, release 1.7's function with the handshakes mended, 64.28 mW | 3e4aa0c | r52: SIGNOFF PASS | views/1.8/full |
 | Full slot, clk_dsp 90 MHz | 1.8, the same at the grade's clock, 66.20 mW | 3e4aa0c | r52: SIGNOFF PASS | views/1.8/grade90 |
-| Compact slot, clk_dsp 80 MHz | 1.8, the same in the compact outline, 64.13 mW | 3e4aa0c | r52: SIGNOFF PASS | views/1.8/compact |
+| Compact slot, clk_dsp 80 MHz | 1.8, the same in the compact outline, 64.13 mW | 3e4aa0c | r52: SIGNOFF PASS; clk_dsp insertion 3.556 ns pending | views/1.8/compact |
 
 Release 1.8 supersedes release 1.7 in all three slots. It mends four faults that every earlier release has: a
 configuration written while a schedule word was still waiting, armed or on its way as a start bit (STATUS.idle
 read 1 too early), and three handshakes whose held data a reset of the holding side cleared while the other
 side could still take them. Each layout is made again from synthesis with the settings of the layout that 1.7
 was built on, and keeps release 1.7's die, pins and met5 straps (`make check-pin-compat` against 1.7's abstract:
-134 of 134 items the same). Releases 1.0 to 1.6 stay as they are and build with `make signoff`. Release 1.1's
+134 of 134 items the same). Releases 1.0 and 1.2 to 1.6 stay as they are and build with `make signoff`. Release 1.1's
 metal-only ECO (eco/layout.mk, eco/status_dropped.tcl) and release 1.7's functional ECO (eco/burst_report/) stay
 in the tree for their releases, outside `make signoff` and CI; they build at commit f399b59.
 
@@ -119,7 +119,7 @@ layouts synthesis, placement, equivalence of the placed netlist, the early sign-
 check, the pin comparison of the committed abstracts, and the gating check on the placed netlists of 1.5, 1.6
 and 1.8. For 1.7 and 1.8 it synthesizes the patched RTL at both constraint sets and proves each netlist against
 it, and for 1.8 it runs the handshake cases on release 1.7's RTL, where each must fail, and the ring node's unit
-test on both. It ends with `N passed, N failed`: 93 of 93 in 2006 s on 3e4aa0c, from a clean clone with HOME unset, beside the compact derivative's sign-off run (1.7: 65 of 65 in 806 s on d00737b, idle). The longest step is sign-off's function checks on the RTL, 1517 s under that load.
+test on both. It ends with `N passed, N failed`: 93 of 93 in 1263 s on a690323, from a clean clone with HOME unset on an idle machine, and in 2006 s on 3e4aa0c beside the compact derivative's sign-off run (1.7: 65 of 65 in 806 s on d00737b). The longest steps are sign-off's function checks on the RTL and on the patched copies, 765 to 837 s.
 
 `make signoff` builds the ten layouts of releases 1.0, 1.2 to 1.6 and 1.8 to GDS and views, three at a time,
 signs each off with its own configuration in signoff/, two at a time, and runs the project's own checks on
