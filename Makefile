@@ -63,6 +63,8 @@ help:
 	@echo "make low-power-gds      release 1.5, with each SRAM clocked only when accessed, to GDS (low_power/low_power.mk)"
 	@echo "make low-power-90-gds, make low-power-compact-gds   release 1.6's grade and compact derivative to GDS (low_power_slots/)"
 	@echo "make burst-report-full-gds, -90-gds, -compact-gds   release 1.7's ECO on 1.5 and both 1.6 layouts to GDS (eco/burst_report/)"
+	@echo "make handshake-full-gds, -90-gds   release 1.8's full and grade layouts, from synthesis, to GDS (handshake/)"
+	@echo "make handshake-compact-gds   release 1.8's compact derivative, an ECO on release 1.7's, to GDS"
 	@echo "make help-reports       the timing reports, pictures and committed summaries"
 
 # Testbench
@@ -386,9 +388,11 @@ own-checks: $(OWN_CHECKS) $(SIGNOFF_CHECKS)
 # Every layout that the build makes to GDS and views, three at a time once the
 # netlists, patched copies and SRAM views that several of them read are made.
 # Each job runs its own make serially, so that no two stages of one layout run
-# at once. The metal-only ECO of release 1.1 (eco/layout.mk) and the
-# functional ECO of release 1.7 (eco/burst_report/) stay out of it: release
-# 1.8 supersedes 1.7 in its three slots with layouts made from synthesis.
+# at once. The metal-only ECO of release 1.1 (eco/layout.mk) stays out of it.
+# Of release 1.7's functional ECO (eco/burst_report/) only the compact
+# derivative is made, as the base of release 1.8's compact derivative, an ECO
+# on it, which therefore waits for release 1.6's compact layout; in the full
+# and grade slots release 1.8's layouts are made from synthesis.
 LAYOUT_JOBS := layout-release layout-grade90 layout-compact layout-compact-b layout-low-power \
   layout-low-power-90 layout-low-power-compact layout-handshake-full layout-handshake-90 layout-handshake-compact
 
@@ -425,7 +429,7 @@ layout-handshake-full:
 layout-handshake-90:
 	$(MAKE) -j 1 handshake-90-gds handshake-90-views
 
-layout-handshake-compact:
+layout-handshake-compact: layout-low-power-compact
 	$(MAKE) -j 1 handshake-compact-gds handshake-compact-views
 
 # Keep the sign-off command off any line that calls make, because make -n

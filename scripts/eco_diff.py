@@ -227,9 +227,28 @@ def read_netlist(path):
     return cells, ports
 
 
+# Synthesis names a register after its output and the kind of flop, as in
+# "u_regs.word[3]$_DFFE_PP0P_"; the kind changes when a reset goes
+REGISTER_KIND = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]+_$")
+
+
+def register_stem(name):
+    return REGISTER_KIND.sub("", name)
+
+
 class Netlist:
-    def __init__(self, path, functions, sequential):
+    def __init__(self, path, functions, sequential, renames=None):
         self.cells, self.ports = read_netlist(path)
+        # Registers named as in another netlist, matched by their stems
+        if renames is not None:
+            for name in list(self.cells):
+                master, pins = self.cells[name]
+                if master in sequential and "GCLK" not in pins:
+                    other = renames.get(register_stem(name))
+                    if other is not None and other != name:
+                        if other in self.cells:
+                            raise SystemExit(f"eco_diff: {name} and {other} share a stem")
+                        self.cells[other] = self.cells.pop(name)
         self.functions = functions
         self.sequential = sequential
         self.driver = {}
@@ -344,6 +363,8 @@ def tcl_word(text):
 def tcl_reference(reference):
     if "new" in reference:
         return tcl_word("new " + tcl_word(reference["new"]))
+    if "const" in reference:
+        return tcl_word("const " + reference["const"])
     kind = "tie" if "tie" in reference else "net"
     return tcl_word(kind + " " + tcl_word(" ".join(tcl_word(name) for name in reference["candidates"])))
 
@@ -369,6 +390,14 @@ def write_tcl(patch, path):
         for rewire in patch["rewires"]:
             out.write(f"  {{{tcl_word(rewire['inst'])} {rewire['pin']} {tcl_reference(rewire['ref'])}}}\n")
         out.write("}\n")
+        # New registers on a clock root, for the layout to hang on its tree
+        if patch.get("tree_flops"):
+            out.write("set eco_tree_flops {\n")
+            for flop in patch["tree_flops"]:
+                pins = " ".join(f"{pin} {tcl_reference(reference)}" for pin, reference in sorted(flop["pins"].items()))
+                near = " ".join(tcl_word(name) for name in flop["near"])
+                out.write(f"  {{{tcl_word(flop['name'])} {flop['master']} {flop['clock']} {{{pins}}} {tcl_word(flop['output'].get('new', ''))} {{{near}}}}}\n")
+            out.write("}\n")
 
 
 def main():
@@ -381,11 +410,63 @@ def main():
     parser.add_argument("--prefix", default="eco_", help="name prefix of new cells and nets")
     parser.add_argument("--patch-netlist", help="gates that drive some registers' pins in place of their copied cones")
     parser.add_argument("--patch-bindings", help="each patch port's register, as JSON")
+    parser.add_argument("--by-stem", action="store_true",
+                        help="match registers by name without the flop kind that synthesis appends")
+    parser.add_argument("--cut-netlist", help="gates whose outputs take the loads of base nets that compute a function")
+    parser.add_argument("--cut-bindings", help="each cut port's function, net or the function whose loads it takes, as JSON")
+    parser.add_argument("--tree-clock", action="append", default=[], metavar="CELL=CLOCK",
+                        help="a clock root cell of the new netlist whose new registers join that clock's tree")
     arguments = parser.parse_args()
 
     functions, sequential = read_liberty(arguments.liberty)
     base = Netlist(arguments.base, functions, sequential)
-    new = Netlist(arguments.new, functions, sequential)
+    renames = None
+    if arguments.by_stem:
+        renames = {}
+        for name, (master, pins) in base.cells.items():
+            if master in sequential and "GCLK" not in pins:
+                stem = register_stem(name)
+                if stem in renames:
+                    raise SystemExit(f"eco_diff: {renames[stem]} and {name} of the base share a stem")
+                renames[stem] = name
+    new = Netlist(arguments.new, functions, sequential, renames)
+    tree_clocks = dict(item.split("=", 1) for item in arguments.tree_clock)
+
+    # An earlier ECO may have made a spare flop into a register, which keeps
+    # the spare's name: a new register whose next state, reset and clock gate
+    # match those of exactly one base register that the new netlist lacks is
+    # that register
+    if arguments.by_stem:
+        def gate_of(netlist, name):
+            source = netlist.driver.get(netlist.cells[name][1]["CLK"][0])
+            if source is None or "GCLK" not in netlist.cells[source[0]][1]:
+                return None
+            return source[0]
+
+        def reset_of(netlist, name):
+            pins = netlist.cells[name][1]
+            return tuple(netlist.value(pins[pin][0]) if pin in pins else None for pin in ("RESET_B", "SET_B"))
+
+        base_registers = {name for name in base.cells if base.is_register(name)}
+        new_registers = {name for name in new.cells if new.is_register(name)}
+        unmatched = sorted(base_registers - new_registers)
+        taken = {}
+        for name in sorted(new_registers - base_registers):
+            gate = gate_of(new, name)
+            if gate is None:
+                continue
+            state = new.next_state(name)
+            reset = reset_of(new, name)
+            found = [other for other in unmatched
+                     if (gate_of(base, other) or "").startswith(gate) and base.next_state(other) == state
+                     and reset_of(base, other) == reset]
+            if len(found) == 1 and found[0] not in taken.values():
+                taken[name] = found[0]
+        if taken:
+            for name, other in sorted(taken.items()):
+                print(f"eco_diff: {name} is {other} of the base")
+                renames[register_stem(name)] = other
+            new = Netlist(arguments.new, functions, sequential, renames)
     print(f"eco_diff: base {len(base.cells)} cells, new {len(new.cells)} cells", flush=True)
 
     # Registers by name
@@ -399,6 +480,100 @@ def main():
         if not name.startswith("spare_"):
             print(f"eco_diff: not in the new netlist: {name}")
     print(f"eco_diff: {len(spares)} of them spares")
+
+    # A cut: the base nets that compute a function of the base's registers
+    # given in the cut's bindings, and their complements, whose loads a cut
+    # netlist's outputs drive instead. The base is then timed as patched, so
+    # that the logic behind the cut, which takes the new function from there,
+    # needs no copy.
+    cut = None
+    if arguments.cut_netlist:
+        with open(arguments.cut_bindings) as binding_file:
+            cut_bindings = json.load(binding_file)["bindings"]
+        cut_cells, cut_ports = read_netlist(arguments.cut_netlist)
+        unbound = [port for port in cut_ports if port not in cut_bindings]
+        if unbound:
+            raise SystemExit(f"eco_diff: cut ports without a binding: {unbound[:5]}")
+        cut_values = {}
+        cut_supports = {}
+        cut_nets = {}
+        for port, binding in cut_bindings.items():
+            if port not in cut_ports:
+                raise SystemExit(f"eco_diff: the cut has no port {port}")
+            if "function" in binding:
+                values = {}
+                support = set()
+                for alias, stem in binding["inputs"].items():
+                    register = (renames or {}).get(stem, stem)
+                    if register not in base.cells or not base.is_register(register):
+                        raise SystemExit(f"eco_diff: no register {stem} in the base for the cut's {port}")
+                    values[alias] = base.value(base.cells[register][1]["Q"][0])
+                    support.add(f"state {register} Q 0")
+                cut_values[port] = evaluate(parse_function(binding["function"]), values)
+                cut_supports[port] = frozenset(support)
+                positive = [net for net in base.driver if base.value(net) == cut_values[port]]
+                negative = [net for net in base.driver if base.value(net) == ~cut_values[port] & MASK]
+                if not positive and not negative:
+                    raise SystemExit(f"eco_diff: no base net computes the cut's {port}")
+                cut_nets[port] = {True: positive, False: negative}
+                print(f"eco_diff: the cut's {port} is {len(positive)} base nets and its complement {len(negative)}: "
+                      + ", ".join(positive + negative))
+            elif "net" in binding:
+                net = binding["net"]
+                if net not in new.driver and net not in new.ports:
+                    raise SystemExit(f"eco_diff: no net {net} in the new netlist for the cut's {port}")
+                cut_values[port] = new.value(net)
+                cut_supports[port] = new.support(net)
+        pending = list(cut_cells.items())
+        while pending:
+            waiting = []
+            for name, (master, pins) in pending:
+                inputs = {pin: nets[0] for pin, nets in pins.items() if pin not in functions[master]}
+                if any(net not in cut_values for net in inputs.values()):
+                    waiting.append((name, (master, pins)))
+                    continue
+                for pin, tree in functions[master].items():
+                    cut_values[pins[pin][0]] = evaluate(tree, {input_pin: cut_values[net] for input_pin, net in inputs.items()})
+                    cut_supports[pins[pin][0]] = frozenset().union(*[cut_supports[net] for net in inputs.values()])
+            if len(waiting) == len(pending):
+                raise SystemExit("eco_diff: the cut has a loop or an undriven net")
+            pending = waiting
+
+        # Each cut net's loads read the output of its polarity; a load that
+        # drives another cut net of the same port goes dead instead
+        moved = []
+        for port, binding in cut_bindings.items():
+            if "replaces" not in binding:
+                continue
+            source = binding["replaces"]
+            if source not in cut_nets:
+                raise SystemExit(f"eco_diff: the cut's {port} replaces {source}, which is no function")
+            polarity = binding.get("polarity", True)
+            all_cut = set(cut_nets[source][True] + cut_nets[source][False])
+            for net in cut_nets[source][polarity]:
+                for load, pin in list(base.loads[net]):
+                    outputs = base.output_pins(*base.cells[load])
+                    if any(base.cells[load][1][output][0] in all_cut for output in outputs if output in base.cells[load][1]):
+                        continue
+                    moved.append({"inst": load, "pin": pin, "port": port, "old": net})
+        for source in cut_nets:
+            for polarity in (True, False):
+                if cut_nets[source][polarity] and not any(binding.get("replaces") == source and binding.get("polarity", True) == polarity
+                                                         for binding in cut_bindings.values()):
+                    raise SystemExit(f"eco_diff: no cut output takes the loads of {'' if polarity else 'the complement of '}{source}")
+        base.values = {}
+        if hasattr(base, "supports"):
+            del base.supports
+        base.support(next(iter(base.driver)))
+        for item in moved:
+            virtual = f"{item['old']}@cut@{item['port']}"
+            master, pins = base.cells[item["inst"]]
+            pins[item["pin"]] = [virtual]
+            base.loads[item["old"]].remove((item["inst"], item["pin"]))
+            base.values[virtual] = cut_values[item["port"]]
+            base.supports[virtual] = cut_supports[item["port"]]
+        cut = {"cells": cut_cells, "bindings": cut_bindings, "nets": cut_nets, "moved": moved}
+        print(f"eco_diff: the cut of {len(cut_cells)} cells takes {len(moved)} loads of the base")
 
     # Every base net by its signature, ties first among equals
     by_signature = defaultdict(list)
@@ -416,7 +591,7 @@ def main():
     grown = set()
     for name in sorted(new_registers & base_registers):
         data = new.cells[name][1]["D"][0]
-        if added_keys & new.support(data):
+        if (added_keys & new.support(data)) - base.support(base.cells[name][1]["D"][0]):
             grown.add(name)
         if base.next_state(name) != new.next_state(name) or name in grown:
             changed.append(name)
@@ -483,10 +658,25 @@ def main():
     # Clock gates of the new registers
     gates = {}
     flops = []
+    tree_flops = []
     for name in added:
         master, pins = new.cells[name]
         clock = pins["CLK"][0]
         gate = new.driver.get(clock)
+        if gate is not None and gate[0] in tree_clocks:
+            # The base's registers that its next state reads, where the
+            # layout may place it
+            near = set()
+            for pin in ("D", "DE"):
+                if pin in pins:
+                    for key in new.support(pins[pin][0]):
+                        parts = key.split(" ")
+                        if parts[0] == "state" and parts[1] in base.cells and parts[1] not in added:
+                            near.add(parts[1])
+            tree_flops.append({"name": name, "master": master, "clock": tree_clocks[gate[0]], "near": sorted(near),
+                               "pins": {pin: reference(nets[0]) for pin, nets in pins.items() if pin in ("D", "DE", "RESET_B", "SET_B")},
+                               "output": {"new": reference(pins["Q"][0])["new"]} if "Q" in pins else {}})
+            continue
         if gate is None or "GCLK" not in new.cells[gate[0]][1]:
             raise SystemExit(f"eco_diff: new register {name} is clocked by {clock}, not by a clock gate")
         gate_name = gate[0]
@@ -565,11 +755,48 @@ def main():
             cells.insert(0, entry)
         print(f"eco_diff: patch of {len(patch_cells)} cells drives {len(patched)} register pins")
 
+    # The cut's cells, their inputs from the base or from new cones, and the
+    # loads that they take
+    cut_rewires = []
+    if cut is not None:
+        for name, (master, pins) in cut["cells"].items():
+            entry = {"name": arguments.prefix + "cut_" + name, "source": None, "master": master, "pins": {}}
+            cells.insert(0, entry)
+            for pin, nets in pins.items():
+                net = nets[0]
+                binding = cut["bindings"].get(net)
+                if binding is None or "replaces" in binding:
+                    entry["pins"][pin] = {"new": arguments.prefix + "cut_" + re.sub(r"\W", "_", net)}
+                elif "function" in binding:
+                    if not cut["nets"][net][True]:
+                        raise SystemExit(f"eco_diff: the cut reads {net}, which no base net computes")
+                    entry["pins"][pin] = {"candidates": cut["nets"][net][True]}
+                else:
+                    entry["pins"][pin] = reference(binding["net"])
+        for item in cut["moved"]:
+            cut_rewires.append({"inst": item["inst"], "pin": item["pin"],
+                            "ref": {"new": arguments.prefix + "cut_" + re.sub(r"\W", "_", item["port"])}, "old": item["old"]})
+
     # New next states of the changed registers
-    rewires = []
+    rewires = list(cut_rewires)
+    held = 0
     for name in changed:
         master, pins = new.cells[name]
         base_master, base_pins = base.cells[name]
+        if "DE" in pins and "DE" not in base_pins:
+            # An enable flop in the new netlist, a plain one in the base: a
+            # multiplexer in front of the base's D holds its output where
+            # the enable is low
+            output = arguments.prefix + f"hold_net_{held}"
+            entry = {"name": arguments.prefix + f"hold_{held}", "source": None, "master": "sky130_fd_sc_hd__mux2_1",
+                     "pins": {"X": {"new": output}}}
+            held += 1
+            cells.append(entry)
+            entry["pins"]["A0"] = {"candidates": [base_pins["Q"][0]]}
+            entry["pins"]["A1"] = reference(pins["D"][0])
+            entry["pins"]["S"] = reference(pins["DE"][0])
+            rewires.append({"inst": name, "pin": "D", "ref": {"new": output}, "old": base_pins["D"][0]})
+            continue
         if ("DE" in pins) != ("DE" in base_pins):
             raise SystemExit(f"eco_diff: {name} is {base_master} in the base and {master} in the new netlist")
         for pin in ("D", "DE"):
@@ -585,6 +812,26 @@ def main():
         rewires.append({"inst": name, "pin": pin, "ref": {"new": arguments.prefix + "patch_" + re.sub(r"\W", "_", port)},
                         "old": base.cells[name][1][pin][0]})
         print(f"eco_diff: the patch also drives {name}/{pin}, whose next state the patterns did not tell apart")
+
+    # Resets and sets: a register that has lost one holds the pin inactive
+    # from a tie; one whose reset now comes from another net is rewired
+    unreset = []
+    for name in sorted(new_registers & base_registers):
+        master, pins = new.cells[name]
+        base_master, base_pins = base.cells[name]
+        for pin in ("RESET_B", "SET_B"):
+            if pin not in base_pins:
+                if pin in pins:
+                    raise SystemExit(f"eco_diff: {name} has {pin} in the new netlist only")
+                continue
+            if pin not in pins:
+                rewires.append({"inst": name, "pin": pin, "ref": {"const": "HI"}, "old": base_pins[pin][0]})
+                unreset.append(name)
+            elif base.value(base_pins[pin][0]) != new.value(pins[pin][0]):
+                rewires.append({"inst": name, "pin": pin, "ref": reference(pins[pin][0]), "old": base_pins[pin][0]})
+                print(f"eco_diff: {name}/{pin} comes from another net")
+    if unreset:
+        print(f"eco_diff: {len(unreset)} registers without their reset or set, the pin tied inactive")
 
     # The cells that synthesis gives the new registers and the changed
     # cones, less those that the base already has: the size of the change
@@ -628,6 +875,7 @@ def main():
         "flops": flops,
         "cells": cells,
         "rewires": rewires,
+        "tree_flops": tree_flops,
         "counts": {"new_cells_in_cones": len(cells), "new_registers": len(added), "clock_gates": len(gates),
                    "changed_registers": len(changed), "synthesis_adds": synthesized},
     }
@@ -640,6 +888,9 @@ def main():
         masters[cell["master"]] += 1
     print(f"eco_diff: {len(cells)} cone cells to copy: " + ", ".join(f"{count} {master.split('__')[-1]}" for master, count in sorted(masters.items())))
     print(f"eco_diff: {len(rewires)} pins of changed registers to rewire")
+    if tree_flops:
+        print(f"eco_diff: {len(tree_flops)} new registers on a clock root, to hang on its tree: "
+              + ", ".join(flop["name"] + " (" + flop["clock"] + ")" for flop in tree_flops))
     for name in changed:
         print(f"eco_diff: changed {name}")
     print(f"eco_diff: wrote {arguments.out}")
