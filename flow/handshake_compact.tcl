@@ -1,7 +1,10 @@
-# Layout settings of release 1.8's compact derivative, read after
-# flow/config.tcl: those of release 1.6's compact derivative, without the
-# clock delays and the metal patch of its ECO stage, which name tree buffers
-# and a wire of that layout
+# Layout settings of release 1.8's compact derivative made again from
+# synthesis, read after flow/config.tcl: those of release 1.6's compact
+# derivative, without the clock delays and the metal patch of its ECO stage,
+# which name tree buffers and a wire of that layout. The released compact
+# derivative is an ECO on release 1.7's (handshake/eco.tcl); these settings
+# are out of the build and build with make handshake-compact-* at commit
+# 35f7889.
 source flow/low_power_compact.tcl
 set eco_metal_patches {}
 
