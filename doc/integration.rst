@@ -1121,11 +1121,14 @@ until the banks were free now waits until the last beat is taken. A domain
 or ring reset around a ring access no longer loses or tears the access
 (:doc:`interface`, section Resets).
 
-Release 1.8 comes in all three slots, each laid out again from synthesis,
-with release 1.7's die, keep-out, pins and met5 straps (``make
-check-pin-compat`` against 1.7's abstract: 134 items the same, 0
-differences each). A floorplan made for 1.7 takes it as it is. Balance the
-chip's clk_dsp tree to the latencies below, which differ from 1.7's.
+Release 1.8 comes in all three slots: laid out again from synthesis in the
+full slot and the grade, and in the compact slot as a functional ECO on
+release 1.7's compact derivative, whose clock tree it keeps. Each has
+release 1.7's die, keep-out, pins and met5 straps (``make check-pin-compat``
+against 1.7's abstract: 134 items the same, 0 differences each), so a
+floorplan made for 1.7 takes it as it is. Balance the chip's clk_dsp tree to
+the latencies below: those of the full slot and the grade differ from 1.7's,
+and the compact derivative's are release 1.7's within 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1145,10 +1148,10 @@ chip's clk_dsp tree to the latencies below, which differ from 1.7's.
    * - compact, clk_dsp 80 MHz
      - ``make handshake-compact-*``
      - views/1.8/compact
-     - build/handshake/compact/flow/7_eco.gds
+     - build/handshake/compact_eco/flow/9_handshake.gds
 
 Power on the sustained workload at the typical corner, an estimate, with
-the drop analysis's 36 mW (run r52):
+the drop analysis's 36 mW (runs r52 and r53):
 
 .. list-table::
    :header-rows: 1
@@ -1166,12 +1169,13 @@ the drop analysis's 36 mW (run r52):
      - 529.6 mW
      - 67.23 mW
    * - 1.8 compact
-     - 64.13 mW
-     - 513.0 mW
+     - 65.34 mW
+     - 522.8 mW
      - 65.30 mW
 
 Clock latency of clk_dsp in func mode on each layout's sign-off parasitics
-(OCC registers left out), from the clock report of run r52:
+(OCC registers left out), from the clock reports of runs r52 (full and
+grade) and r53 (compact):
 
 .. list-table::
    :header-rows: 1
@@ -1189,12 +1193,12 @@ Clock latency of clk_dsp in func mode on each layout's sign-off parasitics
      - 1.564 / 1.733 / 1.871
      - 1.037 / 1.140 / 1.227
    * - 1.8 compact
-     - 2.967 / 3.189 / 3.556
-     - 1.619 / 1.740 / 1.937
-     - 1.070 / 1.150 / 1.277
+     - 2.999 / 3.270 / 3.492
+     - 1.656 / 1.784 / 1.897
+     - 1.096 / 1.179 / 1.252
 
 Port slack at ss (setup) and ff (hold), from the port report on each
-layout's sign-off parasitics (run r52):
+layout's sign-off parasitics (runs r52 and r53):
 
 .. list-table::
    :header-rows: 1
@@ -1206,35 +1210,31 @@ layout's sign-off parasitics (run r52):
    * - smp_i, smp_q, smp_valid (input, 6.5 ns)
      - +5.075 / +0.165
      - +4.920 / +0.151
-     - +4.820 / +0.100
+     - +4.780 / +0.156
    * - m_axis_tready (input, 6.0 ns)
      - +0.803 / +0.064
      - +0.897 / +0.344
-     - +0.760 / +0.259
+     - +1.048 / +0.323
    * - sched_data, sched_valid (input, 5.5 ns)
      - +1.197 / +0.573
      - +0.308 / +0.341
-     - +1.040 / +0.576
+     - +0.289 / +0.545
    * - m_axis_tdata, m_axis_tvalid, m_axis_tlast (output, 5.0 ns)
      - +2.716 / +0.447
      - +1.554 / +0.439
-     - +2.530 / +0.457
+     - +2.760 / +0.429
    * - sched_ready (output, 5.0 ns)
      - +2.480 / +0.951
      - +1.684 / +1.010
-     - +1.942 / +0.930
+     - +2.807 / +0.913
    * - ring_in (input, 40 ns)
      - +54.521 / +0.155
      - +54.660 / +0.352
-     - +53.446 / +0.301
+     - +53.355 / +0.439
    * - ring_out (output, 60 ns)
      - +36.958 / +0.664
      - +36.565 / +0.577
-     - +36.394 / +0.582
-
-The compact derivative's latest clk_dsp register arrives 56 ps after the
-specification's 3.5 ns (signoff/pending). A chip tree balanced to the
-latencies above, and not to a 3.5 ns bound, is not affected.
+     - +35.793 / +0.316
 
 SRAM estimates
 --------------

@@ -73,11 +73,12 @@ runs that the table names. The run records are in runs/.
      - BURST_FREQUENCY and BURST_GAIN, by a functional ECO on 1.5 and both
        1.6 layouts, in all three slots; its release run was not made
    * - 1.8
-     - 3e4aa0c
-     - r50, r51, r52
+     - 3e4aa0c (full, grade), f309b80 (compact)
+     - r50, r51, r52, r53
      - the clock-domain handshakes and STATUS.idle mended, laid out again
-       from synthesis in all three slots; 1.7's and 1.1's ECOs leave the
-       build
+       from synthesis in the full slot and the grade, and by a functional
+       ECO on 1.7's compact derivative; 1.7's full and grade ECOs and 1.1's
+       ECO leave the build
 
 Release 1.8
 -----------
@@ -113,20 +114,25 @@ release 1.8). Nothing at the ports changes.
   handshake/tb.patch with four cases that each fail on 1.7's RTL and pass on
   1.8's, and a unit test of the ring node across ring resets
   (runs/r51_handshake_bench.rst).
-- Each slot's layout is made again from synthesis with the settings of the
-  layout that 1.7 was built on. The full slot's ECO stage delays one early
-  clk_dsp register. The compact derivative splits the estimator's top group
-  and balances clk_dsp 0.3 ns under its latest branch, and its ECO stage
-  delays seven leaf drivers of early registers
-  (runs/r50_handshake_layout.rst). Each keeps release 1.7's die, keep-out,
-  pins and met5 straps (``make check-pin-compat``: 134 items the same against
-  1.7's abstract), so a floorplan made for 1.7 takes it as it is; balance the
-  chip's clk_dsp tree to its own clock latency (:doc:`integration`, section
-  Handshake mend, release 1.8).
-- Release 1.7's functional ECO and release 1.1's metal-only ECO leave
+- The full slot and the grade are made again from synthesis with the
+  settings of the layout that 1.7 was built on; the full slot's ECO stage
+  delays one early clk_dsp register (runs/r50_handshake_layout.rst).
+- The compact derivative is a functional ECO on release 1.7's routed compact
+  derivative, which keeps its floorplan, clock tree and the place of every
+  cell: ties hold the reset pins of the 166 registers that lose their reset,
+  three gates take the loads of the base's idle, and the four new registers
+  hang on leaf nets of their clocks (runs/r53_handshake_compact_eco.rst).
+- Each keeps release 1.7's die, keep-out, pins and met5 straps (``make
+  check-pin-compat``: 134 items the same against 1.7's abstract), so a
+  floorplan made for 1.7 takes it as it is; balance the chip's clk_dsp tree
+  to its own clock latency (:doc:`integration`, section Handshake mend,
+  release 1.8).
+- Release 1.7's full and grade ECOs and release 1.1's metal-only ECO leave
   ``make signoff`` and stay in the tree; they build at commit f399b59.
+  Release 1.7's compact derivative is built as the base of 1.8's.
 
-The sign-off runs of r52 (runs/r52_handshake_signoff.rst):
+The sign-off runs of r52 and r53 (runs/r52_handshake_signoff.rst,
+runs/r53_handshake_compact_eco.rst):
 
 .. list-table::
    :header-rows: 1
@@ -142,36 +148,30 @@ The sign-off runs of r52 (runs/r52_handshake_signoff.rst):
    * - Power on the workload, estimate
      - 64.28 mW (1.7: 65.23)
      - 66.20 mW (1.7: 67.23)
-     - 64.13 mW (1.7: 65.30)
+     - 65.34 mW (1.7: 65.30)
    * - Eight instances
      - 514.2 mW
      - 529.6 mW
-     - 513.0 mW
+     - 522.8 mW
    * - clk_dsp insertion and skew at ss
      - 3.367 ns, 0.517 ns (1.7: 3.504)
      - 3.414 ns, 0.590 ns (1.7: 3.510)
-     - 3.556 ns, 0.589 ns (1.7: 3.492)
+     - 3.492 ns, 0.493 ns (1.7: 3.492)
    * - Setup slack at ss: func and capture / shift
      - +0.719 / +3.435 ns
      - +0.307 / +2.745 ns
-     - +0.505 / +4.745 ns
+     - +0.285 / +4.513 ns
    * - Hold slack at ff, least
      - +0.034 ns (shift)
      - +0.102 ns
-     - +0.099 ns
+     - +0.119 ns
    * - Static IR drop, estimate
      - 0.090%
      - 0.085%
-     - 0.067%
+     - 0.068%
 
 Open in release 1.8:
 
-- The clk_dsp insertion delay of the compact derivative, 3.556 ns, exceeds
-  the 3.5 ns limit that release 1.7's compact derivative met, and stands in
-  signoff/pending: two of its top groups lie 1,300 and 1,400 um from the
-  controller, and none of twenty tree settings brought them under the limit
-  (runs/r50_handshake_layout.rst). The full slot and the grade now meet the
-  limit that release 1.7 missed there.
 - ``make signoff`` has not been run from a clean checkout with 1.8's layouts
   in it.
 - The bench does not reach the two saturation branches of the words counter,

@@ -1286,15 +1286,29 @@ stopped does not wrap it.
 Layouts of release 1.8
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.8 is laid out again from synthesis in the three slots of release
-1.7, with the settings of the layouts that 1.7 was built on: release 1.5's
-for the full slot and release 1.6's for the grade and the compact
-derivative, each without the clock delays and metal patch that its ECO stage
-named in that layout. The compact derivative also splits top groups further
-than 800 um from the controller to 900 um and balances clk_dsp 0.3 ns under
-its latest branch, as the other two slots do. The ECO stage of each 1.8
-layout has its own clock delays, given in its settings file
-(flow/handshake.tcl, flow/handshake_compact.tcl).
+The full slot and the grade are laid out again from synthesis, with the
+settings of the layouts that 1.7 was built on: release 1.5's for the full
+slot and release 1.6's for the grade, each without the clock delays and
+metal patch that its ECO stage named in that layout. The full layout's ECO
+stage has a clock delay of its own (flow/handshake.tcl).
+
+The compact derivative is a functional ECO on release 1.7's routed compact
+derivative (handshake/eco.tcl), which keeps that layout's floorplan, clock
+tree, pins and straps and the place of every cell. scripts/eco_diff.py
+compares the layout's netlist with 1.8's synthesized netlist:
+
+- The 166 registers whose reset 1.8 removes keep their flops, and a tie
+  holds each one's reset pin inactive (55 ties, each for the pins within
+  25 um, at most eight).
+- STATUS.idle enters at the base's idle, both banks free, and at its
+  complement: three gates (handshake/idle_cut.v) take their two loads and
+  add the words count and the output stream. The configuration lock, the
+  refused writes and the read data behind them follow from the base's own
+  logic, so no register's next state differs from 1.8's.
+- words_open's three bits and sched_passed are new flops. Each hangs on a
+  leaf net of its clock whose registers arrive within 0.06 ns of that
+  clock's mean, stands beside those registers and joins a scan chain of its
+  clock; their 17 cells of logic are copied from synthesis.
 
 Targets of release 1.8
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1302,13 +1316,14 @@ Targets of release 1.8
 Each layout keeps every target of release 1.7 in its slot at its clock and
 outline (`Targets of release 1.7`_), and its abstract's pins and straps
 equal release 1.7's (``make check-pin-compat``, 134 items). A layout made
-from synthesis moves every cell, so the [frozen] check of release 1.7 gives
-way to that comparison and to the floorplan check.
+from synthesis moves every cell, so on the full slot and the grade the
+[frozen] check of release 1.7 gives way to that comparison and to the
+floorplan check. The compact derivative's configuration holds it, as release
+1.7's, to its base's placement, clock tree, pins and outline, with only the
+four new registers joining the tree, to no cell moved and to at most 212
+cells added: twice the 23 that synthesis adds for the new registers and
+their logic, and a tie for each of the 166 registers that lose their reset.
 
-One target is missed (signoff/pending). The clk_dsp insertion delay of the
-compact derivative at ss is 3.556 ns against 3.5 ns: two of its top groups,
-the west group and the northern group of the estimator's store, lie 1,300
-and 1,400 um from the controller, and neither a further split nor a larger
-balance margin brought them under the limit (run r50). The full slot reads
-3.367 ns and the grade 3.414 ns, both under the limit that release 1.7
-missed there.
+The clk_dsp insertion delay at ss is 3.367 ns on the full layout, 3.414 ns
+on the grade (run r52) and 3.492 ns on the compact derivative (run r53),
+each within 3.5 ns.

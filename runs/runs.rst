@@ -348,6 +348,16 @@ before timing repair.
      - 0
      - 500,087 / 507,134 / 496,002
      - :doc:`r50_handshake_layout`
+   * - r53
+     - release 1.8's RTL at the full slot's constraints, compact slot
+     - functional ECO on release 1.7's routed compact derivative, sign-off and own checks: SIGNOFF PASS, clk_dsp insertion 3.492 ns
+     - +0.288
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 503,199
+     - :doc:`r53_handshake_compact_eco`
 
 Verification runs:
 

@@ -126,19 +126,19 @@ milnthorpe_demod_compact_burst_report,synth_cells,36506
 milnthorpe_demod_compact_burst_report,timed_endpoints,73408
 milnthorpe_demod_compact_burst_report,wire_length_um,2.71431e+06
 milnthorpe_demod_compact_handshake,bench_tracker_cycles_per_symbol,4
-milnthorpe_demod_compact_handshake,cell_area_um2,496002
+milnthorpe_demod_compact_handshake,cell_area_um2,503199
 milnthorpe_demod_compact_handshake,core_area_um2,5.24459e+06
 milnthorpe_demod_compact_handshake,die_area_um2,5.34222e+06
-milnthorpe_demod_compact_handshake,excepted_endpoints,30436
+milnthorpe_demod_compact_handshake,excepted_endpoints,30392
 milnthorpe_demod_compact_handshake,exceptions,27
-milnthorpe_demod_compact_handshake,hold_slack_ns,0.099218
+milnthorpe_demod_compact_handshake,hold_slack_ns,0.118721
 milnthorpe_demod_compact_handshake,max_delays_ns,66.3889
 milnthorpe_demod_compact_handshake,period_ns,12.5
-milnthorpe_demod_compact_handshake,power_mw,64.1266
-milnthorpe_demod_compact_handshake,setup_slack_ns,0.505466
+milnthorpe_demod_compact_handshake,power_mw,65.344
+milnthorpe_demod_compact_handshake,setup_slack_ns,0.284961
 milnthorpe_demod_compact_handshake,synth_cells,36489
-milnthorpe_demod_compact_handshake,timed_endpoints,73220
-milnthorpe_demod_compact_handshake,wire_length_um,2.63593e+06
+milnthorpe_demod_compact_handshake,timed_endpoints,72952
+milnthorpe_demod_compact_handshake,wire_length_um,2.72428e+06
 milnthorpe_demod_compact_low_power,bench_tracker_cycles_per_symbol,4
 milnthorpe_demod_compact_low_power,cell_area_um2,498095
 milnthorpe_demod_compact_low_power,core_area_um2,5.24459e+06

@@ -23,46 +23,52 @@ Each slot has one current release. Every release's history and figures are in
 |---|---|---|---|---|
 | Full slot, clk_dsp 80 MHz | 1.8, release 1.7's function with the handshakes mended, 64.28 mW | 3e4aa0c | r52: SIGNOFF PASS | views/1.8/full |
 | Full slot, clk_dsp 90 MHz | 1.8, the same at the grade's clock, 66.20 mW | 3e4aa0c | r52: SIGNOFF PASS | views/1.8/grade90 |
-| Compact slot, clk_dsp 80 MHz | 1.8, the same in the compact outline, 64.13 mW | 3e4aa0c | r52: SIGNOFF PASS; clk_dsp insertion 3.556 ns pending | views/1.8/compact |
+| Compact slot, clk_dsp 80 MHz | 1.8, the same as an ECO on release 1.7's compact derivative, 65.34 mW | f309b80 | r53: SIGNOFF PASS | views/1.8/compact |
 
 Release 1.8 supersedes release 1.7 in all three slots. It mends four faults that every earlier release has: a
 configuration written while a schedule word was still waiting, armed or on its way as a start bit (STATUS.idle
 read 1 too early), and three handshakes whose held data a reset of the holding side cleared while the other
-side could still take them. Each layout is made again from synthesis with the settings of the layout that 1.7
-was built on, and keeps release 1.7's die, pins and met5 straps (`make check-pin-compat` against 1.7's abstract:
-134 of 134 items the same). Releases 1.0 and 1.2 to 1.6 stay as they are and build with `make signoff`. Release 1.1's
-metal-only ECO (eco/layout.mk, eco/status_dropped.tcl) and release 1.7's functional ECO (eco/burst_report/) stay
-in the tree for their releases, outside `make signoff` and CI; they build at commit f399b59.
+side could still take them. The full slot and the grade are made again from synthesis with the settings of the
+layout that 1.7 was built on; the compact derivative is a functional ECO on release 1.7's routed compact
+derivative, whose clock tree it keeps (handshake/eco.tcl, runs/r53_handshake_compact_eco.rst). Each keeps release
+1.7's die, pins and met5 straps (`make check-pin-compat` against 1.7's abstract: 134 of 134 items the same).
+Releases 1.0 and 1.2 to 1.6 stay as they are and build with `make signoff`, and release 1.7's compact derivative
+builds there as the base of 1.8's. Release 1.1's metal-only ECO (eco/layout.mk, eco/status_dropped.tcl) and
+release 1.7's full and grade ECOs (eco/burst_report/) stay in the tree for their releases, outside `make signoff`
+and CI; they build at commit f399b59. The compact layout of 1.8 made from synthesis (flow/handshake_compact.tcl,
+runs r50 and r52) stays in the tree, outside the build and CI; it builds with `make handshake-compact-*` at commit
+35f7889.
 
 ## Targets and results
 
-Each figure names its run; records are in [runs/](runs/runs.rst). Timing, clock and port figures are at ss on
+Each figure names its run: r52 for the full slot and the grade, r53 for the compact derivative; records are in
+[runs/](runs/runs.rst). Timing, clock and port figures are at ss on
 sign-off's parasitics, hold at ff. Figures that rest on the SRAM views are estimates: the kit gives typical
 views only. The specification is [doc/specification.rst](doc/specification.rst); the grade differs in its
 clk_dsp period, the compact derivative in its outline, keep-out and utilization.
 
 | Target | Specification | 1.8 full, 80 MHz | 1.8 grade, 90 MHz | 1.8 compact |
 |---|---|---|---|---|
-| Setup, every clock and mode | slack at least 0 | +0.719, shift +3.435 ns | +0.307, shift +2.745 ns | +0.505, shift +4.745 ns |
-| Hold, every mode | slack at least 0 | +0.063, shift +0.034 ns | +0.102 ns | +0.099 ns |
-| Port budgets | inputs 6.5 / 6.0 / 5.5 / 40 ns, outputs 5.0 / 60 ns | +0.803 setup (m_axis_tready), +0.064 hold ns | +0.308 (sched_data), +0.151 ns | +0.760 (m_axis_tready), +0.100 ns |
-| Insertion delay, port through the OCC | at most 3.5 ns | clk_dsp 3.367, clk_smp 3.162 ns | 3.414, 3.292 ns | 3.556 (pending), 3.041 ns |
-| Skew within clk_dsp, within clk_smp | at most 0.6 ns | 0.517, 0.448 ns | 0.590, 0.542 ns | 0.589, 0.415 ns |
-| Registers about the mean scan_clk arrival, shift | within 1.2 ns | -0.324 / +0.314 ns | -0.334 / +0.320 ns | -0.372 / +0.518 ns |
+| Setup, every clock and mode | slack at least 0 | +0.719, shift +3.435 ns | +0.307, shift +2.745 ns | +0.285, shift +4.513 ns |
+| Hold, every mode | slack at least 0 | +0.063, shift +0.034 ns | +0.102 ns | +0.119 ns |
+| Port budgets | inputs 6.5 / 6.0 / 5.5 / 40 ns, outputs 5.0 / 60 ns | +0.803 setup (m_axis_tready), +0.064 hold ns | +0.308 (sched_data), +0.151 ns | +0.289 (sched_valid), +0.156 ns |
+| Insertion delay, port through the OCC | at most 3.5 ns | clk_dsp 3.367, clk_smp 3.162 ns | 3.414, 3.292 ns | 3.492, 3.196 ns |
+| Skew within clk_dsp, within clk_smp | at most 0.6 ns | 0.517, 0.448 ns | 0.590, 0.542 ns | 0.493, 0.382 ns |
+| Registers about the mean scan_clk arrival, shift | within 1.2 ns | -0.324 / +0.314 ns | -0.334 / +0.320 ns | -0.324 / +0.321 ns |
 | Die, pins and straps | release 1.7's | 134 of 134 | 134 of 134 | 134 of 134 |
-| Static IR drop, 4 mW a SRAM | at most 3% per rail | 0.090% (1.63 mV) | 0.085% (1.52 mV) | 0.067% (1.21 mV) |
+| Static IR drop, 4 mW a SRAM | at most 3% per rail | 0.090% (1.63 mV) | 0.085% (1.52 mV) | 0.068% (1.23 mV) |
 | Tracker rate on the workload | at most 4.0 cycles per symbol | 4.000 | 4.000 | 4.000 |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
-| Half-cycle SRAM read slack | above 0 | at least +2.751 ns | at least +2.078 ns | at least +1.861 ns |
-| SRAM pin slew, clock and other pins | 0.25 and 1.5 ns | 0.121 and 1.124 ns | 0.121 and 1.447 ns | 0.124 and 1.378 ns |
-| SRAM gate enables | slack above 0 | +4.925 setup, +0.418 hold ns | +3.167, +0.465 ns | +4.290, +0.810 ns |
+| Half-cycle SRAM read slack | above 0 | at least +2.751 ns | at least +2.078 ns | at least +2.551 ns |
+| SRAM pin slew, clock and other pins | 0.25 and 1.5 ns | 0.121 and 1.124 ns | 0.121 and 1.447 ns | 0.114 and 1.257 ns |
+| SRAM gate enables | slack above 0 | +4.925 setup, +0.418 hold ns | +3.167, +0.465 ns | +5.416, +0.759 ns |
 | Mutants caught, all and control logic | 85% of 30, 70% of 20 | 93% (28), 100% (20) | 93%, 100% | 93%, 100% |
 | Line and branch coverage | 90% each | 99.3%, 99.2% | 99.3%, 99.2% | 99.3%, 99.2% |
 | OCC pulses, 16 trigger phases | two clean pulses | 70 of 70 on its netlist | 70 of 70 | 70 of 70 |
-| clk_smp and clk_dsp paths in capture | timed or cut | 9,667 pairs, worst +1.514 ns | 9,210 pairs, worst +1.296 ns | 9,275 pairs, worst +1.549 ns |
+| clk_smp and clk_dsp paths in capture | timed or cut | 9,667 pairs, worst +1.514 ns | 9,210 pairs, worst +1.296 ns | 9,273 pairs, worst +1.248 ns |
 | Scan flush | every chain | 8 chains, 7,208 flops | 8 chains | 8 chains |
 | SRAM clocked only in access cycles | no idle edge, no clk1 edge, the workload's accesses | 10,496 clk0 edges in 25,692 cycles, none on clk1 | 10,496, none on clk1 | 10,496, none on clk1 |
-| Power on the workload, estimate | at most 72.0 / 76.8 / 71.8 mW | 64.28 mW (1.7: 65.23) | 66.20 mW (1.7: 67.23) | 64.13 mW (1.7: 65.30) |
+| Power on the workload, estimate | at most 72.0 / 76.8 / 71.8 mW | 64.28 mW (1.7: 65.23) | 66.20 mW (1.7: 67.23) | 65.34 mW (1.7: 65.30) |
 
 Every power figure holds 36 mW that the drop analysis adds, 4 mW to each of the nine SRAMs, and that no design
 change moves ([runs/r34_power_breakdown.rst](runs/r34_power_breakdown.rst)).
@@ -70,16 +76,15 @@ change moves ([runs/r34_power_breakdown.rst](runs/r34_power_breakdown.rst)).
 ## Closed and open
 
 Closed for release 1.8: the handshake mend with a bench case for each fault that fails on release 1.7's RTL
-and a unit test of the ring node (r51), all three layouts with SIGNOFF PASS in their own configurations (r52),
-every target of the full slot and the grade in the table above and every target of the compact derivative but
-one (r50, r52), and the interface, demodulator and sign-off wording of doc/interface.rst, doc/demodulator.rst and
+and a unit test of the ring node (r51), all three layouts with SIGNOFF PASS in their own configurations (r52 for
+the full slot and the grade, r53 for the compact derivative), every target in the table above, and the
+interface, demodulator and sign-off wording of doc/interface.rst, doc/demodulator.rst and
 signoff/milnthorpe_demod.common.toml. Open:
 
-- The clk_dsp insertion delay of the 1.8 compact derivative, 3.556 ns, exceeds the 3.5 ns limit that release 1.7's
-  compact derivative met (3.492 ns), and stands in [signoff/pending](signoff/pending). Its west group and the
-  northern group of the estimator's store lie 1,300 and 1,400 um from the controller, behind a tree net of 0.397
-  pF and a trunk of 0.353 pF. Of twenty tree settings tried (r50), the release's came nearest; every further split
-  gave the controller's mux more roots and moved the latest branch elsewhere. Sign-off's own clock check passes.
+- The project's equivalence target gives no verdict on the compact derivative's ECO netlist (1,100 registers
+  without a partner by the synthesis stage files), so it is not kept for that layout; sign-off's equiv and rtl
+  checks prove the netlist (r53). CI does not build the compact derivative, which needs release 1.6's compact
+  layout and 1.7's ECO on it; it compares the committed abstract with 1.7's.
 - Release 1.7's release run was never made, and it leaves `make signoff` with this release; review case M1 of
   [doc/design_review.rst](doc/design_review.rst) stays open with it. `make signoff` for release 1.8, ten
   layouts from a clean checkout, has not been run as one command either: each 1.8 layout was built and signed
@@ -125,14 +130,16 @@ test on both. It ends with `N passed, N failed`: 93 of 93 in 1263 s on a690323, 
 signs each off with its own configuration in signoff/, two at a time, and runs the project's own checks on
 each (r44, for eight layouts: 157 minutes on 15 cores at a peak of 34.8 GB). Make build/ a link to a folder
 with about 40 GB free first. The layout flow pins its thread count (THREADS = 4), so a rebuild gives the same
-GDS; the 1.8 compact layout rebuilt in build/ gave trial R's tree stage exactly (r50).
+GDS; release 1.7's compact derivative, rebuilt as the base of 1.8's, gave every committed sum of views/1.7/compact
+(r53).
 
 | Command | What it does |
 |---|---|
 | `make bench`, `make unit-tests` | the top testbench in Verilator, the unit testbenches |
 | `make handshake-bench`, `make handshake-bench-before` | 1.8's bench on its patched copy, and its handshake cases on 1.7's RTL, where each must fail |
 | `make handshake-unit`, `make handshake-unit-before` | the ring node's hold across a ring reset, on 1.8's and on 1.7's ring node |
-| `make handshake-full-gds handshake-full-views` | release 1.8's full-slot layout to GDS and views (handshake/); likewise `handshake-90-*`, `handshake-compact-*` |
+| `make handshake-full-gds handshake-full-views` | release 1.8's full-slot layout to GDS and views (handshake/); likewise `handshake-90-*` |
+| `make handshake-compact-gds handshake-compact-views` | release 1.8's compact derivative, the ECO on release 1.7's, to GDS and views; `handshake-compact-patch` writes the ECO's patch |
 | `make handshake-full-own-checks`, `-signoff-checks`, `-reports`, `-pictures` | its own checks, clock report, timing reports and pictures |
 | `make burst-report-bench`, `make burst-report-bench-broken` | 1.7's bench on its patched copy, and its twelve faults |
 | `make low-power-gds`, `make low-power-90-gds`, `make low-power-compact-gds` | releases 1.5 and 1.6 (low_power/, low_power_slots/) |
