@@ -85,10 +85,11 @@ signoff/milnthorpe_demod.common.toml. Open:
   without a partner by the synthesis stage files), so it is not kept for that layout; sign-off's equiv and rtl
   checks prove the netlist (r53). CI does not build the compact derivative, which needs release 1.6's compact
   layout and 1.7's ECO on it; it compares the committed abstract with 1.7's.
-- Release 1.7's release run was never made, and it leaves `make signoff` with this release; review case M1 of
+- Release 1.7's release run was never made; its full and grade ECOs leave `make signoff` with this release, and
+  its compact derivative is built there only as the base of 1.8's. Review case M1 of
   [doc/design_review.rst](doc/design_review.rst) stays open with it. `make signoff` for release 1.8, ten
   layouts from a clean checkout, has not been run as one command either: each 1.8 layout was built and signed
-  off on its own (r50, r52).
+  off on its own (r50, r52, r53).
 - Release 1.3's clk_dsp insertion delay, 3.733 ns against 3.5 ns, stays in [signoff/pending](signoff/pending);
   so do release 1.7's two, 3.504 and 3.510 ns. 1.4 and 1.8 take those slots.
 - Mutant survivors of sign-off's draw: 20 and 28 on the 1.8 RTL. Mutant 20 holds the store selected in every
@@ -119,14 +120,18 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It runs sign-off's lock, design, bench, coverage and mutant checks on the RTL and on the patched copies of 1.1,
-1.7 and 1.8, the own simulations and the faults each must catch, and for 1.0, 1.2 to 1.6 and the three 1.8
-layouts synthesis, placement, equivalence of the placed netlist, the early sign-off check and the floorplan
-check, the pin comparison of the committed abstracts, and the gating check on the placed netlists of 1.5, 1.6
-and 1.8. For 1.7 and 1.8 it synthesizes the patched RTL at both constraint sets and proves each netlist against
-it, and for 1.8 it runs the handshake cases on release 1.7's RTL, where each must fail, and the ring node's unit
-test on both. It ends with `N passed, N failed`: 93 of 93 in 1263 s on a690323, from a clean clone with HOME unset on an idle machine, and in 2006 s on 3e4aa0c beside the compact derivative's sign-off run (1.7: 65 of 65 in 806 s on d00737b). The longest steps are sign-off's function checks on the RTL and on the patched copies, 765 to 837 s.
+1.7 and 1.8, the own simulations and the faults each must catch, and for 1.0, 1.2 to 1.6 and the 1.8 full and
+grade layouts synthesis, placement, equivalence of the placed netlist, the early sign-off check and the floorplan
+check, the pin comparison of the committed abstracts (the 1.8 compact derivative's among them), and the gating
+check on the placed netlists of 1.5, 1.6 and 1.8. For 1.7 and 1.8 it synthesizes the patched RTL at both
+constraint sets and proves each netlist against it, and for 1.8 it runs the handshake cases on release 1.7's
+RTL, where each must fail, and the ring node's unit test on both. The 1.8 compact derivative, an ECO on release
+1.7's routed layout, is not built by CI. It ends with `N passed, N failed`: 88 of 88 in 1225 s on 04dc67d, from a
+clean clone with HOME unset on an idle machine (1.7: 65 of 65 in 806 s on d00737b). The longest steps are
+sign-off's function checks on the RTL and on the patched copies, 806 to 864 s.
 
-`make signoff` builds the ten layouts of releases 1.0, 1.2 to 1.6 and 1.8 to GDS and views, three at a time,
+`make signoff` builds the ten layouts of releases 1.0, 1.2 to 1.6 and 1.8 to GDS and views, with release 1.7's
+compact derivative as the base of 1.8's, three at a time,
 signs each off with its own configuration in signoff/, two at a time, and runs the project's own checks on
 each (r44, for eight layouts: 157 minutes on 15 cores at a peak of 34.8 GB). Make build/ a link to a folder
 with about 40 GB free first. The layout flow pins its thread count (THREADS = 4), so a rebuild gives the same
